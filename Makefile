@@ -29,7 +29,7 @@ rtl_files = $(sort $(foreach folder,$(shell sed -n 's/^rtl *= *//p' flow/$(1)/co
 config_section = $(shell sed -n '/^\# $(2)$$/,/^$$/p' flow/$(1)/config.mk)
 
 # A level's hook scripts for a generic stage are inputs of that stage
-hooks = $(wildcard flow/$(1)/$(2)_*.tcl)
+hooks = $(wildcard flow/$(1)/$(2)_*.tcl flow/$(1)/procs.tcl)
 
 # flow_stage LEVEL STAGE PREVIOUS INPUTS SECTION
 define flow_stage
@@ -41,7 +41,7 @@ endef
 flow_run = mkdir -p build/$(1)/logs && $(4) LEVEL=$(1) CONFIG=flow/$(1)/config.mk $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
 
 define flow_level
-$(call flow_stage,$(1),1_synth,,flow/synth.tcl flow/abc_delay.script flow/link.tcl $(call rtl_files,$(1)),SYNTHESIS)
+$(call flow_stage,$(1),1_synth,,flow/synth.tcl flow/abc_delay.script flow/link.tcl $(call rtl_files,$(1)) $(4),SYNTHESIS)
 $(call flow_stage,$(1),2_floorplan,1_synth,flow/$(1)/floorplan.tcl flow/tracks.tcl constraints/$(1)/func.sdc $(2),FLOORPLAN)
 $(call flow_stage,$(1),3_scan,2_floorplan,flow/scan.tcl $(call hooks,$(1),scan),SCAN)
 $(call flow_stage,$(1),4_pdn,3_scan,flow/$(1)/pdn.tcl,POWER GRID)
@@ -112,13 +112,13 @@ $(1)-check: build/$(1)/5_place.odb
 endef
 
 # The top reads the partition's views. Their contents are inputs of the
-# top's floorplan, and they are built from the routed partition only when
-# they are missing, so that the early views serve until the routed ones
-# replace them.
+# top's netlist database and floorplan, and they are built from the routed
+# partition only when they are missing, so that the early views serve until
+# the routed ones replace them.
 RX_VIEWS := $(addprefix build/rx_core/views/rx_core,.lef _slow.lib _typ.lib _fast.lib)
 $(eval $(call flow_level,rx_core,,))
-$(eval $(call flow_level,sindhu_tdoa,flow/pad_map.tcl $(RX_VIEWS),))
-build/sindhu_tdoa/2_floorplan.stamp: | $(RX_VIEWS)
+$(eval $(call flow_level,sindhu_tdoa,flow/pad_map.tcl $(RX_VIEWS),,$(RX_VIEWS)))
+build/sindhu_tdoa/1_synth.stamp: | $(RX_VIEWS)
 $(RX_VIEWS):
 	$(MAKE) rx_core-abstract
 

@@ -30,8 +30,8 @@ of both levels:
      - 16,868
      - 259,173
    * - ``rx_core`` standard cells
-     - 31,031
-     - 465,096
+     - 31,759
+     - 471,597
    * - Report SRAMs, 784.48 x 118.78 um
      - 2
      - 186,361
@@ -40,20 +40,19 @@ of both levels:
      - 770,133
    * - Total
      -
-     - 1,680,763
+     - 1,687,264
 
-At 52% the core needs 3,232,237 um2. We kept the first plan's aspect ratio
-of 1.133 (1,880.16 by 1,659.42 um), which gives about 1,913.7 by 1,689.0 um,
-and rounded both sides onto the site grid. The core is therefore
-1,913.28 x 1,689.66 um, which is 3,986 sites of 0.48 um by 447 rows of
-3.78 um, at 51.99% utilization.
+At 52% the core needs 3,244,738 um2. Its height is set by the partition
+(1,493.10 um, see below) and a channel of about 40 um above and below it,
+for the clock trunk and the south pads' signals, which gives 416 rows of
+3.78 um, or 1,572.48 um. The width is then 2,063.45 um, rounded to 4,299
+sites of 0.48 um. The core is therefore 2,063.52 x 1,572.48 um, at 52.00%
+utilization.
 
-Widening the core alone at the planned height would have moved the
-partition, which is flush with the east edge, 68 um further east while the
-pads above it move only half as far. The centre of the ``strobe_pd`` pad
-would then lie west of the partition. Growing both sides keeps the strobe
-pads over the spine, and it widens the channels above and below the
-partition from the planned 25 um to 40 um.
+The first outline (1,913.28 x 1,689.66 um) kept the plan's aspect ratio
+around a partition of 1,030.08 x 1,610.28 um, which did not route. The
+wider and shorter partition needs a wider and shorter core, and the top's
+column west of it is still wide enough for the report SRAMs.
 
 Each side of the die adds the kit's pad ring as it is placed (design
 review, DR-11):
@@ -76,7 +75,7 @@ review, DR-11):
 
 The core's corner is rounded up onto the site grid, to 355.20 um in x and
 355.32 um in y, and the far sides keep the same margin. The die is therefore
-2,623.68 x 2,400.30 um.
+2,773.92 x 2,283.12 um.
 
 Pad ring
 --------
@@ -159,8 +158,19 @@ the partition's own tree short and symmetric.
 Partition
 ---------
 
-The partition is 1,030.08 x 1,610.28 um. Its core is inset 9.6 um at the
-west and east edges and has 420 rows from y = 11.34 to 1,598.94 um.
+The partition is 1,222.08 x 1,493.10 um. Its core is inset 9.6 um at the
+west and east edges and has 389 rows from y = 11.34 to 1,481.76 um.
+
+The first plan (1,030.08 x 1,610.28 um, 110 um channels, a spine of
+307.76 um) did not route. Its spine held about 336,000 um2 of cells after
+the clock tree in 481,000 um2 of rows, so the placer spilled part of the
+lag array into the channels, and global routing ended with overflow over
+the banks (runs r11 and r13). We measured each unit in a synthesis of its
+own: the four lanes take 97,000 um2 of the partition's 439,000 um2, so a
+channel needs about 50,000 um2 of rows and the spine about 700,000 um2.
+The channels were narrowed to 80 um and the spine widened to 499.76 um.
+The partition grows 192 um wider and 117 um shorter, and the chip's core
+takes the same area at a lower height (see above).
 
 Bank stack
 ~~~~~~~~~~
@@ -171,11 +181,11 @@ mirrored pair around the lane's channel: A_j in R0 with its pins down over
 B_j in MX with its pins up. Lane j's logic and read registers sit in the
 channel, next to the pins of both banks.
 
-* Pair height: 2 x 136.97 + 110 = 383.94 um.
-* Stack height: 4 x 383.94 + 3 x 10 = 1,565.76 um, where 10 um separates
+* Pair height: 2 x 136.97 + 80 = 353.94 um.
+* Stack height: 4 x 353.94 + 3 x 10 = 1,445.76 um, where 10 um separates
   the backs of adjacent pairs.
-* The stack is centred in the rows, leaving 10.92 um at each end, and is
-  flush with the core's east edge at x = 317.36 to 1,020.19 um.
+* The stack is centred in the rows, leaving 12.33 um at each end, and is
+  flush with the core's east edge at x = 509.36 to 1,212.19 um.
 
 .. list-table::
    :header-rows: 1
@@ -185,34 +195,64 @@ channel, next to the pins of both banks.
      - Channel, y in um
      - B (MX), y in um
    * - 0
-     - 1,451.05 to 1,588.02
-     - 1,341.05 to 1,451.05
-     - 1,204.08 to 1,341.05
+     - 1,332.46 to 1,469.43
+     - 1,252.46 to 1,332.46
+     - 1,115.49 to 1,252.46
    * - 1
-     - 1,057.11 to 1,194.08
-     - 947.11 to 1,057.11
-     - 810.14 to 947.11
+     - 968.52 to 1,105.49
+     - 888.52 to 968.52
+     - 751.55 to 888.52
    * - 2
-     - 663.17 to 800.14
-     - 553.17 to 663.17
-     - 416.20 to 553.17
+     - 604.58 to 741.55
+     - 524.58 to 604.58
+     - 387.61 to 524.58
    * - 3
-     - 269.23 to 406.20
-     - 159.23 to 269.23
-     - 22.26 to 159.23
+     - 240.64 to 377.61
+     - 160.64 to 240.64
+     - 23.67 to 160.64
 
-Rows are cut 4.8 um around every bank. A channel keeps 100.4 um of rows,
+Rows are cut 4.8 um around every bank. A channel keeps 70.4 um of rows,
 and the 10 um strip between two pairs keeps none. The banks are found by
 master and by the set letter and lane number in their instance names.
 
 Spine
 ~~~~~
 
-West of the banks the spine is 307.76 um wide. It holds the beat station,
+West of the banks the spine is 499.76 um wide. It holds the beat station,
 the despreader sums and detector, the lag array, the first-path unit and the
 receiver registers. The lane buses leave each channel at its west end, so
 that the long buses run in the channels and the spine and cross the banks
 only on Metal5.
+
+Lanes and channels
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps each lane on its own (``keep_modules``) and flattens it only
+at the end. Flat synthesis had shared the lanes' address and write-data
+logic, so that one gate in one channel drove the banks of all four, and
+its net had to cross three banks. Every lane cell keeps its lane's name.
+
+For global placement each lane is fenced into its channel by an exclusive
+region, which also keeps every other cell out of the channels. The fences
+are removed before repair and the clock tree, whose new cells belong to no
+fence.
+
+Every net between a channel and the rest of the partition must pass the
+channel's west mouth, whose 80 um take about 300 horizontal wires on Metal3
+and Metal5. Each such net therefore crosses a mouth exactly once. A signal
+into a channel that has more than one load there, or that reaches more than
+one channel, gets an ``sg13g2_buf_4`` at the mouth that drives all its loads
+in that channel. A signal out of a channel that has more than one load
+outside it, or that reaches another channel, gets one that drives all its
+loads outside. Repair then builds its trees on either side of a mouth and
+never across it. Placement adds these buffers before repair, and global
+routing again for the nets that repair and the clock tree have added since.
+Clock nets and tie cells are left out, and the banks' tie cells join their
+lane's fence.
+
+The lanes' product and energy registers are left out of the fences, so that
+the placer puts them between the lane and the detector, whose adder tree
+they feed.
 
 Pins
 ~~~~
@@ -229,31 +269,31 @@ partition's southwest corner.
      - Partner in the top
    * - ``reg_*``
      - west
-     - y 1,127 to 1,562
+     - y 866 to 1,224
      - register file in the SPI block
    * - ``result_*``, ``time_lost``
      - west
-     - y 515 to 1,063
+     - y 418 to 806
      - tracker holding register
    * - ``beat_valid``, ``beat_data``
      - west
-     - y 258 to 451
+     - y 179 to 358
      - gearbox
    * - ``strobe_pd``, ``strobe_sfd``
      - north
-     - x 20 to 250
+     - x 110 to 290
      - output registers at the strobe pads
    * - ``rst_n``, ``rx_rst_n``, ``scan_en``
      - north
-     - x 280 to 480
+     - x 320 to 480
      - reset synchronizers and the scan enable pad
    * - ``core_clk``
      - north
-     - x 505 to 525
+     - x 601 to 621
      - clock trunk in the north channel
    * - ``scan_in``, ``scan_out``
      - north
-     - x 721 to 979
+     - x 855 to 1,161
      - scan pads on the east side
 
 West pins are on Metal3 and north pins on Metal4, with at least 2.4 um
@@ -293,14 +333,11 @@ Routing
 ~~~~~~~
 
 The banks block Metal1 to Metal4, and their supply pins fill Metal4, so no
-wire crosses a bank upright. A net that joins two channels, or a channel
-and the spine at another height, must run through the spine, and over a
-bank only Metal5 runs east and west. Global routing therefore uses the
-full capacity of every layer, without the usual reductions on Metal2 and
-Metal3. The placer does not know that such nets must turn through the
-spine, and it spills part of the lag array into the middle channels. About
-120 nets then still cross a bank in the global route, which ends with
-overflow there, and the detailed router has to find their detours.
+wire crosses a bank upright, and over a bank only Metal5 runs east and
+west. The fences and the mouth buffers keep every net that would cross a
+bank upright out of the netlist. Global routing reduces Metal2 by half, for
+pin access, and Metal3, Metal4 and Metal5 by a quarter or less, because the
+mouths need the horizontal layers.
 
 Power grid
 ----------

@@ -8,7 +8,7 @@ import odb
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CHIP_UTILIZATION_PCT = 52.0     # starting utilization of the chip's core
 UTILIZATION_TOLERANCE_PCT = 5.0
-BANK_CHANNEL_UM = 110.0
+BANK_CHANNEL_UM = 80.0
 BANK_BACK_GAP_UM = 10.0
 TOLERANCE_UM = 1.0
 PAD_REGISTER_UM = 500.0      # Manhattan, pad corner to register corner

@@ -173,6 +173,10 @@ estimate_parasitics -placement
 report_clock_latency -clocks [all_clocks] > $build/reports/cts_latency_before_repair.txt
 
 repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100 -sequence "unbuffer,sizedown,sizeup,swap,clone,split"
+}
 repair_timing -hold -hold_margin [setting cts_hold_margin]
 
 # LEGALIZE

@@ -40,6 +40,11 @@ global_route -end_incremental {*}$congestion -congestion_report_file $reports/gr
 if {[setting grt_repair_timing]} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin [setting grt_setup_margin] -repair_tns [setting grt_repair_tns] -max_passes [setting grt_repair_passes]
+    if {[remove_rebuffer_chains]} {
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin [setting grt_setup_margin] -repair_tns [setting grt_repair_tns] \
+            -max_passes [setting grt_repair_passes] -sequence "unbuffer,sizedown,sizeup,swap,clone,split"
+    }
     repair_timing -hold -hold_margin [setting cts_hold_margin]
     global_route -start_incremental
     detailed_placement

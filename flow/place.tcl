@@ -22,19 +22,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # repair_timing can string dozens of rebuffer cells along one side path
 # and then fail on it. Such chains are removed and the paths repaired
 # again without new buffers.
-set chain {}
-foreach inst [get_cells -quiet rebuffer*] {
-    set input [get_pins -of_objects $inst -filter "direction == input"]
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    set after_rebuffer [expr {[llength $driver] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $driver]]]}]
-    set before_rebuffer [expr {[llength $loads] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $loads]]]}]
-    if {$after_rebuffer || $before_rebuffer} { lappend chain [get_name $inst] }
-}
-puts "rebuffer chains hold [llength $chain] cells"
-if {[llength $chain]} {
-    remove_buffers {*}$chain
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizedown,sizeup,swap,clone,split"
 }

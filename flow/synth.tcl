@@ -33,7 +33,12 @@ foreach name [lsort -unique $macros] {
 # ELABORATION
 set blackboxes {}
 foreach name [setting blackboxes] { lappend blackboxes --blackboxed-module $name }
-read_slang -D SYNTHESIS --top $top --compat=vcs --ignore-assertions --threads 1 {*}$folders {*}$blackboxes {*}$files
+# Modules in keep_modules are elaborated apart, one per instance, so
+# that synthesis shares no logic between their instances and each cell
+# keeps its instance's name for the floorplan's fences.
+set kept [setting_or keep_modules {}]
+set hierarchy [expr {[llength $kept] ? "--best-effort-hierarchy" : ""}]
+read_slang -D SYNTHESIS --top $top --compat=vcs --ignore-assertions --threads 1 {*}$hierarchy {*}$folders {*}$blackboxes {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
@@ -48,6 +53,7 @@ foreach name [setting blackboxes] {
 # GENERIC SYNTHESIS
 # Carries map to a Kogge-Stone prefix network. The default ripple carry
 # costs 24-bit accumulators several nanoseconds at the slow corner.
+foreach name $kept { setattr -mod -set keep_hierarchy 1 $name* }
 synth -flatten -top $top -run :fine
 synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
@@ -75,6 +81,11 @@ close $handle
 abc -script [setting abc_script] -liberty $cell_lib {*}$dont_use_args -constr $constraints -D [setting clock_period_ps]
 
 splitnets
+foreach name $kept {
+    yosys rename -enumerate -pattern [string map {_ {}} $name]_cell_% $name*/c:*
+    setattr -mod -unset keep_hierarchy $name*
+}
+flatten
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X

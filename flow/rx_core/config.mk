@@ -3,13 +3,14 @@ top = rx_core
 rtl = lib rx
 blackboxes =
 abc_script = flow/abc_delay.script
+keep_modules = rx_fold_lane
 clock_period_ps = 7300
 
 # FLOORPLAN
-die = 0 0 1030.08 1610.28
+die = 0 0 1222.08 1493.10
 core_margin = 9.6
 macro_master = RM_IHPSG13_2P_256x32_c2_bm_bist
-bank_channel = 110
+bank_channel = 80
 bank_back_gap = 10
 macro_halo = 4.8
 min_routing_layer = Metal2
@@ -25,6 +26,8 @@ supply_pin_layer = TopMetal1
 
 # PLACEMENT
 place_density = 0.60
+channel_buffer = sg13g2_buf_4
+fence_free = ^(product_[iq]|energy)\[
 timing_driven = 1
 
 # SCAN CHAINS
@@ -45,24 +48,24 @@ cts_setup_margin = 0.05
 cts_hold_margin = 0.05
 
 # GLOBAL ROUTE
-grt_adjustments = Metal2 0 Metal3 0 Metal4 0 Metal5 0
-grt_iterations = 10
-grt_allow_congestion = 1
-grt_repair_timing = 0
+grt_adjustments = Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0
+grt_iterations = 100
+grt_allow_congestion = 0
+grt_repair_timing = 1
 grt_setup_margin = 0.05
-grt_repair_tns = 0
-grt_repair_passes = 3
-grt_antennas = 0
+grt_repair_tns = 100
+grt_repair_passes = 10000
+grt_antennas = 1
 antenna_diode = sg13g2_antennanp
 
 # DETAILED ROUTE
-route_iterations = 1
-route_antenna_rounds = 0
+route_iterations = 64
+route_antenna_rounds = 3
 
 # ECO
-eco_repair = 0
-eco_repair_tns = 0
-eco_repair_passes = 3
+eco_repair = 1
+eco_repair_tns = 100
+eco_repair_passes = 10000
 eco_setup_margin = 0.02
 eco_hold_margin = 0.02
 

@@ -77,14 +77,14 @@ proc span {side from to} {
     return [format "%s:%.2f-%.2f" $side $from $to]
 }
 
-set_io_pin_constraint -region [span left [expr {0.70 * $height}] [expr {0.97 * $height}]] \
+set_io_pin_constraint -region [span left [expr {0.58 * $height}] [expr {0.82 * $height}]] \
     -pin_names [get_ports {reg_write reg_read reg_addr* reg_wdata* reg_rdata*}]
-set_io_pin_constraint -region [span left [expr {0.32 * $height}] [expr {0.66 * $height}]] \
+set_io_pin_constraint -region [span left [expr {0.28 * $height}] [expr {0.54 * $height}]] \
     -pin_names [get_ports {result_* time_lost}]
-set_io_pin_constraint -region [span left [expr {0.16 * $height}] [expr {0.28 * $height}]] \
+set_io_pin_constraint -region [span left [expr {0.12 * $height}] [expr {0.24 * $height}]] \
     -pin_names [get_ports {beat_valid beat_data*}]
-set_io_pin_constraint -region [span top 20 250] -pin_names [get_ports {strobe_pd strobe_sfd}]
-set_io_pin_constraint -region [span top 280 480] -pin_names [get_ports {rst_n rx_rst_n scan_en}]
+set_io_pin_constraint -region [span top 110 290] -pin_names [get_ports {strobe_pd strobe_sfd}]
+set_io_pin_constraint -region [span top 320 480] -pin_names [get_ports {rst_n rx_rst_n scan_en}]
 set_io_pin_constraint -region [span top [expr {0.5 * $width - 10}] [expr {0.5 * $width + 10}]] -pin_names [get_ports core_clk]
 set_io_pin_constraint -region [span top [expr {0.70 * $width}] [expr {0.95 * $width}]] -pin_names [get_ports {scan_in* scan_out*}]
 place_pins -hor_layers [setting pin_layer_horizontal] -ver_layers [setting pin_layer_vertical] -min_distance 2.4

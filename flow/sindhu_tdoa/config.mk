@@ -6,7 +6,7 @@ abc_script = flow/abc_delay.script
 clock_period_ps = 7300
 
 # FLOORPLAN
-core = 1913.28 1689.66
+core = 2063.52 1572.48
 pad_gap = 35
 pad_depth = 180
 bond_depth = 70

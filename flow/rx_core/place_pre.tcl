@@ -1,0 +1,2 @@
+source flow/rx_core/procs.tcl
+add_lane_fences
