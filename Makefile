@@ -200,7 +200,8 @@ mutants:
 # views, which only a routed rx_core gives.
 EARLY_NETLIST := build/sindhu_tdoa/early/1_synth.v
 
-$(EARLY_NETLIST): build/sindhu_tdoa/1_synth.stamp
+$(eval $(call flow_stage,sindhu_tdoa,early/1_synth,,flow/synth.tcl flow/abc_delay.script $(call rtl_files,sindhu_tdoa),SYNTHESIS))
+$(EARLY_NETLIST): build/sindhu_tdoa/early/1_synth.stamp
 	mkdir -p $(dir $@)reports
 	CONFIG=flow/sindhu_tdoa/config.mk OUT=$@ OUT_DIR=$(dir $@) $(YOSYS) -l $(dir $@)synth.log -c flow/synth.tcl
 

@@ -106,7 +106,7 @@ Top level
      - Place
      - Reason
    * - ``u_rx_core``
-     - x 1,238.40 to 2,268.48 um, y 395.22 to 2,005.50 um, R0
+     - x 1,196.64 to 2,418.72 um, y 395.22 to 1,888.32 um, R0
      - flush with the core's east edge, centred with channels of 39.90 um
        below and 39.48 um above
    * - ``u_report_hi``
@@ -133,26 +133,27 @@ Every register that takes an input pad's signal or drives an output pad is
 fixed on the core's edge level with its pad before placement. The ADC word
 registers line the west and south edges, in the south channel for the
 south pads under the partition, and the strobe and interrupt registers sit
-in the north channel. Where a report SRAM covers the edge (the top four west pads), the
+in the north channel. Where a report SRAM covers the edge (the northernmost west pads), the
 register takes the nearest free row below it. The SPI pads' registers stay
 in the SPI block. The floorplan check holds every pad register within
 500 um of its pad.
 
-The top column is 883.20 um wide. The report SRAMs are 784.48 um wide and
-leave 98.30 um to the partition, which the placer keeps free of cells
-inside the 10 um keep-out. No region fences the top's units. Their places
+The top column is 841.44 um wide. The report SRAMs are 784.48 um wide and
+leave 56.54 um to the partition, which the placer keeps free of cells
+inside the 10 um keep-out. The partition's register bus pins lie below
+the SRAMs, so that this gap carries no bus. No region fences the top's units. Their places
 follow from the pads, the macros and the partition's pins.
 
 The strobe and interrupt pads (north 8 to 10) have their centres at
-x = 1,252, 1,360 and 1,468 um, which is 14 to 230 um into the partition.
-Its spine reaches x = 1,555.76 um. The partition's strobe pins sit under
+x = 1,324, 1,440 and 1,556 um, which is 127 to 359 um into the partition.
+Its spine reaches x = 1,706.00 um. The partition's strobe pins sit under
 the pads, so the strobe station inside the partition reaches the output
 registers at the pads across the 39 um north channel.
 
 The ``core_clk`` pad is north 17, next to the northeast corner, with its
-centre at x = 2,224 um. The clock trunk runs west along the north channel.
+centre at x = 2,368 um. The clock trunk runs west along the north channel.
 The partition's clock pin is in the middle of its north edge
-(x = 1,743 to 1,763 um), on the trunk's way to the top column, which keeps
+(x = 1,798 to 1,818 um), on the trunk's way to the top column, which keeps
 the partition's own tree short and symmetric.
 
 Partition

@@ -36,9 +36,13 @@ if {![setting eco_repair]} {
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+    # A level can limit setup repair to sizing (eco_setup_moves), because
+    # buffering needs a tree from the global routes, which failed on a
+    # routed partition net (RSZ-0074).
+    set moves [setting_or eco_setup_moves {}]
     global_route -start_incremental
     repair_timing -setup -setup_margin [setting eco_setup_margin] -repair_tns [setting eco_repair_tns] \
-        -max_passes [setting eco_repair_passes]
+        -max_passes [setting eco_repair_passes] {*}[expr {[llength $moves] ? [list -sequence $moves] : {}}]
     repair_timing -hold -hold_margin [setting eco_hold_margin]
     detailed_placement
     foreach inst $moved { $inst setPlacementStatus PLACED }

@@ -8,6 +8,7 @@ hook grt pre
 
 set reports $build/reports
 set diode [setting antenna_diode]
+file delete {*}[glob -nocomplain $reports/grt_congestion*.rpt]
 
 # LAYERS
 # Metal2 keeps most of its capacity for pin access, which is what slows

@@ -29,8 +29,26 @@ if {$stage eq "final"} {
     file copy -force $build/parasitics/$corner.spef $build/views/[setting top]_$corner.spef
 }
 
+# The abstract's obstructions end where the shapes end, which left the
+# core margins open to the top's router and its wires touching the
+# partition's own. They are widened to the whole block.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/[setting top].lef
+    set lef $build/views/[setting top].lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set start [string first "  OBS" $text]
+    set end [string first "  END" $text $start]
+    if {$start < 0 || $end < 0} { error "no obstructions in $lef" }
+    set obstructions [regsub -all -line {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} [string range $text $start $end] $outline]
+    set file [open $lef w]
+    puts -nonewline $file [string replace $text $start $end $obstructions]
+    close $file
     write_verilog $build/views/[setting top].v
 }
 

@@ -66,6 +66,7 @@ route_antenna_rounds = 3
 eco_repair = 1
 eco_repair_tns = 100
 eco_repair_passes = 10000
+eco_setup_moves = sizeup,swap
 eco_setup_margin = 0.02
 eco_hold_margin = 0.02
 

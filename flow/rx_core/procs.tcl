@@ -25,13 +25,15 @@ proc bank_channels {} {
 }
 
 # The zone of a point: a lane's channel, the spine (with the strips above
-# and below the stack, which reach it without crossing a bank), or a bank
+# and below the stack, which reach it without crossing a bank), or a bank.
+# A channel starts at its fence, a halo west of the banks.
 proc channel_zone {channels x y} {
     lassign [dict get $channels stack] stack_bottom stack_top
     if {$y < $stack_bottom || $y > $stack_top} { return spine }
+    set halo [expr {round([setting macro_halo] * [[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach lane {0 1 2 3} {
         lassign [dict get $channels $lane] x0 y0 x1 y1
-        if {$x < $x0} { return spine }
+        if {$x < $x0 - $halo} { return spine }
         if {$y >= $y0 && $y <= $y1} { return $lane }
     }
     return bank
