@@ -144,6 +144,11 @@ rx_core-abstract-early: build/rx_core/7_cts.odb
 rx_core-abstract: build/rx_core/12_views.done
 flow: rx_core-place rx_core-abstract sindhu_tdoa-place
 
+# Pictures of the routed levels for runs/
+.PHONY: images
+images: build/rx_core/final.odb build/sindhu_tdoa/final.odb
+	$(foreach level,$(LEVELS),klayout -zz -rd level=$(level) -r flow/routed_image.py &&) true
+
 # FLOW CHECKS
 # ci-flow runs the partition through placement and fails on unconstrained
 # endpoints, unmatched constraints, illegal macros or open supply pins, then

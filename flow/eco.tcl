@@ -9,6 +9,10 @@ hook eco pre
 set block [ord::get_db_block]
 set reports $build/reports
 set diode [setting antenna_diode]
+
+# Extraction drops the router's patches from the database, so a level
+# without ECO repair saves the routed database as it is, before extracting.
+if {![setting eco_repair]} { save_stage 10_eco }
 read_extracted_parasitics {slow fast}
 
 proc slacks {} {
@@ -86,4 +90,4 @@ report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 10 -
     -digits 3 > $reports/eco_hold_paths.txt
 
 hook eco post
-save_stage 10_eco
+if {[setting eco_repair]} { save_stage 10_eco }

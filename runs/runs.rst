@@ -129,3 +129,36 @@ that measures them has run.
      - see record
      - 
      - r30_first_signoff
+   * - partition outline, fences, mouths
+     - f1e8e7b
+     - ``rx_core``
+     - global route
+     - -0.632
+     - -4.265
+     - +0.050
+     - 0
+     - 
+     - 1,222.08 x 1,493.10 um, 74%
+     - r13_rx_outline_and_mouths
+   * - RTL freeze and outline
+     - b8e1459
+     - both
+     - scan replacement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um, 52.00%
+     - r14_rtl_freeze
+   * - partition routed
+     - b8e1459
+     - ``rx_core``
+     - GDS and views
+     - -1.033
+     - 
+     - +0.021
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 74%
+     - r15_rx_routed

@@ -63,10 +63,12 @@ route_iterations = 64
 route_antenna_rounds = 3
 
 # ECO
-eco_repair = 1
+# Repair on the routed partition is off. Sizing took setup from -1.03 to
+# -0.30 ns, but the ECO's detailed route then stopped on non-orthogonal
+# wires left by extraction (DRT-1010).
+eco_repair = 0
 eco_repair_tns = 100
 eco_repair_passes = 10000
-eco_setup_moves = sizeup,swap
 eco_setup_margin = 0.02
 eco_hold_margin = 0.02
 
