@@ -142,6 +142,6 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock tree"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_rx_core/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops and stitches the four chains after synthesis, each through a lockup latch into the partition's scan_in pin, which synthesis ties low; in function mode scan_en is low"

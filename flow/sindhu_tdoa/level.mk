@@ -17,10 +17,12 @@ $(CHIP)/final.gds: build/rx_core/final.gds
 
 # SEAL RING AND FILL
 # The stream-out writes the top with the partition, pads and SRAMs. The
-# seal ring, the kit's metal fill and our own Activ fill are then drawn in
+# seal ring, the metal fill and the Activ fill are then drawn in
 # the top cell, each step into a file of its own. The seal ring's PCell
 # lays its width along y, so the die's sides go to sealring.py swapped.
-$(eval $(call flow_stage,sindhu_tdoa,12_gds,11_finish,flow/sindhu_tdoa/fill.py,GDS))
+# The metal fill is our own, in tiles: the kit's filler ran out of memory
+# on the whole chip (47 GB).
+$(eval $(call flow_stage,sindhu_tdoa,12_gds,11_finish,flow/sindhu_tdoa/fill.py flow/sindhu_tdoa/metal_fill.py,GDS))
 
 $(CHIP)/12_gds.done: $(CHIP)/12_gds.stamp $(CHIP)/final.gds
 	mkdir -p $(CHIP)/gds $(CHIP)/logs
@@ -29,8 +31,8 @@ $(CHIP)/12_gds.done: $(CHIP)/12_gds.stamp $(CHIP)/final.gds
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(echo "$$2 / 1000" | bc -l) \
 	        -rd height=$$(echo "$$1 / 1000" | bc -l) -rd input=$(CHIP)/final.gds \
 	        -rd output=$(CHIP)/gds/sealed.gds 2>&1 | tee $(CHIP)/logs/12_seal.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP)/gds/metal_fill.gds -rd no_activ \
-	    $(CHIP)/gds/sealed.gds 2>&1 | tee $(CHIP)/logs/12_metal_fill.log
+	CONFIG=flow/sindhu_tdoa/config.mk klayout -zz -rd input=$(CHIP)/gds/sealed.gds \
+	    -rd output=$(CHIP)/gds/metal_fill.gds -r flow/sindhu_tdoa/metal_fill.py 2>&1 | tee $(CHIP)/logs/12_metal_fill.log
 	CONFIG=flow/sindhu_tdoa/config.mk klayout -zz -rd input=$(CHIP)/gds/metal_fill.gds \
 	    -rd output=$(CHIP)/gds/filled.gds -r flow/sindhu_tdoa/fill.py 2>&1 | tee $(CHIP)/logs/12_fill.log
 	mv $(CHIP)/gds/filled.gds $(CHIP)/final.gds
