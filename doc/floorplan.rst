@@ -446,13 +446,19 @@ GDS and the kit's pads and SRAMs. Three steps then draw in the top cell:
 
 * the kit's seal ring (``sealring.py``) on the die outline, within the
   70 um margin outside the bond pads;
-* the kit's metal fill (``filler.py`` with ``no_activ``) on Metal1 to
-  TopMetal2, which fills only inside the seal ring;
+* our metal fill (``flow/sindhu_tdoa/metal_fill.py``) on Metal1 to
+  TopMetal2 inside the seal ring, drawn in 200 um tiles with the squares,
+  bars and spacings of the metal filler rules. The kit's own metal filler
+  works on the whole die at once and ran out of memory (47 GB) on the chip
+  with the routed partition. The partition, the SRAMs and the pads are kept
+  out by their outlines, since their metal leaves no room for a 1 um
+  square;
 * our Activ fill (``flow/sindhu_tdoa/fill.py``): squares of 3.4 um at a
   5 um pitch, inside the seal ring and at least 1.5 um from the outline of
   every cell, because no device layer may lie over a cell.
 
-The partition's area is filled in its own GDS. We draw our own Activ
+The partition's area gets filler cells in its own GDS, and no metal fill
+yet. We draw our own Activ
 squares in place of the kit's Activ and GatPoly filler, which is slow on a
 die of this size, and GatPoly is left unfilled.
 

@@ -162,3 +162,25 @@ that measures them has run.
      - 0 router markers, 0 antenna violations
      - 74%
      - r15_rx_routed
+   * - chip on the routed partition, GDS, whole sign-off
+     - 932e8a0
+     - ``sindhu_tdoa``
+     - GDS, sign-off without DRC
+     - 0.000 (ECO), -1.204 flat
+     - 
+     - +0.007 (ECO); sign-off -0.129 (slow), -0.087 (fast)
+     - 0
+     - 0 router markers; DRC not finished
+     - 52.00%
+     - r16_chip_on_routed_partition
+   * - partition setup attempts
+     - 932e8a0 (copy)
+     - ``rx_core``
+     - detailed route, ECO
+     - -0.988 (lane copies), -0.300 (sizing ECO, not routed)
+     - -20.372 at global route (lane copies)
+     - 
+     - 0
+     - ECO route stuck at 26 markers
+     - 
+     - r17_rx_setup_attempts

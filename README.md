@@ -17,55 +17,64 @@ budgets, design review, verification plan), run records in `runs/`.
 ## Status
 
 The design is **not signed off**, and the first full pass (scan, clock
-trees, routing, GDS and whole sign-off at both levels) is **open**.
+trees, routing, GDS and whole sign-off at both levels) is **open**: both
+levels are routed with GDS, but neither whole `signoff run` had finished
+its DRC, and four of the project's own checks had not finished on the
+final netlists.
 
-- Closed: `rx_core` routes. Its outline is 1,222.08 x 1,493.10 um with a
-  499.76 um spine and 80 um channels; each lane is synthesized on its own
-  and fenced into its channel, and every net crosses a channel's mouth once
-  through a buffer (`runs/r13`). Global route has no overflow, detailed
-  route and its antenna rounds end clean, and the GDS and views are written
-  (`runs/r15`).
-- Closed: RTL freeze is declared on the RTL of a7d38b8 with the outline
-  derived at 52% (`runs/r14`): chip core 2,063.52 x 1,572.48 um, die
-  2,773.92 x 2,283.12 um.
-- Open: `rx_core` misses setup by 1.033 ns at the slow corner (paths from
-  `fold_set` into the lanes). A registered copy of `fold_set` in each lane
-  is the planned RTL change, with `runs/r15` as its reason. A sizing ECO
-  reached -0.30 ns, but its route stopped on DRT-1010, so ECO repair is off
-  at the partition.
-- Open: the chip has not yet been redone on the routed partition. A run on
-  the partition's clock-tree views reached detailed route and ECO, and its
-  fill step was killed (exit 137). The chip's sign-off figures in
-  `signoff/pending` are still those of the first partition's interim views
-  (`runs/r30`).
-- Open: the project's own checks (`doc/checks.rst`) have not been run on
-  the final netlists of both levels.
+- Closed: `rx_core` routes (outline 1,222.08 x 1,493.10 um, 499.76 um
+  spine, 80 um channels, fenced lanes, one mouth crossing a net;
+  `runs/r13`). Global route has no overflow, detailed route and its antenna
+  rounds end clean, and the GDS and views are written (`runs/r15`).
+- Closed: the chip is routed on the routed partition's views, with 0
+  router markers, its ECO, seal ring, metal and Activ fill and GDS
+  (`runs/r16`). The kit's metal filler ran out of memory on the chip; the
+  flow's own tiled metal fill replaces it.
+- Closed: RTL freeze on the RTL of a7d38b8, outline derived at 52%
+  (`runs/r14`): chip core 2,063.52 x 1,572.48 um, die 2,773.92 x
+  2,283.12 um.
+- Open: `rx_core` misses setup by 1.033 ns at the slow corner. Lane copies
+  of `fold_set` and `fold_add` (RTL) gave -0.988 ns and are not adopted; a
+  sizing ECO with extraction in a session of its own reached -0.30 ns, but
+  its detailed route did not converge (`runs/r17`). The cause found is
+  small cells driving long wires to the product and energy registers,
+  which sit outside the lane fences; the next step is in the flow.
+- Open: chip hold misses at the report SRAMs' data pins (-0.129 ns at
+  slow, -0.087 ns at fast, `runs/r16`) and one SRAM pin's slew.
+- Open: DRC at both levels (not finished), lvs at both levels (cells that
+  the check finds only in the GDS), equiv and rtl at the chip (the
+  partition's scan inputs; 137 undecided tracker registers).
+- Open: strobe-latency, scan-shift, clock-tree and ir-drop on the final
+  netlists had not finished; reset-xprop passes and flat-timing fails
+  (func slow setup -1.204 ns, hold -0.158 ns) on them (`runs/r16`).
 
-`rx_core`'s whole `signoff run` on its routed database passes lock, design,
-size, structure, bench, coverage, mutants, gatesim, crossings, equiv, rtl,
-placement, macros, grid, routing, antenna, power, ir, corners, parasitics,
-constrained, exceptions, sdc and clocks (routing, antenna, rtl and clocks
-were reported as failing only because their old pending rows named them,
-and those rows are now removed). It fails slack, electrical and lvs,
-which stand in `signoff/pending`, and its DRC had not finished when the run
-was stopped.
+`rx_core`'s whole `signoff run` on its routed database (932e8a0) passes
+lock, design, size, structure, placement, antenna, grid, crossings, macros,
+equiv, bench, parasitics, corners, exceptions, clocks, constrained, sdc,
+coverage, power, routing, ir, gatesim, mutants and rtl; slack, electrical
+and lvs are open, and DRC had not finished. The chip's run passes lock,
+design, size, placement, structure, grid, antenna, crossings, bench,
+parasitics, corners, constrained, macros, sdc, exceptions, power, coverage,
+ir, routing, gatesim, mutants and clocks (once its stale pending row is
+removed); electrical, slack, lvs, equiv and rtl are open, DRC and levels
+had not finished. Every miss stands in `signoff/pending`.
 
-Figures below come from runs at commits f1e8e7b to 46492ad
-(`runs/runs.rst`), unless a row names an earlier run.
+Figures below come from builds of commit 932e8a0 (the flow and RTL of this
+commit; `runs/runs.rst`), unless a row names an earlier run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` routed, extracted: -1.033 ns (placed -0.072, tree +0.059); chip 0.000 ns on the first partition's interim views | r15, r25 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners (interim views) | r30 |
-| Hold at fast corner | met | `rx_core` +0.021 ns routed; chip +0.035 ns functional, -0.004 ns shift (interim views) | r15, r30 |
-| Strobe latency | within 18 core cycles of the deciding sample | 15.1 cycles in the RTL bench, 14.31 cycles in the synthesized-netlist simulation over five word positions and eight clock phases | bench, checks |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` routed, extracted: -1.033 ns; chip (partition by its views) setup met at all corners; flat over both levels -1.204 ns | r15, r16 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners | r16 |
+| Hold at fast corner | met | `rx_core` +0.021 ns; chip -0.087 ns (report SRAM inputs); flat -0.107 ns | r15, r16 |
+| Strobe latency | within 18 core cycles of the deciding sample | 15.1 cycles in the RTL bench, 14.31 cycles in the synthesized-netlist simulation over five word positions and eight clock phases; final netlist not finished | bench, checks |
 | Frame cycles | under 12,000 | 8,252 (`FIGURE frame_cycles`, workload run) | bench |
 | Cells | about 33,000 | 41,235 at L = 8 (38,158 without buffers and ties), 16% over | r01 |
 | Starting utilization | 52% | 52.00% (core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um) | r14 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 3.359 ns, 0.784 ns (chip on interim views) | r25 |
-| ADC clock insertion | near 1.1 ns at the pad registers | 1.42 to 1.99 ns (interim views) | r25 |
-| Static IR drop | 3% per rail, 1.5% a level | `signoff` ir passes on the routed `rx_core`; chain check 1.09% VDD at placement | r15, checks |
-| Sign-off | SIGNOFF PASS at both levels | `rx_core`: 24 checks pass, slack, electrical and lvs fail, DRC not finished; chip not yet run on the routed partition | r15, r30 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | signoff clocks passes at the chip; own check over both levels not finished (earlier: 3.359 ns, 0.784 ns on interim views) | r16, r25 |
+| ADC clock insertion | near 1.1 ns at the pad registers | 1.42 to 1.99 ns (interim views); not measured again | r25 |
+| Static IR drop | 3% per rail, 1.5% a level | `signoff` ir passes at both levels | r16 |
+| Sign-off | SIGNOFF PASS at both levels | no verdict: both whole runs stopped in DRC; misses listed above | r16 |
 
 ## Tools
 
