@@ -55,8 +55,11 @@ Whole sign-off
 
 ``signoff run signoff/sindhu_tdoa.toml -j 8 --out build/signoff/sindhu_tdoa.full``
 and ``signoff run signoff/rx_core.toml -j 6 --out build/signoff/rx_core.full``
-on the databases and GDS of commit 932e8a0. Both runs were still in DRC
-when the session ended, so neither reached a verdict line.
+on the databases and GDS of commit 932e8a0. The partition's run ended
+with exit 137: the kernel killed its DRC decks (klayout, 18 to 32 GB
+each) while both levels' DRC ran at once beside the project's checks. The
+chip's run was still in DRC when the session ended. Neither reached a
+verdict line; one level's DRC at a time is the rule for the next run.
 
 ``rx_core`` (27 checks reported): lock, design, size, structure, placement,
 antenna, grid, crossings, macros, equiv, bench, parasitics, corners,

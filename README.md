@@ -41,7 +41,9 @@ final netlists.
   which sit outside the lane fences; the next step is in the flow.
 - Open: chip hold misses at the report SRAMs' data pins (-0.129 ns at
   slow, -0.087 ns at fast, `runs/r16`) and one SRAM pin's slew.
-- Open: DRC at both levels (not finished), lvs at both levels (cells that
+- Open: DRC at both levels (the partition's DRC decks were killed for
+  want of memory, 18 to 32 GB each, with both levels' DRC running at once;
+  the chip's had not finished), lvs at both levels (cells that
   the check finds only in the GDS), equiv and rtl at the chip (the
   partition's scan inputs; 137 undecided tracker registers).
 - Open: strobe-latency, scan-shift, clock-tree and ir-drop on the final
