@@ -3,6 +3,7 @@ open_stage 7_cts {slow fast}
 set ::clock_tree_built 1
 set ::scan_free 1
 read_constraints func
+set_repair_slew grt_max_slew
 set_layer_parasitics
 hook grt pre
 

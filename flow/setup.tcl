@@ -61,6 +61,19 @@ proc read_constraints {mode} {
     if {$failed} { return -options $options $result }
 }
 
+# A stage may repair to a tighter slew than the Liberty's limit (2.5 ns at
+# the slow corner), set by the level. A drive-1 cell that has no larger
+# size, such as xnor2_1, on a long wire then gets a buffer from
+# repair_design rather than an edge of over 1 ns that timing repair cannot
+# size away.
+proc set_repair_slew {key} {
+    set limit [setting_or $key ""]
+    if {$limit ne ""} {
+        set_max_transition $limit [current_design]
+        puts "repair slew limit $limit ns"
+    }
+}
+
 proc set_layer_parasitics {} {
     source $::platform/setRC.tcl
 }

@@ -52,6 +52,9 @@ grt_adjustments = Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0
 grt_iterations = 100
 grt_allow_congestion = 0
 grt_repair_timing = 1
+# The placement estimate misses long wires that drive-1 cells without a
+# larger size take to the lanes' product and energy registers (r15, r17)
+grt_max_slew = 0.6
 grt_setup_margin = 0.05
 grt_repair_tns = 100
 grt_repair_passes = 10000

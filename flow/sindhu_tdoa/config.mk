@@ -51,6 +51,8 @@ partition_delay_step = 0.15
 partition_delay_limit = 30
 shift_clock_repeat_um = 600
 late_sink_margin = 0.1
+far_sink_um = 300
+far_sink_buffer = sg13g2_buf_8
 
 # GLOBAL ROUTE
 grt_adjustments = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -75,9 +77,7 @@ eco_repair = 1
 eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
-eco_hold_margin = 0.02
-far_sink_um = 300
-far_sink_buffer = sg13g2_buf_8
+eco_hold_margin = 0.05
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

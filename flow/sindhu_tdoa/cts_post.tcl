@@ -1,3 +1,4 @@
+source flow/sindhu_tdoa/procs.tcl
 set block [ord::get_db_block]
 
 # CORE CLOCK INTO THE MUXES
@@ -80,6 +81,8 @@ foreach sink $sinks {
     }
 }
 puts "late core clock sinks moved to register leaves: $moved"
+estimate_parasitics -placement
+buffer_far_clock_sinks far_sink_buffer
 detailed_placement
 
 # PARTITION LATENCY

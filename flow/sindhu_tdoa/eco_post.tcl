@@ -1,3 +1,4 @@
+source flow/sindhu_tdoa/procs.tcl
 # LAST ROUND
 # The ECO's extraction drops the router's patches from the database. A
 # last round buffers far clock sinks and routes the changed nets again,
@@ -17,31 +18,9 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 global_route -start_incremental
 
-# Register leaves that reach sinks far from their buffer, as the lockup
-# latches at the partition's pins, get a buffer at those sinks, because the
-# long wire broke the clock slew limit.
-set far [expr {round([setting far_sink_um] * $dbu)}]
-set added 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
-    set origin [[$driver getInst] getLocation]
-    set pins {}
-    set x 0
-    set y 0
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set location [[$term getInst] getLocation]
-        if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) < $far} continue
-        lappend pins [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
-        incr x [lindex $location 0]
-        incr y [lindex $location 1]
-    }
-    if {![llength $pins]} continue
-    insert_buffer -buffer_cell [setting far_sink_buffer] -load_pins $pins \
-        -location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]] \
-        -buffer_name far_sink_buffer_[incr added]
-}
+# Far clock sinks were buffered after the clock tree (cts_post.tcl); any
+# that routing and repair left far from their leaf get a buffer here.
+set added [buffer_far_clock_sinks eco_far_sink_buffer]
 puts "eco last round: $added buffers at far clock sinks"
 
 detailed_placement

@@ -1,0 +1,132 @@
+Partition slew repair, wire estimate and the chip's far clock sinks
+===================================================================
+
+The build folder was empty at the start of this pass, so both levels were
+built again from commit 6136ec7 (``make rx_core-abstract THREADS=6``, then
+``THREADS=8 make sindhu_tdoa-final sindhu_tdoa-gds``). The partition came
+out with the figures of r15 and the chip with those of r16, stage for
+stage, so the flow repeats with pinned threads::
+
+    rx_core  placed setup WNS -0.072 ns; after the tree +0.059 ns;
+             global route -0.632 ns, overflow 0; routed, extracted -1.033 ns
+    chip     global route -0.533 ns; ECO before -0.173 / -0.112 ns,
+             after 0.000 / +0.007 ns (setup / hold)
+
+Partition: where the routed setup goes
+--------------------------------------
+
+The worst global-route path of r15 holds one gate that takes a whole
+nanosecond (``build/rx_core/reports/grt_setup_paths.txt``)::
+
+     1    0.099    1.278    1.023    4.568 ^ _34114_/Y (sg13g2_xnor2_1)
+
+The kit has no larger xnor2, so timing repair cannot size it, and the
+Liberty's slew limit (2.5074 ns at the slow corner) is far above 1.3 ns,
+so design repair leaves the wire alone.
+
+Attempt A: a 0.6 ns slew limit in every repair stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``set_max_transition 0.6`` on the design before placement, tree and global
+route repair. Placement -0.033 ns, tree +0.043 ns, but the first global
+route ended with overflow 93 (Metal3 21, Metal4 10, Metal5 62; GRT-0116),
+all in the channel mouths at x = 504 to 533 um, where the new buffer trees
+of the lanes' nets crowd in. Stopped at global route.
+
+Attempt B: the limit at global route only (adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``grt_max_slew = 0.6``: the limit is set only for the global route stage's
+repair, which then works on routed wire lengths::
+
+    [INFO RSZ-0034] Found 883 slew violations.
+    [INFO RSZ-0039] Resized 620 instances.
+    [INFO RSZ-0038] Inserted 646 buffers in 691 nets.
+    global route: overflow 0, setup WNS -0.129 ns, TNS -0.735 ns (slow), hold WNS -0.062 ns (fast)
+    before: setup WNS -0.893 ns, hold WNS 0.002 ns          (routed, extracted)
+    [INFO DRT-0199]   Number of violations = 0.
+
+Area went from 74% to 75% of the core. The routed worst path now runs
+from a lane's ``fold_landing_q`` through buffer chains into its energy
+register (``build/rx_core/reports/eco_setup_paths.txt``)::
+
+     8    0.167    0.534    0.533    3.041 ^ fanout16499/X (sg13g2_buf_2)
+     7    0.149    0.477    0.666    3.707 ^ place15642/X (sg13g2_buf_2)
+     1    0.093    0.870    0.720    9.176 v g_lane[2].u_lane.rxfoldlane_cell_660/Y (sg13g2_nand2_1)
+
+Diagnosis: global route read -0.129 ns and the extracted route -0.893 ns.
+On the routed partition, 600 nets of over 80 um, drawn at random, were
+timed once with the placement estimate and once with the extracted SPEF
+of the slow corner. The extracted wire capacitance is 1.23 times the
+estimate on average (median 1.21, 10th and 90th percentiles 0.96 and
+1.49). Routes are not the cause: two-pin nets over 50 um are 1.01 times
+their bounding box (median; 90th percentile 1.07), and the extraction
+gives 0.18 fF/um at nominal, against the platform's 0.17 fF/um, before
+sign-off scales it by 1.12 at the slow corner.
+
+Attempt C: the estimate scaled to the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With each corner's wire capacitance scaled (slow 1.23, typical 1.10, fast
+0.96) in every stage, on top of attempt B, the estimate of the routed
+database read -0.531 ns instead of +0.142 ns, so the flow saw the miss
+early. The repair could not close it: placement -0.757 ns, tree
+-1.020 ns, and global route ended with overflow 748 (Metal4 515) in the
+channel mouths. Stopped at global route; not adopted.
+
+What limits the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four attempts now (lane copies and a sizing ECO in r17, B and C here)
+agree: the lanes' product and energy sums need more than one 7.3 ns cycle
+once the wires of the 80 um channels and their mouths are counted, and
+buffering them crowds the mouths. Attempt B's -0.893 ns is the best
+routed figure. What is left is a pipeline stage between the lanes and the
+detector (an RTL change after freeze, with this record as its reason) or
+a wider floorplan; neither was made in this pass.
+
+Chip: hold at the report SRAMs
+------------------------------
+
+Sign-off's hold report at the fast corner (``timing/func/fast_1p32V_m40C/
+hold.rpt`` of the chip's run) shows the capture clock of
+``u_report_lo`` reaching the SRAM through a buffer that the flow's timing
+at the ECO did not have::
+
+     6   81.0350    0.0217    0.0667    1.1703 ^ clkbuf_leaf_192_core_clk_in_regs/X (sg13g2_buf_16)
+     1   72.5540    0.0313    0.0717    1.2420 ^ far_sink_buffer_412413/X (sg13g2_buf_8)
+                    0.0580    0.0156    1.2576 ^ u_host.u_report_queue.u_report_lo.u_macro/A_CLK
+                                       -0.0866   slack (VIOLATED)
+
+The ECO's last round buffered far clock sinks after hold was repaired, so
+the repair never saw the 0.087 ns. The far sinks are now buffered after
+the clock tree (``flow/sindhu_tdoa/cts_post.tcl``, procedure in
+``flow/sindhu_tdoa/procs.tcl``), before the partition balance and every
+hold repair, and the ECO's hold margin is 0.05 ns. A trial of this change
+on the old partition views added 4 buffers after the tree and gave::
+
+    ECO before: setup WNS -0.029 ns, hold WNS -0.099 ns
+    ECO after:  setup WNS 0.000 ns, hold WNS 0.042 ns, 150 nets rerouted
+
+That trial also showed the procedure counting its own buffers as far
+sinks at the ECO's last round (4 more buffers in front of the first 4);
+buffers are no longer counted as sinks.
+
+Sign-off checks that this pass settled
+--------------------------------------
+
+- ``lvs`` at the partition passed on the rebuilt r15 layout (11 items,
+  193 s), and so did its cell comparison at the chip: the cells that the
+  check found only in the GDS in r16 were gone once the GDS and database
+  came from one run. The chip's lvs then waits only for a passing
+  partition run on the same GDS.
+- ``drc`` at the partition passed on the rebuilt r15 GDS, run alone with
+  one job (1,997 s); density is not checked there.
+- ``equiv`` and ``rtl`` at the chip passed once ``[[inserted]]`` holds the
+  partition's ``scan_in`` pins at 0, as synthesis ties them: in function
+  mode the chip's ``scan_en`` is low and the partition reads no
+  ``scan_in``. ``rtl`` notes that 113 of 6,574 compare points (the
+  tracker multiplier's) rest on 20,000 random cycles, not on a proof.
+
+The figures of the whole runs on the adopted flow are in ``runs.rst`` and
+the README.
