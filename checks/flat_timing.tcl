@@ -69,12 +69,14 @@ proc arrivals {pins clock} {
 }
 
 # The registers that take a port's value: its net is followed through the
-# pad and any buffers up to the first pin named D.
+# pad and any buffers up to the first pin named D. Hold repair can put a
+# chain of delay cells there (nine cells from pad to register on the
+# chip of r18), so the search goes 16 cells deep.
 proc capture_registers {ports} {
     set found {}
     set nets {}
     foreach port $ports { lappend nets [get_nets [get_name $port]] }
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
         set next {}
         foreach pin [get_pins -of_objects $nets -filter "direction==input"] {
             set cell [get_full_name [get_cells -of_objects $pin]]

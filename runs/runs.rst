@@ -184,3 +184,47 @@ that measures them has run.
      - ECO route stuck at 26 markers
      - 
      - r17_rx_setup_attempts
+   * - rebuild of 6136ec7 (empty build folder)
+     - 6136ec7
+     - both
+     - GDS; partition lvs and drc
+     - -1.033 (``rx_core``); chip 0.000 (ECO)
+     - -0.632 at global route (``rx_core``)
+     - +0.021 (``rx_core``); chip +0.007 (ECO)
+     - 0
+     - ``rx_core`` drc and lvs pass
+     - 74%
+     - r18_slew_repair_and_far_sinks
+   * - repair slew 0.6 ns at every stage
+     - 6136ec7 (copy)
+     - ``rx_core``
+     - global route
+     - -0.033 (placement)
+     - 
+     - 
+     - 93
+     - 
+     - 
+     - r18_slew_repair_and_far_sinks
+   * - repair slew 0.6 ns at global route
+     - 1885e4a
+     - ``rx_core``
+     - GDS, views, whole sign-off
+     - -0.129 (global route), -0.893 (routed)
+     - -0.735 (global route)
+     - +0.002
+     - 0
+     - 0 router markers; drc passes
+     - 75%
+     - r18_slew_repair_and_far_sinks
+   * - wire capacitance scaled to the extraction
+     - 1885e4a (copy)
+     - ``rx_core``
+     - global route
+     - -0.757 (placement), -1.020 (tree)
+     - -7.144 (placement)
+     - 
+     - 748
+     - 
+     - 73%
+     - r18_slew_repair_and_far_sinks

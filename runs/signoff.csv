@@ -1,14 +1,28 @@
 name,figure,value
 rx_core,bench_frame_cycles,8252
-rx_core,cell_area_um2,534241
-rx_core,core_area_um2,1.60487e+06
-rx_core,die_area_um2,1.65872e+06
+rx_core,cell_area_um2,551628
+rx_core,core_area_um2,1.76874e+06
+rx_core,die_area_um2,1.82469e+06
 rx_core,excepted_endpoints,0
 rx_core,exceptions,2
-rx_core,hold_slack_ns,-1.57322
+rx_core,hold_slack_ns,0.00174
 rx_core,period_ns,7.3
-rx_core,power_mw,72.0661
-rx_core,setup_slack_ns,-4.6924
-rx_core,synth_cells,32912
-rx_core,timed_endpoints,22806
-rx_core,wire_length_um,2.40673e+06
+rx_core,power_mw,66.5595
+rx_core,setup_slack_ns,-0.893466
+rx_core,synth_cells,27873
+rx_core,timed_endpoints,22986
+rx_core,wire_length_um,2.23018e+06
+sindhu_tdoa,bench_frame_cycles,8252
+sindhu_tdoa,cell_area_um2,304259
+sindhu_tdoa,core_area_um2,3.24484e+06
+sindhu_tdoa,die_area_um2,6.33319e+06
+sindhu_tdoa,excepted_endpoints,5516
+sindhu_tdoa,exceptions,17
+sindhu_tdoa,hold_slack_ns,0.011414
+sindhu_tdoa,max_delays_ns,47.3
+sindhu_tdoa,period_ns,7.3
+sindhu_tdoa,power_mw,90.1061
+sindhu_tdoa,setup_slack_ns,0
+sindhu_tdoa,synth_cells,15830
+sindhu_tdoa,timed_endpoints,12432
+sindhu_tdoa,wire_length_um,1.07026e+06

@@ -16,67 +16,67 @@ budgets, design review, verification plan), run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and the first full pass (scan, clock
-trees, routing, GDS and whole sign-off at both levels) is **open**: both
-levels are routed with GDS, but neither whole `signoff run` had finished
-its DRC, and four of the project's own checks had not finished on the
-final netlists.
+The design is **not signed off**. The first full pass is complete: both
+levels are routed with GDS, a whole `signoff run` has been made at both
+levels in both modes with every miss listed in `signoff/pending`, the
+project's own checks have run on the final netlists, and RTL freeze is
+declared. What stays open is below and in `signoff/pending`.
 
 - Closed: `rx_core` routes (outline 1,222.08 x 1,493.10 um, 499.76 um
   spine, 80 um channels, fenced lanes, one mouth crossing a net;
-  `runs/r13`). Global route has no overflow, detailed route and its antenna
-  rounds end clean, and the GDS and views are written (`runs/r15`).
-- Closed: the chip is routed on the routed partition's views, with 0
-  router markers, its ECO, seal ring, metal and Activ fill and GDS
-  (`runs/r16`). The kit's metal filler ran out of memory on the chip; the
-  flow's own tiled metal fill replaces it.
+  `runs/r13`), with no global-route overflow, 0 router markers, GDS and
+  views (`runs/r15`). Its repair now works to a 0.6 ns slew at global
+  route, which took routed setup from -1.033 to -0.893 ns (`runs/r18`).
+- Closed: the chip is routed on the routed partition's views with 0 router
+  markers, ECO, seal ring, metal and Activ fill and GDS (`runs/r16`). Far
+  clock sinks are buffered after the tree, so hold repair sees them, and
+  the chip's setup, hold and electrical checks now pass (`runs/r18`).
 - Closed: RTL freeze on the RTL of a7d38b8, outline derived at 52%
   (`runs/r14`): chip core 2,063.52 x 1,572.48 um, die 2,773.92 x
   2,283.12 um.
-- Open: `rx_core` misses setup by 1.033 ns at the slow corner. Lane copies
-  of `fold_set` and `fold_add` (RTL) gave -0.988 ns and are not adopted; a
-  sizing ECO with extraction in a session of its own reached -0.30 ns, but
-  its detailed route did not converge (`runs/r17`). The cause found is
-  small cells driving long wires to the product and energy registers,
-  which sit outside the lane fences; the next step is in the flow.
-- Open: chip hold misses at the report SRAMs' data pins (-0.129 ns at
-  slow, -0.087 ns at fast, `runs/r16`) and one SRAM pin's slew.
-- Open: DRC at both levels (the partition's DRC decks were killed for
-  want of memory, 18 to 32 GB each, with both levels' DRC running at once;
-  the chip's had not finished), lvs at both levels (cells that
-  the check finds only in the GDS), equiv and rtl at the chip (the
-  partition's scan inputs; 137 undecided tracker registers).
-- Open: strobe-latency, scan-shift, clock-tree and ir-drop on the final
-  netlists had not finished; reset-xprop passes and flat-timing fails
-  (func slow setup -1.204 ns, hold -0.158 ns) on them (`runs/r16`).
+- Closed: whole sign-off at both levels (commit 1885e4a builds).
+  `rx_core`: SIGNOFF OPEN, 26 checks pass (lock, drc and lvs among them),
+  slack and electrical open. Chip: SIGNOFF OPEN, 28 checks pass (lock,
+  slack, electrical, lvs, equiv and rtl among them), drc and levels open.
+- Open: `rx_core` setup -0.893 ns at slow (lanes' fold registers into
+  their energy and product registers). Four attempts have missed it
+  (lane copies and a sizing ECO, `runs/r17`; slew repair, adopted, and
+  wire capacitance scaled to the extraction, `runs/r18`). What limits it
+  is one 7.3 ns cycle for the lane sums across the channels; a pipeline
+  stage or a wider floorplan is what is left.
+- Open: `rx_core` electrical: three lag clock-gate roots drive 16 sinks
+  (limit 8), and `scan_in[0]` and `scan_in[1]` reach their first scan
+  flop with no buffer.
+- Open: chip DRC, 10 rules of fill and density: global GatPoly, Metal1 and
+  Metal2 density, Metal1 to Metal5 coverage in 800 um windows (the
+  partition is a black box to the check and has no fill of its own), and
+  20 and 6 filler spacing markers on Metal2 and Metal3 from the tiled
+  metal fill. No GatPoly fill is drawn yet.
+- Open: the chip's `levels` check, until `rx_core` signs off.
+- Open, project checks on the final netlists (`runs/r18`): flat timing
+  over both levels (func slow setup -1.130 ns, hold -0.023 ns at fast),
+  clock tree (core insertion up to 3.570 ns against 3.5 ns, skew
+  1.012 ns against 0.6 ns, ADC registers 1.481 to 1.957 ns against near
+  1.1 ns) and IR drop at the chip top (1.59% VDD, 1.94% VSS against the
+  1.5% share). Scan shift (all four chains exact) and reset
+  x-propagation (0 unknown values) pass.
 
-`rx_core`'s whole `signoff run` on its routed database (932e8a0) passes
-lock, design, size, structure, placement, antenna, grid, crossings, macros,
-equiv, bench, parasitics, corners, exceptions, clocks, constrained, sdc,
-coverage, power, routing, ir, gatesim, mutants and rtl; slack, electrical
-and lvs are open, and DRC had not finished. The chip's run passes lock,
-design, size, placement, structure, grid, antenna, crossings, bench,
-parasitics, corners, constrained, macros, sdc, exceptions, power, coverage,
-ir, routing, gatesim, mutants and clocks (once its stale pending row is
-removed); electrical, slack, lvs, equiv and rtl are open, DRC and levels
-had not finished. Every miss stands in `signoff/pending`.
-
-Figures below come from builds of commit 932e8a0 (the flow and RTL of this
+Figures below come from builds of commit 1885e4a (the flow and RTL of this
 commit; `runs/runs.rst`), unless a row names an earlier run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` routed, extracted: -1.033 ns; chip (partition by its views) setup met at all corners; flat over both levels -1.204 ns | r15, r16 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners | r16 |
-| Hold at fast corner | met | `rx_core` +0.021 ns; chip -0.087 ns (report SRAM inputs); flat -0.107 ns | r15, r16 |
-| Strobe latency | within 18 core cycles of the deciding sample | 15.1 cycles in the RTL bench, 14.31 cycles in the synthesized-netlist simulation over five word positions and eight clock phases; final netlist not finished | bench, checks |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off -0.893 ns; chip (partition by its views) met at all corners; flat over both levels -1.130 ns | r18 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners | r18 |
+| Hold at fast corner | met | `rx_core` +0.002 ns; chip +0.011 ns; flat -0.023 ns | r18 |
+| Strobe latency | within 18 core cycles of the deciding sample | 15.1 cycles in the RTL bench, 14.31 cycles in the synthesized-netlist simulation over five word positions and eight clock phases; final netlist with SDF ran past its 1,500 s time-out in each of the eight phases (no figure) | bench, checks |
 | Frame cycles | under 12,000 | 8,252 (`FIGURE frame_cycles`, workload run) | bench |
-| Cells | about 33,000 | 41,235 at L = 8 (38,158 without buffers and ties), 16% over | r01 |
-| Starting utilization | 52% | 52.00% (core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um) | r14 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | signoff clocks passes at the chip; own check over both levels not finished (earlier: 3.359 ns, 0.784 ns on interim views) | r16, r25 |
-| ADC clock insertion | near 1.1 ns at the pad registers | 1.42 to 1.99 ns (interim views); not measured again | r25 |
-| Static IR drop | 3% per rail, 1.5% a level | `signoff` ir passes at both levels | r16 |
-| Sign-off | SIGNOFF PASS at both levels | no verdict: both whole runs stopped in DRC; misses listed above | r16 |
+| Cells | about 33,000 | 41,235 at L = 8 (38,158 without buffers and ties), 16% over; synthesized netlists of 1885e4a: 27,873 (`rx_core`) and 15,830 (chip top) | r01, r18 |
+| Starting utilization | 52% | 52.00% (core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um); routed chip 55.9%, `rx_core` 74.7% | r14, r18 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.558 to 3.570 ns, skew 1.012 ns (own check); signoff clocks passes at both levels | r18 |
+| ADC clock insertion | near 1.1 ns at the pad registers | 1.481 to 1.957 ns at the 30 ADC registers | r18 |
+| Static IR drop | 3% per rail, 1.5% a level | `signoff` ir passes at both levels; own check: `rx_core` 0.29% / 0.23%, chip top 1.59% / 1.94% (VDD / VSS), 1.85% / 1.94% from the pads | r18 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels | r18 |
 
 ## Tools
 
@@ -100,14 +100,10 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 
 ## Open
 
-- `rx_core` setup (-1.033 ns) and its electrical misses, the LVS cell
-  comparison (fill cells) and its DRC figure.
-- The chip redone on the routed partition's views, its whole sign-off, and
-  its clock skew over both levels and ADC clock insertion on that layout.
-- The ECO stage extracts parasitics in the session that saves the
-  database, which drops the router's patches; levels without ECO repair now
-  save first, and the chip's ECO with repair still has the problem.
-- The project's own checks on the final netlists of both levels.
+- `rx_core` setup (-0.893 ns) and its electrical misses; the chip's fill
+  and density rules; the clock-tree, IR-drop and flat-timing misses above.
+- The partition's ECO stays off (`eco_repair = 0`): a sizing ECO's
+  detailed route did not converge (`runs/r17`).
 - Mutation: mutant 104 survives and cannot change an output (reasoning,
   not a finished proof). A probe with another draw (`--seed 2`) catches
   27 of 30 and 18 of 20; its survivors 15, 27, 100 and 108 and `scan_en` in
@@ -115,3 +111,5 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 - The bench's eleven runs take 52 s inside `signoff` on a loaded machine,
   over the 40 s that keeps gate simulation and mutants quick.
 - The design is 16% above the planned 33,000 cells.
+- `rtl` at the chip rests on 20,000 random cycles, not a proof, for 113 of
+  6,574 compare points (the tracker multiplier).
