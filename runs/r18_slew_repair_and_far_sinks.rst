@@ -128,5 +128,86 @@ Sign-off checks that this pass settled
   ``scan_in``. ``rtl`` notes that 113 of 6,574 compare points (the
   tracker multiplier's) rest on 20,000 random cycles, not on a proof.
 
-The figures of the whole runs on the adopted flow are in ``runs.rst`` and
-the README.
+Whole sign-off on 1885e4a
+-------------------------
+
+``signoff run signoff/rx_core.toml -j 6 --record`` and then
+``signoff run signoff/sindhu_tdoa.toml -j 6 --record``, one level at a
+time, each with its DRC inside the run (no memory trouble this way).
+
+``rx_core``: SIGNOFF OPEN. 26 checks pass (lock, design, size, structure,
+placement, crossings, antenna, equiv, grid, bench, parasitics, corners,
+coverage, routing, power, macros, exceptions, clocks, constrained, sdc,
+lvs, ir, gatesim, rtl, drc, mutants); open::
+
+    fail setup/func/slow_1p08V_125C: -0.89347 ns (at least 0), g_lane[2].u_lane.fold_landing_q$_DFF_PN0_/Q to g_lane[2].u_lane.energy[15]$_DFF_PN0_/D; 90 of 7731 endpoints miss
+    fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_u_lag_array.g_lag[3].u_lag.lag_clock/X 16 (at most 8)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+
+The earlier capacitance miss on ``cir_write_data[12]`` is gone. The scan
+ports meet their first scan flop directly because the chains are stitched
+after placement buffered the ports; in this layout the slew repair put
+buffers on ``scan_in[2]`` and ``scan_in[3]`` only.
+
+Chip: SIGNOFF OPEN. 28 checks pass, lvs, equiv, rtl, slack and
+electrical among them (hold +0.011 ns); open are ``levels`` (the
+partition's run is OPEN) and ``drc``, whose ten items are all fill and
+density. The density deck read, over the whole die with the partition's
+layout in it::
+
+    GatPoly    Density % = 12.25%  [Min = 15.00%]
+    Metal1     Density % = 34.11%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 29.21%  [Min = 35.00%,  Max = 60.00%]
+    Activ 36.36%, Metal3 43.39%, Metal4 43.79%, Metal5 39.73%, TopMetal1 39.80%, TopMetal2 31.87% (within)
+
+and Metal1 to Metal5 fall under 25% in 2, 7, 4, 3 and 9 windows of
+800 um (MnFil.h). Causes found:
+
+- The metal fill keeps out of the partition, which has no fill of its
+  own, so its 1.82 mm2 carry only their routing. Global Metal2 needs about
+  0.37 mm2 more, which the top's free area cannot give.
+- No free area is left for Activ and GatPoly fill: the rows and the pad
+  ring leave 0.636 mm2 outside every cell outline, in slivers, and 0.026
+  mm2 once the 1.5 um keep-out is taken off. The fill cells in the rows
+  carry no poly, so GatPoly stays at 12.25%.
+- The 20 Metal2 and 6 Metal3 filler spacing markers (M2Fil.b, M3Fil.b,
+  0.42 um) lie between squares of two neighbouring free polygons of one
+  tile, for example (521.8, 1003.065; 522.8, 1004.065) and (522.765,
+  1004.365; 523.765, 1005.365): ``fill_region`` aligned each polygon on
+  its own. The metal fill now lays each tile's squares on one lattice.
+
+What is left for DRC: fill inside the partition (at its own level, so that
+its sign-off covers it) and room for front-end fill, such as rows left
+free of fill cells.
+
+Project checks on the final netlists
+------------------------------------
+
+``make check-NAME`` on the final netlists, with the SPEF of the two whole
+runs above:
+
+- scan-shift passes: chains of 1,408, 1,408, 1,407 and 1,407 stages, each
+  shifts exactly (44 s of simulation); its broken input fails it.
+- reset-xprop passes: 401 checks over 400 core cycles, 0 unknown values,
+  on the RTL and on the final chip netlist.
+- flat-timing fails: func slow setup -1.130 ns (TNS -45.4), hold -0.001 ns
+  at slow, -0.023 ns at fast (top ``beat_data`` into the partition's
+  ``beat_data_q``, and inside the lanes), shift fast -0.027 ns.
+- clock-tree fails: core_clk insertion 2.558 to 3.570 ns (limit 3.5 ns)
+  and skew 1.012 ns (limit 0.6 ns) over 5,171 registers of both levels;
+  adc_clk 1.481 to 1.957 ns at the 30 ADC registers (target near 1.1 ns).
+  Utilization: ``rx_core`` 74.7%, chip 55.9%. The check first stopped on
+  "no adc_insertion_min": hold repair had put a buffer and seven delay
+  cells between each ADC pad and its register, deeper than the six cells
+  its search followed; it now follows 16.
+- ir-drop fails: typical corner, activity 0.2, chip top 1.59% VDD and
+  1.94% VSS against its 1.5% share; ``rx_core`` 0.29% and 0.23%; from the
+  pads through the partition to a cell 1.85% and 1.94%, within 3%.
+- strobe-latency with the SDF of the flat slow session: each of the eight
+  phases ran past its 1,500 s time-out without printing a strobe, so the
+  check failed and gives no figure. The same netlist at zero delay plus
+  the strobe pad's rising delay from the slow Liberty (4.207 ns into
+  10 pF) passes: worst 14.31 core cycles (104.5 ns) against 18, strobe_pd
+  at sample 2919, phase 1 ps; every SFD word position 0 to 4 and both
+  strobes over eight ADC phases, 212 to 228 s a phase
+  (``make check-strobe-latency CHECK_SDF= CHECK_JOBS=8``).
