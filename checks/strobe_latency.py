@@ -83,7 +83,9 @@ def main():
     parser.add_argument("--limit", type=float, default=18.0, help="core cycles")
     parser.add_argument("--pad-slew", type=float, default=0.33, help="ns at the pad's input, for the Liberty lookup")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--seconds", type=int, default=1500, help="time-out of one phase")
+    # A phase of the final netlist with SDF took 1,989 to 2,120 s on eight
+    # cores side by side (runs/r18), past the earlier 1,500 s time-out
+    parser.add_argument("--seconds", type=int, default=3600, help="time-out of one phase")
     arguments = parser.parse_args()
 
     def body():

@@ -29,7 +29,10 @@ for cell in layout.each_cell():
         cell.clear()
 
 sources = [f"{pdk}/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
-names = {cell.name for cell in layout.each_cell()}
+# The design's own earlier GDS is never a source: read into this layout,
+# its cells would merge into the new top (seen in r18 as a second seal
+# ring and fill in the chip, and earlier as cells that only the GDS had).
+names = {cell.name for cell in layout.each_cell()} - {design}
 for name in sorted(names):
     for path in (f"{pdk}/libs.ref/sg13g2_sram/gds/{name}.gds", f"{pdk}/libs.ref/sg13g2_io/gds/{name}.gds",
                  f"{platform}/gds/{name}.gds", f"build/{name}/final.gds"):

@@ -174,7 +174,16 @@ and Metal1 to Metal5 fall under 25% in 2, 7, 4, 3 and 9 windows of
   0.42 um) lie between squares of two neighbouring free polygons of one
   tile, for example (521.8, 1003.065; 522.8, 1004.065) and (522.765,
   1004.365; 523.765, 1005.365): ``fill_region`` aligned each polygon on
-  its own. The metal fill now lays each tile's squares on one lattice.
+  its own. A trial that gave each tile's two ``fill_region`` passes one
+  origin at the tile's corner (commit b53221b) was run through the whole
+  chip sign-off, with far worse DRC: 7,873 Metal2 spacing markers and
+  Metal1 to Metal3 filler shapes under 1 um and over 5 um wide. That run
+  is void as a test of the origin: the GDS stage puts its filled result
+  in ``final.gds``, which is also its input, so the second run sealed and
+  filled a GDS that already held the first fill (a third run stopped on
+  two top cells in the seal ring script). The stage now streams the
+  database again before it seals and fills. The origin change is
+  reverted and was not tried again; the spacing markers stay open.
 
 What is left for DRC: fill inside the partition (at its own level, so that
 its sign-off covers it) and room for front-end fill, such as rows left
@@ -203,11 +212,13 @@ runs above:
 - ir-drop fails: typical corner, activity 0.2, chip top 1.59% VDD and
   1.94% VSS against its 1.5% share; ``rx_core`` 0.29% and 0.23%; from the
   pads through the partition to a cell 1.85% and 1.94%, within 3%.
-- strobe-latency with the SDF of the flat slow session: each of the eight
-  phases ran past its 1,500 s time-out without printing a strobe, so the
-  check failed and gives no figure. The same netlist at zero delay plus
-  the strobe pad's rising delay from the slow Liberty (4.207 ns into
-  10 pF) passes: worst 14.31 core cycles (104.5 ns) against 18, strobe_pd
-  at sample 2919, phase 1 ps; every SFD word position 0 to 4 and both
-  strobes over eight ADC phases, 212 to 228 s a phase
-  (``make check-strobe-latency CHECK_SDF= CHECK_JOBS=8``).
+- strobe-latency with the SDF of the flat slow session: the first try
+  failed, each of the eight phases running past its 1,500 s time-out. At
+  zero delay plus the strobe pad's rising delay from the slow Liberty
+  (4.207 ns into 10 pF) it passed: worst 14.31 core cycles (104.5 ns),
+  212 to 228 s a phase (``make check-strobe-latency CHECK_SDF=
+  CHECK_JOBS=8``). Run again with the SDF and a time-out of 5,400 s, each
+  phase took 1,989 to 2,120 s and the check passed: worst 13.72 core
+  cycles (100.2 ns) against 18, strobe_pd at sample 2919, phase 1 ps,
+  with every SFD word position 0 to 4 and both strobes over eight ADC
+  phases. The check's default time-out is now 3,600 s.

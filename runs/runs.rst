@@ -228,3 +228,14 @@ that measures them has run.
      - 
      - 73%
      - r18_slew_repair_and_far_sinks
+   * - chip on the partition of 1885e4a, whole sign-off of both levels
+     - 1885e4a (chip GDS of b53221b)
+     - both
+     - GDS, whole sign-off, project checks
+     - chip 0.000 (ECO), sign-off met; flat -1.130
+     - flat -45.444
+     - chip +0.011 (sign-off); flat -0.023 (fast)
+     - 0
+     - chip: fill and density rules only (r18)
+     - chip 55.9%, ``rx_core`` 74.7%
+     - r18_slew_repair_and_far_sinks, r18_worst_paths

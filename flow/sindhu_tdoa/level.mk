@@ -24,8 +24,12 @@ $(CHIP)/final.gds: build/rx_core/final.gds
 # on the whole chip (47 GB).
 $(eval $(call flow_stage,sindhu_tdoa,12_gds,11_finish,flow/sindhu_tdoa/fill.py flow/sindhu_tdoa/metal_fill.py,GDS))
 
+# The stage ends by putting the filled GDS in final.gds, so it first
+# streams the database again: a second run would otherwise seal and fill
+# its own output (seen in r18).
 $(CHIP)/12_gds.done: $(CHIP)/12_gds.stamp $(CHIP)/final.gds
 	mkdir -p $(CHIP)/gds $(CHIP)/logs
+	klayout -zz -rd level=sindhu_tdoa -r flow/stream.py 2>&1 | tee $(CHIP)/logs/11_stream.log
 	set -- $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;$$/\1 \2/p' $(CHIP)/final.def); \
 	    test $$# -eq 2 && \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(echo "$$2 / 1000" | bc -l) \

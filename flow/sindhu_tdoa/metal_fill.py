@@ -127,18 +127,13 @@ for name, number, small, large, spacing, keep_metal, keep_trans in LAYERS:
             free = pya.Region(own) - keep
             if free.is_empty():
                 continue
-            # Each pass lays its squares on one lattice from the tile's
-            # corner. Without a given origin, fill_region aligns each
-            # polygon of the free area on its own, and squares of two
-            # neighbouring polygons came 0.3 um apart (M2Fil.b, runs/r18).
-            origin = pya.Point(area.left, area.bottom)
             left = pya.Region()
             step = pya.Vector(large_box.width() + gap, 0), pya.Vector(0, large_box.height() + gap)
-            top.fill_region(free, large_cell.cell_index(), large_box, step[0], step[1], origin,
+            top.fill_region(free, large_cell.cell_index(), large_box, step[0], step[1], None,
                             left, pya.Vector(gap, gap), None)
             if small_cell is not None and not left.is_empty():
                 step = pya.Vector(small_box.width() + gap, 0), pya.Vector(0, small_box.height() + gap)
-                top.fill_region(left, small_cell.cell_index(), small_box, step[0], step[1], origin)
+                top.fill_region(left, small_cell.cell_index(), small_box, step[0], step[1], None)
             tiles += 1
     count = sum(1 for _ in top.each_inst()) - count_before
     print(f"{name} fill: {count} instances in {tiles} tiles, {time.time() - start:.0f} s", flush=True)

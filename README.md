@@ -58,10 +58,9 @@ declared. What stays open is below and in `signoff/pending`.
   clock tree (core insertion up to 3.570 ns against 3.5 ns, skew
   1.012 ns against 0.6 ns, ADC registers 1.481 to 1.957 ns against near
   1.1 ns) and IR drop at the chip top (1.59% VDD, 1.94% VSS against the
-  1.5% share); strobe latency with the SDF of the slow corner (each
-  phase ran past its time-out). Scan shift (all four chains exact), reset
-  x-propagation (0 unknown values) and strobe latency at zero delay plus
-  the pad's delay (14.31 cycles against 18) pass.
+  1.5% share). Scan shift (all four chains exact), reset x-propagation
+  (0 unknown values) and strobe latency (13.72 cycles against 18, with
+  the SDF of the slow corner) pass.
 
 Figures below come from builds of commit 1885e4a (the flow and RTL of this
 commit; `runs/runs.rst`), unless a row names an earlier run.
@@ -71,7 +70,7 @@ commit; `runs/runs.rst`), unless a row names an earlier run.
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off -0.893 ns; chip (partition by its views) met at all corners; flat over both levels -1.130 ns | r18 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners | r18 |
 | Hold at fast corner | met | `rx_core` +0.002 ns; chip +0.011 ns; flat -0.023 ns | r18 |
-| Strobe latency | within 18 core cycles of the deciding sample | 15.1 cycles in the RTL bench, 14.31 cycles in the synthesized-netlist simulation over five word positions and eight clock phases; final netlist at zero delay plus the pad's 4.207 ns: 14.31 cycles (104.5 ns) over the same sweep; with the SDF of the slow corner each phase ran past its 1,500 s time-out (no figure) | bench, checks |
+| Strobe latency | within 18 core cycles of the deciding sample | final netlist with the SDF of the slow corner: 13.72 cycles (100.2 ns) over five word positions and eight ADC phases; at zero delay plus the pad's 4.207 ns: 14.31 cycles; RTL bench 15.1 cycles | r18, bench |
 | Frame cycles | under 12,000 | 8,252 (`FIGURE frame_cycles`, workload run) | bench |
 | Cells | about 33,000 | 41,235 at L = 8 (38,158 without buffers and ties), 16% over; synthesized netlists of 1885e4a: 27,873 (`rx_core`) and 15,830 (chip top) | r01, r18 |
 | Starting utilization | 52% | 52.00% (core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um); routed chip 55.9%, `rx_core` 74.7% | r14, r18 |
