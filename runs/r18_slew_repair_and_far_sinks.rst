@@ -128,8 +128,19 @@ Sign-off checks that this pass settled
   ``scan_in``. ``rtl`` notes that 113 of 6,574 compare points (the
   tracker multiplier's) rest on 20,000 random cycles, not on a proof.
 
-Whole sign-off on 1885e4a
--------------------------
+Whole sign-off on 1885e4a and 988b7d4
+-------------------------------------
+
+The stream-out read the design's own earlier GDS whenever one was in the
+build folder (it looks up a GDS for every cell name, the top's too), and
+merged its cells into the new top: a rerun of the chip's GDS stage sealed
+and filled a GDS that already held a seal ring and fill, and the
+partition's GDS, streamed over an earlier one, held every cell twice in
+the same place. The stream-out now skips the design's own name, and the
+chip's GDS stage streams afresh, since it leaves its filled result in
+``final.gds`` (commit 988b7d4). Both GDS were streamed again and both
+whole runs repeated on them; the verdicts and items below are those of
+the repeated runs, which match the first ones item for item.
 
 ``signoff run signoff/rx_core.toml -j 6 --record`` and then
 ``signoff run signoff/sindhu_tdoa.toml -j 6 --record``, one level at a
@@ -149,6 +160,10 @@ ports meet their first scan flop directly because the chains are stitched
 after placement buffered the ports; in this layout the slew repair put
 buffers on ``scan_in[2]`` and ``scan_in[3]`` only.
 
+A chip run started while the partition's run was still going failed its
+lvs with "nothing shows that this macro is clean", since the partition's
+report was not yet written; the chip's run is made after the partition's.
+
 Chip: SIGNOFF OPEN. 28 checks pass, lvs, equiv, rtl, slack and
 electrical among them (hold +0.011 ns); open are ``levels`` (the
 partition's run is OPEN) and ``drc``, whose ten items are all fill and
@@ -166,10 +181,10 @@ and Metal1 to Metal5 fall under 25% in 2, 7, 4, 3 and 9 windows of
 - The metal fill keeps out of the partition, which has no fill of its
   own, so its 1.82 mm2 carry only their routing. Global Metal2 needs about
   0.37 mm2 more, which the top's free area cannot give.
-- No free area is left for Activ and GatPoly fill: the rows and the pad
-  ring leave 0.636 mm2 outside every cell outline, in slivers, and 0.026
-  mm2 once the 1.5 um keep-out is taken off. The fill cells in the rows
-  carry no poly, so GatPoly stays at 12.25%.
+- No GatPoly fill is drawn: the chip's front-end fill step draws Activ
+  squares only (18,307 squares in 0.571 mm2 of free area on the final
+  GDS), and the fill cells in the rows carry no poly, so GatPoly stays at
+  12.25%. About 0.17 mm2 of GatPoly filler would reach 15%.
 - The 20 Metal2 and 6 Metal3 filler spacing markers (M2Fil.b, M3Fil.b,
   0.42 um) lie between squares of two neighbouring free polygons of one
   tile, for example (521.8, 1003.065; 522.8, 1004.065) and (522.765,

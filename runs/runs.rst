@@ -229,7 +229,7 @@ that measures them has run.
      - 73%
      - r18_slew_repair_and_far_sinks
    * - chip on the partition of 1885e4a, whole sign-off of both levels
-     - 1885e4a (chip GDS of b53221b)
+     - 1885e4a (GDS and whole runs of 988b7d4)
      - both
      - GDS, whole sign-off, project checks
      - chip 0.000 (ECO), sign-off met; flat -1.130

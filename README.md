@@ -34,7 +34,7 @@ declared. What stays open is below and in `signoff/pending`.
 - Closed: RTL freeze on the RTL of a7d38b8, outline derived at 52%
   (`runs/r14`): chip core 2,063.52 x 1,572.48 um, die 2,773.92 x
   2,283.12 um.
-- Closed: whole sign-off at both levels (commit 1885e4a builds).
+- Closed: whole sign-off at both levels (commit 988b7d4 builds).
   `rx_core`: SIGNOFF OPEN, 26 checks pass (lock, drc and lvs among them),
   slack and electrical open. Chip: SIGNOFF OPEN, 28 checks pass (lock,
   slack, electrical, lvs, equiv and rtl among them), drc and levels open.
@@ -47,11 +47,11 @@ declared. What stays open is below and in `signoff/pending`.
 - Open: `rx_core` electrical: three lag clock-gate roots drive 16 sinks
   (limit 8), and `scan_in[0]` and `scan_in[1]` reach their first scan
   flop with no buffer.
-- Open: chip DRC, 10 rules of fill and density: global GatPoly, Metal1 and
-  Metal2 density, Metal1 to Metal5 coverage in 800 um windows (the
-  partition is a black box to the check and has no fill of its own), and
-  20 and 6 filler spacing markers on Metal2 and Metal3 from the tiled
-  metal fill. No GatPoly fill is drawn yet.
+- Open: chip DRC, 10 rules of fill and density: global GatPoly (12.25%
+  against 15%), Metal1 (34.11% against 35%) and Metal2 (29.21%)
+  density, Metal1 to Metal5 coverage in 800 um windows (the partition
+  has no fill of its own), and 20 and 6 filler spacing markers on Metal2
+  and Metal3 from the tiled metal fill. No GatPoly fill is drawn yet.
 - Open: the chip's `levels` check, until `rx_core` signs off.
 - Open, project checks on the final netlists (`runs/r18`): flat timing
   over both levels (func slow setup -1.130 ns, hold -0.023 ns at fast),
@@ -62,8 +62,9 @@ declared. What stays open is below and in `signoff/pending`.
   (0 unknown values) and strobe latency (13.72 cycles against 18, with
   the SDF of the slow corner) pass.
 
-Figures below come from builds of commit 1885e4a (the flow and RTL of this
-commit; `runs/runs.rst`), unless a row names an earlier run.
+Figures below come from builds of commit 988b7d4 (the flow and RTL of this
+commit, whose stages up to the ECO are those of 1885e4a; `runs/runs.rst`),
+unless a row names an earlier run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
