@@ -1,0 +1,70 @@
+# ==========================================================================
+# SIGN-OFF OF THE WHOLE DESIGN
+# ==========================================================================
+# make signoff rebuilds both levels to their sealed and filled GDS, runs a
+# whole sign-off at each level (the lock compared), runs every project
+# check on the final netlists and databases, and ends with one line per
+# level and per check in build/signoff/summary.txt. It fails unless every
+# line says PASS. The partition is built first, since the chip reads its
+# views. Its run then goes alongside the chip's flow, and the chip's run
+# waits for it, because the chip's levels and lvs checks read
+# the partition's report. SIGNOFF_RECORD=1 adds --record.
+
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_CHECK_JOBS ?= 8
+SIGNOFF_CHECKS = $(CHECKS) $(EXTRA_CHECKS)
+
+.PHONY: signoff signoff-levels signoff-checks
+
+# WHOLE RUN OF ONE LEVEL
+# The verdict file holds the run's last line. A run that ends without a
+# verdict line records the exit code instead.
+# signoff_level LEVEL
+define signoff_level
+build/signoff/$(1).verdict: FORCE
+	mkdir -p build/signoff/logs
+	rm -f $$@
+	$$(SIGNOFF) signoff/$(1).toml -j $$(SIGNOFF_THREADS) $$(SIGNOFF_FLAGS) --out build/signoff/$(1) \
+	    > build/signoff/logs/$(1).log 2>&1; status=$$$$?; \
+	verdict=$$$$(tail -1 build/signoff/logs/$(1).log | grep -o 'SIGNOFF [A-Z]*'); \
+	echo "$(1) $$$${verdict:-no verdict, exit $$$$status}" > $$@
+	cat $$@
+endef
+
+$(eval $(call signoff_level,rx_core))
+$(eval $(call signoff_level,sindhu_tdoa))
+
+build/signoff/rx_core.verdict: build/rx_core/final.gds build/rx_core/12_views.done
+build/signoff/sindhu_tdoa.verdict: build/sindhu_tdoa/12_gds.done build/signoff/rx_core.verdict
+
+signoff-levels: build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict
+
+# PROJECT CHECKS
+# Each check runs on its own, so that one failure leaves the rest to run
+signoff-checks:
+	mkdir -p build/checks/logs
+	rm -f build/checks/summary.txt
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory check-$$check CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) \
+	            > build/checks/logs/$$check.log 2>&1; then \
+	        verdict=PASS; \
+	    else \
+	        verdict=FAIL; \
+	    fi; \
+	    echo "check-$$check $$verdict: $$(grep -v '^make' build/checks/logs/$$check.log | tail -1 | cut -c1-160)" \
+	        | tee -a build/checks/summary.txt; \
+	done
+
+# SUMMARY
+signoff:
+	rm -f $(SIGNOFF_SUMMARY) build/signoff/*.verdict
+	$(MAKE) rx_core-final rx_core-abstract
+	$(MAKE) -j2 signoff-levels
+	$(MAKE) signoff-checks
+	mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')" \
+	    > $(SIGNOFF_SUMMARY)
+	cat build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict build/checks/summary.txt >> $(SIGNOFF_SUMMARY)
+	@echo; cat $(SIGNOFF_SUMMARY)
+	@! tail -n +2 $(SIGNOFF_SUMMARY) | grep -v -e '^[a-z_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null
