@@ -1,6 +1,4 @@
 # BUS PLAN
-# Tables of doc/bus_plan.rst from the routed databases and the sign-off
-# runs' slow-corner SPEF and timing reports in build/signoff/LEVEL.
 BUS_PLAN := build/bus_plan
 BUS_PLAN_THREADS ?= 4
 
