@@ -46,7 +46,8 @@ For every leg the script reports:
 
 * wire length per layer, summed over the routed segments of its nets;
 * Metal5 over SRAMs, the part of the Metal5 centre lines that lies inside
-  the outline of an SRAM macro of the same level;
+  the outline of an SRAM macro of the same level, and its share of the
+  leg's Metal5;
 * routed length over all bits, and reach, the largest Manhattan distance
   from a root driver to one of its loads;
 * the worst setup path through the leg's loads, or through its anchor
@@ -56,9 +57,10 @@ Timing uses the level's ``final.odb``, the SPEF of the slow corner from the
 sign-off run and the level's ``func.sdc``, read as sign-off reads them: the
 SPEF before and after the constraints, propagated clocks and on-chip
 variation. The path delay counts from the launching clock pin, or from the
-port for a partition input. Each slack is compared with sign-off's own
+port for a partition input. Each slack is compared with sign-off's
 slack at the same endpoint, and the run stops if ours is lower by more than
-1 ps. Top legs are timed against the partition's slow Liberty view and
+1 ps (or 0.1% of a slack above 1 ns, because the path report gives four
+digits). Top legs are timed against the partition's slow Liberty view and
 partition legs against the port budgets that ``constraints/rx_core/func.sdc``
 sets. The last leg of the strobe path is timed against the chip's output
 constraint at the pads.
@@ -68,7 +70,7 @@ timing report is missing, when an anchor matches nothing, when a leg has no
 routed net or no load, when a timing query returns no path, and when an
 endpoint is missing from sign-off's report. ``make bus-plan-fails`` runs the
 partition once with a leg pattern that matches no port and once without
-its SPEF, and passes only when both runs stop with their own message.
+its SPEF, and passes only when both runs stop with the expected message.
 
 Beat bus
 --------
@@ -219,10 +221,10 @@ Limits
 ------
 
 * Only setup at the slow corner is reported. Hold and the other corners
-  are in sign-off's own reports.
+  are in sign-off's reports.
 * The worst path of a leg is the worst through any of its loads, so it can
   end at any register that the leg feeds within its logic.
 * Where a bus register also starts a scan hop, its net carries the wire to
   the next flop's scan input, and that wire is counted in the leg.
 * The top's legs see the partition through its Liberty view. Flat timing
-  over both levels is a project check of its own.
+  over both levels is a separate project check.

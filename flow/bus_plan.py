@@ -34,11 +34,11 @@ LEGS = [
      ("macro_pins", r"^u_bank_[ab]3\.", r"^A_DIN\["), "back"),
 
     ("lag", "lag.words", "rx_core", "folded words from the lanes to the spine station",
-     ("nets", r"^proc_read_data\["), "forward"),
+     ("nets", r"^(g_lane\[\d+\]\.u_lane\.)?proc_read_data\["), "forward"),
     ("lag", "lag.station", "rx_core", "spine station to the lags and the first-path unit",
-     ("nets", r"^station_data\["), "forward"),
+     ("nets", r"^(u_lag_array\.)?station_data\["), "forward"),
     ("lag", "lag.taps", "rx_core", "scaled taps to the first-path unit and the lanes",
-     ("nets", r"^cir_write_data\["), "forward"),
+     ("nets", r"^(u_lag_array\.)?cir_write_data\["), "forward"),
 
     ("register", "register.top", "sindhu_tdoa", "register file to the partition's west pins",
      ("block_pins", r"^reg_(write|read|addr|wdata)\b"), "back"),
@@ -443,7 +443,8 @@ def time_leg(run, record, signoff, level_name):
     start, end = check["startpoint"], check["endpoint"]
     if end not in signoff:
         fail(f"leg {record['leg']}: sign-off's report has no endpoint {end}")
-    if slack < signoff[end] - 0.001:
+    # The JSON report gives four significant digits
+    if slack < signoff[end] - max(0.001, abs(signoff[end]) * 1e-3):
         fail(f"leg {record['leg']}: slack {slack:.4f} at {end} is below sign-off's {signoff[end]:.4f}")
 
     if "/" in start and "/" in end:
@@ -543,6 +544,10 @@ def stations(entries, lead=""):
     return lead + text if text else ""
 
 
+def share(over, metal5):
+    return f"{over:,.0f} ({100 * over / metal5:.1f}%)" if metal5 > 0 else f"{over:,.0f}"
+
+
 def repeaters(cells):
     if not cells:
         return "none"
@@ -583,13 +588,14 @@ def write_tables(output, inputs):
             label = f"{leg['label'][0].upper()}{leg['label'][1:]} (``{leg['level']}``)"
             plan.append([label, leg["bits"], source, sink, repeaters(leg["repeaters"]),
                          " / ".join(f"{layers[layer]:,.0f}" for layer in LAYERS[1:]),
-                         f"{leg['metal5_over_srams_um']:,.0f}", f"{leg['routed_um']:,.0f}", f"{leg['reach_um']:,.0f}"])
+                         share(leg["metal5_over_srams_um"], layers["Metal5"]),
+                         f"{leg['routed_um']:,.0f}", f"{leg['reach_um']:,.0f}"])
             paths.append([label, f"{timing['slack_ns']:.3f}", f"{timing['delay_ns']:.3f}",
                           f"``{timing['start']}``", f"``{timing['end']}``", timing["against"]])
         lines += [f".. bus {bus}", ""]
         lines += table(f"{title}: stations and wiring",
                        ["Leg", "Bits", "From", "To", "Repeaters", "Metal2 / 3 / 4 / 5 (um)",
-                        "Metal5 over SRAMs (um)", "Routed (um)", "Reach (um)"],
+                        "Metal5 over SRAMs (um, share)", "Routed (um)", "Reach (um)"],
                        plan, [10, 4, 20, 20, 14, 10, 6, 6, 6])
         lines += table(f"{title}: worst setup path at the slow corner",
                        ["Leg", "Slack (ns)", "Delay (ns)", "Startpoint", "Endpoint", "Timed against"],
