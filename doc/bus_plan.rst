@@ -5,9 +5,9 @@ The long buses of Sindhu-TDOA run from the top column across the
 partition's west and north edges, down the spine of ``rx_core`` and into
 the channels between its banks. Every chip-to-partition bus crosses the
 edge within one cycle, from a register on one side to a register on the
-other. Inside the partition a bus runs in the spine
-and in the channels and meets a bank only at its pins, which face the
-channel. No bus needs a wire over a bank.
+other. Inside the partition a bus runs in the spine and in the channels and
+meets a bank only at its pins, which face the channel. No bus needs a wire
+over a bank.
 
 The plan rests on these rules:
 
@@ -76,14 +76,13 @@ Beat bus
 --------
 
 The beat bus carries ``beat_data`` (24 bits) and ``beat_valid`` from the
-gearbox registers to the beat station at the partition's west edge, and
-from there down the spine to all four lanes. The gearbox was placed against
-the west edge level with the beat pins (y 179 to 358 um), so the top leg is
-about 0.1 mm long, and most of its repeaters are delay cells from hold
-repair. The spine leg reaches the farthest channel through the
-mouth buffers. Each lane folds its sample into its write data and product
-registers, which then write both bank sets through the lane write-back
-legs below.
+gearbox registers to the beat station at the partition's west edge, and from
+there down the spine to all four lanes. The gearbox was placed against the
+west edge level with the beat pins, so the top leg is about 0.1 mm long, and
+most of its repeaters are delay cells from hold repair. The spine leg
+reaches the farthest channel through the mouth buffers. Each lane folds its
+sample into its write data register, which writes both bank sets through the
+lane write-back legs below, and into its product registers for the detector.
 
 The worst path of the spine leg runs from the beat station through a
 lane's product logic into its product register. It misses by 0.254 ns at
@@ -102,8 +101,9 @@ data from port B of ``A_j`` and ``B_j`` into the read registers beside the
 banks, and 64 bits of write-back into port A of both banks. The write-back
 multiplexer takes the fold's write data register or the lag array's scaled
 tap (``cir_write_data``). Mirroring ``B_j`` under ``A_j`` puts both banks'
-pins on the channel, so every lane bus stays within about 80 um of its pins
-on Metal2 and Metal3 and needs no buffer. The read side holds the tightest
+pins on the channel, so no lane bus reaches farther than 80 um, mostly on
+Metal2 and Metal3. The reads need no repeater, and the write-back has only
+a few delay cells from hold repair. The read side holds the tightest
 paths of the lane buses, because the bank's access time takes most of the
 cycle.
 
@@ -122,8 +122,9 @@ the operand registers of every lag and the magnitude stage of the
 first-path unit, so its leg spreads over the lag array on Metal4 and
 Metal3. The scaled taps go from the lag array's write register to the
 first-path unit and back to all four lanes for the channel estimate's
-write-back. That leg has the most wire and the most repeaters of all. None of these paths stalls, and the spine station gives each
-pass a full cycle from the channels to the lags.
+write-back. That leg has the most wire and the most repeaters of all. None
+of these paths stalls, and the spine station gives each pass a full cycle
+from the channels to the lags.
 
 .. include:: bus_plan_tables.rst
    :start-after: .. bus lag
@@ -135,11 +136,11 @@ Register bus
 The register bus runs between the register file in the SPI block and the
 receiver registers of ``rx_core``. Its inputs (``reg_write``, ``reg_read``,
 ``reg_addr``, ``reg_wdata``) leave top registers and its read data leaves
-``rx_core``'s read data register for the SPI block's read register. The
-pins sit at y 866 to 1,224 um, level with the SPI block and below the
-report SRAMs, so the bus does not use the gap between the SRAMs and the
-partition. The top side is timed against the partition's slow view and the
-partition side against the budgets of 1.5 ns in and 2.0 ns out.
+``rx_core``'s read data register for the SPI block's read register. The pins
+sit level with the SPI block and below the report SRAMs, so the bus does not
+use the gap between the SRAMs and the partition. The top side is timed
+against the partition's slow view and the partition side against the budgets
+of 1.5 ns in and 2.0 ns out.
 
 .. include:: bus_plan_tables.rst
    :start-after: .. bus register
@@ -210,8 +211,9 @@ Metal5 over the banks
 The power grid takes a fifth of Metal5 over the banks and leaves the rest
 to signals, but the plan keeps every bus off the banks, so no leg has any
 Metal5 over an SRAM. The table gives the Metal5 that all signal nets of
-each level have over its SRAMs, and the number of nets that it belongs to. The spare Metal5 over the banks is therefore left for later
-changes.
+each level have over its SRAMs and the number of nets it belongs to. At r18
+that is one net in each level, and the Metal5 that the straps leave over
+the banks is spare.
 
 .. include:: bus_plan_tables.rst
    :start-after: .. bus metal5
