@@ -64,3 +64,8 @@ against = "pin"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 12000
+
+# Outline at 52% starting utilization: die 2,773.92 x 2,283.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 6333200
