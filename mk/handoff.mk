@@ -68,3 +68,30 @@ handoff-fails:
 	rm -rf $(HANDOFF_BROKEN)
 	@echo "the hand-off checks failed on every broken input, as they must"
 
+# ==========================================================================
+# PAD MAP
+# ==========================================================================
+# The pads of the routed chip against the pin table of the integration note
+# and the pad map note
+PAD_MAP_CHECK := $(PYROAD) checks/pad_map.py
+PAD_MAP_BROKEN := build/checks/pad_map
+
+.PHONY: check-pad-map check-pad-map-fails
+check-pad-map:
+	$(PAD_MAP_CHECK) --odb build/sindhu_tdoa/final.odb --table doc/integration.rst --pad-map doc/pad_map.rst
+
+# Three broken inputs: scan_in[0] and scan_in[1] swapped in the pin table,
+# a pin row that does not parse, and a missing database
+check-pad-map-fails:
+	mkdir -p $(PAD_MAP_BROKEN)
+	sed -e '/^[0-9]/{s/scan_in\[0\]/@@/g; s/scan_in\[1\]/scan_in[0]/g; s/@@/scan_in[1]/g}' \
+	    doc/integration.rst > $(PAD_MAP_BROKEN)/swapped.rst
+	! cmp -s doc/integration.rst $(PAD_MAP_BROKEN)/swapped.rst
+	sed -e 's/^19 /l9 /' doc/integration.rst > $(PAD_MAP_BROKEN)/unparsed.rst
+	! cmp -s doc/integration.rst $(PAD_MAP_BROKEN)/unparsed.rst
+	$(call expect_failure,$(PAD_MAP_CHECK) --table $(PAD_MAP_BROKEN)/swapped.rst,pad-map-swapped)
+	grep -q "^FAIL  pin [0-9]*: g_pad_scan_in\[[01]\].u_pad stated" build/checks/pad-map-swapped-fails.log
+	$(call expect_failure,$(PAD_MAP_CHECK) --table $(PAD_MAP_BROKEN)/unparsed.rst,pad-map-unparsed)
+	grep -q "^FAIL  .*:[0-9]* parses as a pin row" build/checks/pad-map-unparsed-fails.log
+	$(call expect_failure,$(PAD_MAP_CHECK) --odb $(PAD_MAP_BROKEN)/missing.odb,pad-map-missing)
+	grep -q "^FAIL  .*missing.odb exists" build/checks/pad-map-missing-fails.log
