@@ -6,8 +6,8 @@ the plan alone. Each review worked concrete cases through the plan and kept
 only faults shown with a failing case. The first round gave DR-1 to DR-11 and
 the plan was fixed before the RTL was written. The second round gave R2-1 to
 R2-5, and the specification was changed for each case that held. The tables
-name the bench run (``test=NAME``) or the flow run that covers each row;
-``runs/`` says which of them have been run and with what result.
+name the bench run (``test=NAME``) or the flow run planned for each row, and
+the last section gives the run or check that now covers it with its result.
 
 First round
 -----------
@@ -190,3 +190,125 @@ Notes that needed no change
   insertion to the pad registers stays near 1.1 ns.
 * The FIFO pointer round trip is about 53 ns, so the writer sees at most 6 of
   8 entries in use.
+
+Covering runs and results
+-------------------------
+
+The results below come from the whole sign-off runs of both levels and the
+project checks on the builds of commit 988b7d4 (record r18), whose RTL,
+testbench and cases are those of the RTL freeze. They will be brought up to
+date on the release commit.
+
+A bench result of pass means that the run passed in the RTL testbench at
+both levels (``bench``) and in gate simulation of the synthesized and final
+netlists from three random starts and from all ones (``gatesim``). Each run
+checks its reports against the model and every strobe against the 18-cycle
+bound. The mutation runs catch 100% of the chip's mutants and 93.3% of the
+partition's, so the bench does fail when the design is wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Finding
+     - Covering run or test
+     - Result (r18)
+   * - DR-1
+     - ``test=align`` and every other bench run. Strobe latency check on the
+       final netlist with the slow corner's SDF, eight ``adc_clk`` phases and
+       five word positions.
+     - Pass. Bench worst 14.74 cycles (``strobe_pd``) in ``test=align`` and
+       15.11 in ``test=queuefull``. Netlist 11.76 to 13.72 cycles (100.2 ns)
+       against 18.
+   * - DR-2
+     - ``test=long``: full-scale preambles of 64, 1,024 and 4,096 symbols,
+       then 8,300 symbols that saturate the fold in every lane, and a fold
+       whose peak tap clips at +32767.
+     - Pass. Sign-off coverage shows that no run reaches the negative clip
+       of the CIR scaling (``rtl/rx/rx_cir_scale.sv`` lines 15 and 16).
+   * - DR-3
+     - ``test=align``: SFD boundaries at all 16 lane and quarter-symbol
+       places, and a case in which a decision inside the lockout would raise
+       PD (checked when the case is generated).
+     - Pass. 25 strobes of each kind, 23 reports, and the two planned drops.
+   * - DR-4
+     - ``test=window``: PD on accumulator 0 in the last pass of an 8-pass
+       fold window.
+     - Pass.
+   * - DR-5
+     - ``test=spi`` (reads at several SCK phases, back-to-back report reads)
+       and ``test=csabort``, with every report read of every run.
+     - Pass. ``test=spi`` makes 1,214 SPI frames and 568 register reads.
+   * - DR-6
+     - ``test=rxreset``: reset and disable in mid-traffic, the FIFO filled by
+       bursts, receive-path resets with ``adc_clk`` stopped.
+     - Pass.
+   * - DR-7
+     - Scan shift check on the final netlists in shift mode with
+       ``spi_cs_n`` high, and its broken input.
+     - Pass. Chains of 1,408, 1,408, 1,407 and 1,407 stages shift exactly,
+       and the broken input fails the check.
+   * - DR-8
+     - ``test=chipreset`` and ``test=rxreset`` (access right after each
+       reset). Chip sign-off recovery and removal timing.
+     - Pass. ``spi_cs_n`` recovery +3.968 ns at the slow corner and removal
+       +0.281 ns at the fast corner.
+   * - DR-9
+     - ``test=queuefull``: 268 frames, reads stopped after the first eight.
+     - Pass. 268 reports drained in order.
+   * - DR-10
+     - Chip sign-off electrical and output timing, with the three pads
+       listed as board-facing pins.
+     - Pass. Load 10 pF within the 30 pF tables at every corner, output
+       setup +0.648 ns (``irq``), +1.775 ns and +1.936 ns (strobes) at the
+       slow corner.
+   * - DR-11
+     - Floorplan check of the chip on its placed database (CI runs the
+       partition's only, so we ran it for this table). Chip DRC with seal
+       ring and fill in sign-off.
+     - Margins 355.20 um (west, east) and 355.32 um (south, north) against
+       355 um: pass. DRC open on ten fill and density rules, none of them on
+       the seal ring, pads or bond pads.
+   * - R2-1
+     - ``test=align`` at all 16 places with both strobes on all five word
+       positions. Strobe latency check as for DR-1.
+     - Pass, figures as for DR-1.
+   * - R2-2
+     - ``test=nosfd``: a blink whose SFD is lost, then a blink from another
+       tag.
+     - Pass. Two PD strobes and one SFD strobe.
+   * - R2-3
+     - Every bench write raises ``spi_cs_n`` at the SCK fall after the last
+       rise. ``test=spi`` reads each write back, and ``test=csabort`` raises
+       chip select in mid-frame.
+     - Pass.
+   * - R2-4
+     - ``test=timelost``: tracker converged, receiver disabled for 137,000
+       core cycles, ``adc_clk`` paused without a reset.
+     - Pass.
+   * - R2-5
+     - ``test=align``: a blink that arrives while the other set is busy and
+       is dropped, and two blinks back to back with the lockout case above.
+     - Pass.
+
+The notes that needed no change have these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Note
+     - Covering run or check
+     - Result (r18)
+   * - Frame cycles at L = 8
+     - ``test=workload`` at the 12,000-cycle spacing
+     - 8,252 cycles for every frame
+   * - ADC capture hold
+     - Chip sign-off hold on ``adc_data``. Clock tree check for the
+       insertion at the ADC registers.
+     - Hold met, +2.156 ns at the fast corner. The insertion is 1.481 to
+       1.957 ns, not near 1.1 ns, which the clock tree check fails.
+   * - FIFO fill of 6 of 8 entries
+     - None. No run measures the fill level in normal traffic, and the
+       bursts of ``test=rxreset`` overflow the FIFO on purpose.
+     - Not covered.
