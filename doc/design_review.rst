@@ -204,7 +204,7 @@ both levels (``bench``) and in gate simulation of the synthesized and final
 netlists from three random starts and from all ones (``gatesim``). Each run
 checks its reports against the model and every strobe against the 18-cycle
 bound. The mutation runs catch 100% of the chip's mutants and 93.3% of the
-partition's, so the bench does fail when the design is wrong.
+partition's, which shows that the bench fails on a wrong design.
 
 .. list-table::
    :header-rows: 1

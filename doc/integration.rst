@@ -130,9 +130,9 @@ difference, on a row it cannot parse and on a missing database, and
 ``make check-pad-map-fails`` shows it failing on a table with two pads
 swapped, on a garbled row and without a database.
 
-We have no copy of the previous anchor's pinout in the repository, so the
-table has not been compared with the board's netlist. That comparison is
-left to the board team.
+The repository holds no copy of the previous anchor's pinout, and the table
+has not been compared with the board's netlist. That comparison is left to
+the board team.
 
 Supplies
 --------
@@ -172,7 +172,7 @@ current and the IOVDD and IOVSS rails were not analysed.
 Clocks
 ------
 
-The three clocks are asynchronous to each other, so the board needs no
+The three clocks are asynchronous to each other, and the board needs no
 phase relation between them. Each is timed at a 50% duty cycle.
 
 .. list-table::
@@ -186,7 +186,7 @@ phase relation between them. Each is timed at a 50% duty cycle.
    * - ``core_clk``
      - 55
      - board oscillator
-     - 137 MHz (7.3 ns); 25 MHz (40 ns) in scan shift
+     - 137 MHz (7.3 ns), and 25 MHz (40 ns) in scan shift
      - 0.2 ns, 50 ps
    * - ``adc_clk``
      - 19
@@ -199,8 +199,8 @@ phase relation between them. Each is timed at a 50% duty cycle.
      - 20 MHz (50 ns) at most
      - 1 ns, 50 ps
 
-The setup uncertainty is the margin that the constraints keep for jitter, so
-a board source with more period jitter than that must be timed again. In
+The setup uncertainty is the margin that the constraints keep for jitter. A
+board source with more period jitter than that must be timed again. In
 ``test_mode`` the ADC and SPI domains run on ``core_clk`` through clock
 muxes, and ``adc_clk`` and ``spi_sck`` are ignored.
 
@@ -223,7 +223,7 @@ bring the chip up in this order:
 two rising edges of ``adc_clk`` after the reset, and only the FIFO read side waits
 for that release, so a stopped ``adc_clk`` cannot hold the tracker or the
 queue in reset. After reset ``CONTROL`` is zero and the receiver stays
-disabled, which also holds the ADC domain in reset until the host enables it.
+disabled, which holds the ADC domain in reset until the host enables it.
 
 One ``rst_n`` pulse is enough in silicon. The testbench pulses it twice with
 ``adc_clk`` and ``spi_sck`` toggled, because simulation acts on an
@@ -269,9 +269,10 @@ fast corner, in function mode.
    * - ``spi_cs_n``
      - ``spi_sck`` rising
      - falls at least 30 ns before the first rise of a frame, timed as the
-       release of the frame logic
+       release of the frame logic (recovery and removal)
      -
-     - +3.968
+     - +25.686 at the shift registers, +3.968 at the MISO register, which
+       is clocked on the fall
      - +0.281
    * - ``spi_miso``
      - ``spi_sck`` rising
@@ -294,16 +295,16 @@ fast corner, in function mode.
 
 Notes for the board:
 
-* The ADC bus has only 24 ps of setup slack, so the 4.5 ns from the
-  ``adc_clk`` edge to settled data at the pins is a hard limit. It holds the
-  transceiver's clock to output and the board skew between ``adc_clk`` and
-  every data line. The hold side has 2.2 ns to spare.
+* The ADC bus has only 24 ps of setup slack. The 4.5 ns from the
+  ``adc_clk`` edge to settled data at the pins is therefore a hard limit,
+  which holds the transceiver's clock to output and the board skew between
+  ``adc_clk`` and every data line. The hold side has 2.2 ns to spare.
 * A mode 0 host changes MOSI on the SCK fall, 25 ns after the rise at 20 MHz,
   which is later than the 20 ns in the constraints. The 24.8 ns of setup
   slack covers it. MOSI may settle as late as 5.2 ns before the capturing
   rise at the slow corner.
-* The recovery slack of ``spi_cs_n`` leaves room down to 26 ns between its
-  fall and the first SCK rise at the slow corner.
+* The recovery slack of ``spi_cs_n`` leaves room down to 4.3 ns between its
+  fall and the first SCK rise at the slow corner (30 ns less 25.69 ns).
 * ``spi_miso`` was timed into 2 pF, and the 16 mA pad's Liberty limit is
   2.10 pF. A longer trace or a heavier host input is outside what was signed
   off and needs a buffer or a new check.
@@ -314,7 +315,7 @@ Notes for the board:
 Strobes and interrupt
 ---------------------
 
-``strobe_pd`` and ``strobe_sfd`` are high for exactly four core cycles
+``strobe_pd`` and ``strobe_sfd`` are high for four core cycles
 (29.2 ns at 137 MHz) after each preamble detect and each SFD detect. They
 are not synchronous to any board clock. The board must capture their rising
 edges asynchronously, for example on a timer capture input whose minimum
@@ -332,7 +333,7 @@ position alone.
 set and the queue holds a report, or while ``IRQ_ERROR_EN`` is set and an
 ``ERRORS`` bit is set. Once raised it stays high for at least four core
 cycles. The host clears it by reading reports until the queue is empty and by
-writing ones to the ``ERRORS`` bits, so a level-sensitive host input is the
+writing ones to the ``ERRORS`` bits. A level-sensitive host input is the
 right choice. All three outputs are low during and after reset.
 
 Scan and test mode
@@ -431,8 +432,8 @@ below are open in r18 and will change the hand-off when they close.
      - State
      - Effect on integration
    * - ``rx_core`` setup
-     - -0.893 ns at the slow corner (typical +2.254 ns, fast +2.956 ns);
-       flat over both levels -1.130 ns
+     - -0.893 ns at the slow corner (typical +2.254 ns, fast +2.956 ns),
+       and -1.130 ns flat over both levels
      - 137 MHz is not yet met at the slow corner
    * - Flat hold
      - -0.023 ns at the fast corner (top ``beat_data`` into the partition),
@@ -443,9 +444,9 @@ below are open in r18 and will change the hand-off when they close.
        and ``scan_in[1]`` meet their first scan flop with no buffer
      - none at the pins
    * - Clock tree
-     - ``core_clk`` insertion up to 3.570 ns (3.5 ns), skew 1.012 ns
-       (0.6 ns); ``adc_clk`` 1.481 to 1.957 ns at the ADC registers (near
-       1.1 ns)
+     - ``core_clk`` insertion up to 3.570 ns (limit 3.5 ns) and skew
+       1.012 ns (limit 0.6 ns). ``adc_clk`` reaches the ADC registers in
+       1.481 to 1.957 ns (target near 1.1 ns).
      - already inside the pin timing above
    * - IR drop, own check
      - chip top 1.59% on VDD and 1.94% on VSS against its 1.5% share; from
