@@ -220,9 +220,9 @@ bring the chip up in this order:
    runs.
 
 ``adc_clk`` need not run during reset. Its domain is released by the first
-two rising edges of ``adc_clk`` after the reset, and only the FIFO read side waits
-for that release, so a stopped ``adc_clk`` cannot hold the tracker or the
-queue in reset. After reset ``CONTROL`` is zero and the receiver stays
+two rising edges of ``adc_clk`` after the reset, and only the FIFO read side
+waits for that release. A stopped ``adc_clk`` therefore cannot hold the
+tracker or the queue in reset. After reset ``CONTROL`` is zero and the receiver stays
 disabled, which holds the ADC domain in reset until the host enables it.
 
 One ``rst_n`` pulse is enough in silicon. The testbench pulses it twice with
