@@ -95,3 +95,6 @@ check-pad-map-fails:
 	grep -q "^FAIL  .*:[0-9]* parses as a pin row" build/checks/pad-map-unparsed-fails.log
 	$(call expect_failure,$(PAD_MAP_CHECK) --odb $(PAD_MAP_BROKEN)/missing.odb,pad-map-missing)
 	grep -q "^FAIL  .*missing.odb exists" build/checks/pad-map-missing-fails.log
+
+# The pad map check runs with the project checks in make signoff
+EXTRA_CHECKS += pad-map
