@@ -25,6 +25,22 @@ add_pdn_ring -grid core -layers [list $ring_horizontal $ring_vertical] -widths 5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer $mesh_vertical -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer $mesh_horizontal -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+# VSS STRAP AT THE PARTITION
+# The mesh's VSS strap nearest the partition's west edge lands 2.7 um inside
+# the partition and is cut, so the top's rails along that edge ran 62 um
+# beyond the last VSS strap while VDD had one 24 um from their ends. One VSS
+# strap is added 18.6 um west of the partition, between the VDD strap and the
+# row ends.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [setting partition_master]} { set partition $inst }
+}
+set partition_west [expr {([[$partition getBBox] xMin] - [[$block getCoreArea] xMin]) / double($dbu)}]
+add_pdn_stripe -grid core -layer $mesh_vertical -width 2.2 -pitch 75.6 -offset [expr {$partition_west - 18.6}] \
+    -number_of_straps 1 -nets VSS -extend_to_core_ring
+
 add_pdn_connect -grid core -layers [list Metal1 $mesh_vertical]
 add_pdn_connect -grid core -layers [list $mesh_vertical $mesh_horizontal]
 
