@@ -82,5 +82,4 @@ check-ir-drop:
 	$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG)
 
 check-ir-drop-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) \
-	    --level-limit 0.05,ir-drop)
+	$(call expect_failure,$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) --broken,ir-drop)

@@ -44,11 +44,33 @@ if {$level eq "sindhu_tdoa"} {
     }
 }
 
+# KIT RESISTANCES
+# Every routing and cut layer must have the kit's value, because the
+# database still holds the flow's signal-wire estimates.
+set tech [ord::get_db_tech]
+set resistances $::env(RESISTANCES)
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} { continue }
+    if {![dict exists $resistances [$layer getName]]} {
+        error "the kit gives no resistance for [$layer getName]"
+    }
+    $layer setResistance [dict get $resistances [$layer getName]]
+}
+
 # DROP
 # The chip is fed at the supply pins of its bond pads and the partition at
-# its TopMetal1 supply pins, which are the block pins of each net.
+# its TopMetal1 supply pins, which are the block pins of each net. The broken
+# input keeps only the first pad pin of each rail.
 set supply $::env(SUPPLY)
 foreach net {VDD VSS} {
+    if {$::env(SOURCE_PADS) ne ""} {
+        set kept 0
+        foreach term [[$block findNet $net] getBTerms] {
+            foreach pin [$term getBPins] {
+                if {$kept} { odb::dbBPin_destroy $pin } else { set kept 1 }
+            }
+        }
+    }
     set pins 0
     foreach term [[$block findNet $net] getBTerms] { incr pins [llength [$term getBPins]] }
     puts $result "${net}_source_pins $pins"
