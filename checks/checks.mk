@@ -78,8 +78,13 @@ check-clock-tree-fails:
 	    --skew-limit 0.0,clock-tree)
 
 # IR DROP
+# CHECK_IR_RUNS names LEVEL=FOLDER pairs of sign-off runs whose parasitics
+# replace those of build/signoff/LEVEL
+CHECK_IR_RUNS ?=
+CHECK_IR_ARGS := $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(addprefix --signoff-run ,$(CHECK_IR_RUNS))
+
 check-ir-drop:
-	$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG)
+	$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_IR_ARGS)
 
 check-ir-drop-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) --broken,ir-drop)
+	$(call expect_failure,$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_IR_ARGS) --broken,ir-drop)
