@@ -103,14 +103,14 @@ Checks
        0.6 ns, or the ADC pad registers are not found
    * - ``ir-drop``
      - OpenROAD's ``analyze_power_grid`` on VDD and VSS of each database at
-       the typical corner (1.2 V). The partition is fed at its TopMetal1
-       supply pins. The chip is fed at its bond pads, the partition draws the
-       power of its own run, and the pads draw none. The chain drop is the
-       chip's drop at the partition pins plus the partition's own.
-     - both databases, typical SPEF, Liberty, ``func.sdc``, the workload's
-       VCD when given
-     - a level drops more than 1.5% of the supply, or the chain from the pads
-       to a cell more than 3%, on either rail
+       the typical corner (1.2 V), with the layer resistances of the kit's
+       technology LEF. The partition is fed at its TopMetal1 supply pins. The
+       chip is fed at the supply pins of its bond pads, the partition draws
+       the power of its own solution, and the pads draw none.
+     - both databases, typical SPEF, Liberty, ``func.sdc``, the kit's
+       technology LEF, the workload's VCD when given
+     - the chain from the pads to a cell of either level drops more than 3%
+       of the supply on either rail
 
 Notes on the simulations
 ------------------------
@@ -152,6 +152,92 @@ from the partition. A flop on the falling edge shares a stage with the flop
 before it, and lockup latches add none, so the expected delay is the
 chip's ``stages``.
 
+IR drop
+-------
+
+The supply budget is 3% of 1.2 V (36 mV) on each rail from a bond pad to a
+cell, and sign-off gives each level half of it. Sign-off's ``ir`` check
+judges each level against its 1.5% from the level's own feed points, so it
+never adds the two. Our check measures the whole chain instead:
+
+* a top cell sees the chip's drop at its own terminal;
+* a partition cell sees the chip's drop at the partition's terminal plus the
+  partition's worst drop from its own TopMetal1 pins.
+
+The chain is the larger of the two on each rail. The worst drop inside each
+level is printed next to it for information only. The chip's solution gives
+``u_rx_core`` a single terminal, which is joined to all of the partition's
+pin shapes and draws its whole power, so the figure at the pins is the
+voltage of that node.
+
+The check and sign-off solve the same grid from the same feed points, the 7
+VDD and 7 VSS TopMetal2 pin shapes on the bond pads, at the typical corner.
+They differ in the current and in what they judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ir-drop``
+     - Sign-off ``ir``
+   * - Current
+     - activity 0.2 on every net and input, 153.9 mW in the grid
+       (``rx_core`` 109.0 mW, top cells and SRAMs 44.9 mW)
+     - the workload (``test=workload``), 90.0 mW in the grid (``rx_core``
+       66.56 mW from its own run, SRAMs nearly idle)
+   * - Resistances
+     - the kit's technology LEF
+     - the kit's technology LEF
+   * - Level figure
+     - worst terminal of the database, partition terminal included
+     - the same
+   * - Judged
+     - the chain, at most 3%
+     - each level, at most 1.5%
+
+Until r28 the check took the layer resistances stored in the database.
+The flow's ``set_layer_rc`` leaves its estimates for signal wires there,
+which give Metal1 1.367 ohm per square against the kit's 0.135 and every
+via a tenth of the kit's resistance (Via1 2 ohm against 20). The Metal1
+rails then dominated, and the chip's worst VSS terminal was
+``clkbuf_5_7_0_core_clk_in_regs``, at the end of a row along the
+partition's west edge with no VSS strap within 62 um. With the kit's
+resistances the worst terminal on both rails is the partition's, as in
+sign-off, and VDD is the worse rail. On the final database of r18 the chip
+figures were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Solution
+     - Resistances
+     - Current
+     - VDD
+     - VSS
+   * - ``ir-drop`` before r28
+     - database
+     - activity 0.2
+     - 1.59% (a tracker flop)
+     - 1.94% (``clkbuf_5_7_0_core_clk_in_regs``)
+   * - ``ir-drop`` from r28
+     - kit
+     - activity 0.2
+     - 2.09% (``u_rx_core``)
+     - 1.59% (``u_rx_core``)
+   * - sign-off ``ir``, whole run of r18
+     - kit
+     - workload
+     - 1.25% (``u_rx_core``)
+     - 0.95% (``u_rx_core``)
+
+With the same resistances the VDD figures differ by a factor of 1.67, close
+to the ratio of the power in the grid (1.71), so the current accounts for
+the rest.
+
+The parasitics of a level come from ``build/signoff/<level>``.
+``CHECK_IR_RUNS`` takes them from another sign-off run's folder instead
+(for example ``CHECK_IR_RUNS=sindhu_tdoa=build/signoff/chip_ir``).
+
 Broken inputs
 -------------
 
@@ -173,7 +259,7 @@ Broken inputs
    * - ``check-clock-tree-fails``
      - skew limit tightened to 0
    * - ``check-ir-drop-fails``
-     - level limit tightened to 0.05%
+     - each chip rail fed from its first supply pad only (``--broken``)
 
 Status
 ------
@@ -205,8 +291,9 @@ which shows that it measures and how far the design is from its limit.
      - fail, insertion 1.42 to 2.52 ns, skew 1.10 ns, ADC pad registers
        1.15 to 1.19 ns
    * - ``ir-drop``
-     - ``6_chains`` at activity 0.2
-     - pass, chain 1.09% on VDD, chip 1.06%, partition 0.12%
+     - ``final`` of r28 at activity 0.2
+     - pass, chain 2.18% on VDD and 1.66% on VSS (chip 2.09% and 1.58%,
+       partition 0.09% and 0.08%)
 
 The SDF path of ``strobe-latency`` has not been run, because no routed
 netlist exists to write the SDF from.

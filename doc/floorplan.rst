@@ -360,8 +360,24 @@ Metal5 straps as the banks do. The pads' ``vdd``, ``vss``, ``iovdd`` and
 ``iovss`` pins join VDD, VSS, IOVDD and IOVSS by global connection and by
 abutment through the ring.
 
-The static drop limit is 1.5% of the supply in each level. The drop has not
-been analysed yet.
+The mesh's VSS strap nearest the partition's west edge would lie 2.7 um
+inside the partition and is cut with the others over it. The top's rows end
+10 um from the partition, at x = 1,186.56 um, and their VDD rails reach a
+strap at x = 1,162.6 um, but their VSS rails ran 62 um to the last VSS
+strap at x = 1,124.8 um. One more VSS strap on TopMetal1 is placed 18.6 um
+west of the partition, at x = 1,178.04 um, between that VDD strap and the
+row ends.
+
+The TopMetal2 VDD strap at y = 406.3 um overlaps the south ends of the
+partition's TopMetal1 pins by only 1.48 um, so the grid places no via there
+(PDN-0110, 31 places). The partition is still fed through every other
+TopMetal2 strap that crosses it.
+
+The static drop budget is 3% of the supply (36 mV) on each rail, from a
+bond pad to a cell of either level. Sign-off gives each level 1.5% of it,
+and our ``ir-drop`` check judges the whole chain (Project checks, IR drop).
+On the chip of r28 at activity 0.2 the chain is 2.18% on VDD and 1.66% on
+VSS, and sign-off's chip drops on the workload are 1.25% and 0.94%.
 
 Routing layers
 --------------

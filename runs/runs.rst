@@ -239,3 +239,14 @@ that measures them has run.
      - chip: fill and density rules only (r18)
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
+   * - VSS strap at the partition's west edge, check on the pad-to-cell chain
+     - 34514de
+     - ``sindhu_tdoa``
+     - final database, sign-off ``ir`` and ``timing``, ``ir-drop``
+     - -0.015 (sign-off, func slow)
+     - -0.015
+     - +0.043 (sign-off)
+     - 0
+     - not run
+     - 
+     - r28_ir_chain
