@@ -88,7 +88,8 @@ module rx_core #(
   logic        window_end;
   logic [1:0]  window_accumulator;
   logic        fold_write;
-  logic        fold_add;
+  logic        fold_add_next;
+  logic        fold_set_next;
   logic        proc_set;
   logic        proc_start;
   logic        pd_timeout;
@@ -117,8 +118,9 @@ module rx_core #(
     .window_end         (window_end),
     .window_accumulator (window_accumulator),
     .fold_write         (fold_write),
-    .fold_add           (fold_add),
+    .fold_add_next      (fold_add_next),
     .fold_set           (fold_set),
+    .fold_set_next      (fold_set_next),
     .proc_set           (proc_set),
     .proc_start         (proc_start),
     .pd_timeout         (pd_timeout),
@@ -174,8 +176,9 @@ module rx_core #(
       .beat_valid        (beat_valid_q),
       .sample            (beat_data_q[6*lane +: 6]),
       .fold_write        (fold_write),
-      .fold_add          (fold_add),
+      .fold_add_next     (fold_add_next),
       .fold_set          (fold_set),
+      .fold_set_next     (fold_set_next),
       .grid_index        (grid_index),
       .read_index        (read_index),
       .proc_set          (proc_set),

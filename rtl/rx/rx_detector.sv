@@ -21,20 +21,31 @@ module rx_detector (
   output logic        strobe_sfd
 );
 
-  // BEAT MARKERS ALONG THE LANE STAGE
+  // BEAT MARKERS ALONG THE LANE STAGES
+  // The lanes register the history word and then the products, so the markers
+  // of a beat take two stages to meet its products.
+  logic       term_valid_q;
+  logic       term_end_q;
+  logic [1:0] term_accumulator_q;
   logic       lane_valid_q;
   logic       lane_end_q;
   logic [1:0] lane_accumulator_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      term_valid_q <= 1'b0;
+      term_end_q <= 1'b0;
+      term_accumulator_q <= 2'd0;
       lane_valid_q <= 1'b0;
       lane_end_q <= 1'b0;
       lane_accumulator_q <= 2'd0;
     end else begin
-      lane_valid_q <= beat_valid;
-      lane_end_q <= beat_valid && window_end;
-      lane_accumulator_q <= window_accumulator;
+      term_valid_q <= beat_valid;
+      term_end_q <= beat_valid && window_end;
+      term_accumulator_q <= window_accumulator;
+      lane_valid_q <= term_valid_q;
+      lane_end_q <= term_end_q;
+      lane_accumulator_q <= term_accumulator_q;
     end
   end
 

@@ -6,8 +6,9 @@ module rx_fold_lane (
   input  logic        beat_valid,
   input  logic [5:0]  sample,
   input  logic        fold_write,
-  input  logic        fold_add,
+  input  logic        fold_add_next,
   input  logic        fold_set,
+  input  logic        fold_set_next,
   input  logic [6:0]  grid_index,
   input  logic [6:0]  read_index,
   input  logic        proc_set,
@@ -39,24 +40,81 @@ module rx_fold_lane (
   // lands two edges later. If the station was empty in the previous cycle, the
   // landing for beat k+1 has already replaced the read register, so the word for
   // beat k sits in the hold register instead.
-  logic        valid_last_q;
-  logic        fold_landing_q;
   logic [31:0] read_a_q;
   logic [31:0] read_b_q;
   logic [31:0] hold_q;
   logic [31:0] fold_read_data;
   logic [31:0] history_raw;
-  logic [15:0] history_i;
-  logic [15:0] history_q;
+  logic [31:0] history_word;
 
-  assign fold_read_data = fold_set ? read_b_q : read_a_q;
-  assign history_raw = valid_last_q ? fold_read_data : hold_q;
-  assign history_i = fold_add ? history_raw[15:0] : 16'd0;
-  assign history_q = fold_add ? history_raw[31:16] : 16'd0;
+  // FOLD CONTROL COPIES
+  // Each byte of the history word has its own copy of the landing flag, the
+  // fold set and the add mode, so that no select wire spans the channel. The
+  // copies share D and reset with fold_set_q and add_q in the sequencer, and
+  // keep stops synthesis from merging them back into one register.
+  logic       fold_landing_q;   // hold register clock enable
+  logic [3:0] valid_last_q;
+  logic [3:0] fold_set_copy_q;
+  logic [3:0] fold_add_copy_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_landing_q <= 1'b0;
+    end else begin
+      fold_landing_q <= beat_valid;
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    localparam int LOW = 8 * quarter;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_last_q[quarter] <= 1'b0;
+        fold_set_copy_q[quarter] <= 1'b0;
+        fold_add_copy_q[quarter] <= 1'b0;
+      end else begin
+        valid_last_q[quarter] <= beat_valid;
+        fold_set_copy_q[quarter] <= fold_set_next;
+        fold_add_copy_q[quarter] <= fold_add_next;
+      end
+    end
+
+    assign fold_read_data[LOW +: 8] = fold_set_copy_q[quarter] ? read_b_q[LOW +: 8] : read_a_q[LOW +: 8];
+    assign history_raw[LOW +: 8] = valid_last_q[quarter] ? fold_read_data[LOW +: 8] : hold_q[LOW +: 8];
+    assign history_word[LOW +: 8] = fold_add_copy_q[quarter] ? history_raw[LOW +: 8] : 8'd0;
+  end
+
+  // FOLD WORD
+  logic signed [2:0] sample_i;
+  logic signed [2:0] sample_q;
+  logic [15:0]       new_i;
+  logic [15:0]       new_q;
+
+  assign sample_i = sample[2:0];
+  assign sample_q = sample[5:3];
+
+  rx_saturating_add u_add_i (
+    .history (history_word[15:0]),
+    .sample  (sample_i),
+    .sum     (new_i)
+  );
+
+  rx_saturating_add u_add_q (
+    .history (history_word[31:16]),
+    .sample  (sample_q),
+    .sum     (new_q)
+  );
 
   // PRODUCT AND ENERGY
-  logic signed [2:0]  sample_i;
-  logic signed [2:0]  sample_q;
+  // The despreader terms take the history word and its sample from a register
+  // stage, one cycle behind the fold word.
+  logic [31:0]        term_word_q;
+  logic [5:0]         term_sample_q;
+  logic [15:0]        history_i;
+  logic [15:0]        history_q;
   logic signed [18:0] term_i;
   logic signed [18:0] term_q;
   logic [15:0]        flipped_i;
@@ -65,17 +123,17 @@ module rx_fold_lane (
   logic [15:0]        energy_carry_bits;
   logic [16:0]        lane_energy;
 
-  assign sample_i = sample[2:0];
-  assign sample_q = sample[5:3];
+  assign history_i = term_word_q[15:0];
+  assign history_q = term_word_q[31:16];
 
   rx_sample_product u_product_i (
-    .sample  (sample_i),
+    .sample  (term_sample_q[2:0]),
     .history (history_i),
     .product (term_i)
   );
 
   rx_sample_product u_product_q (
-    .sample  (sample_q),
+    .sample  (term_sample_q[5:3]),
     .history (history_q),
     .product (term_q)
   );
@@ -88,22 +146,6 @@ module rx_fold_lane (
   assign energy_carry_bits = (flipped_i & flipped_q) | (flipped_i & {15'd0, history_i[15]}) | (flipped_q & {15'd0, history_i[15]});
   assign lane_energy = {1'b0, energy_sum_bits} + {energy_carry_bits, history_q[15]};
 
-  // FOLD WORD
-  logic [15:0] new_i;
-  logic [15:0] new_q;
-
-  rx_saturating_add u_add_i (
-    .history (history_i),
-    .sample  (sample_i),
-    .sum     (new_i)
-  );
-
-  rx_saturating_add u_add_q (
-    .history (history_q),
-    .sample  (sample_q),
-    .sum     (new_q)
-  );
-
   // LANE REGISTERS
   logic        write_q;
   logic        write_set_q;
@@ -115,22 +157,22 @@ module rx_fold_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_last_q <= 1'b0;
-      fold_landing_q <= 1'b0;
       write_q <= 1'b0;
       write_set_q <= 1'b0;
       write_address_q <= 7'd0;
       write_data_q <= 32'd0;
+      term_word_q <= 32'd0;
+      term_sample_q <= 6'd0;
       product_i_q <= 19'd0;
       product_q_q <= 19'd0;
       energy_q <= 17'd0;
     end else begin
-      valid_last_q <= beat_valid;
-      fold_landing_q <= beat_valid;
       write_q <= beat_valid && fold_write;
       write_set_q <= fold_set;
       write_address_q <= grid_index;
       write_data_q <= {new_q, new_i};
+      term_word_q <= history_word;
+      term_sample_q <= sample;
       product_i_q <= term_i;
       product_q_q <= term_q;
       energy_q <= lane_energy;

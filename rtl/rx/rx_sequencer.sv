@@ -15,8 +15,9 @@ module rx_sequencer (
   output logic        window_end,
   output logic [1:0]  window_accumulator,
   output logic        fold_write,
-  output logic        fold_add,
+  output logic        fold_add_next,
   output logic        fold_set,
+  output logic        fold_set_next,
   output logic        proc_set,
   output logic        proc_start,
   output logic        pd_timeout,
@@ -139,6 +140,27 @@ module rx_sequencer (
 
   assign other_busy = fold_set_q ? busy_q[0] : busy_q[1];
 
+  // ADD MODE AND FOLD SET
+  // The lanes keep their own copies of add_q and fold_set_q, so both next
+  // states leave the sequencer.
+  logic add_next;
+  logic set_next;
+  logic freeze_now;
+
+  always_comb begin
+    add_next = add_q;
+    if (loss) begin
+      add_next = 1'b0;
+    end else if (beat_valid && tick_next) begin
+      add_next = !tick_restart;
+    end else if (beat_valid && freeze_next) begin
+      add_next = 1'b0;
+    end
+  end
+
+  assign freeze_now = (beat_valid && freeze_next) || (loss && freeze_q);
+  assign set_next = (freeze_now && swap_q) ? !fold_set_q : fold_set_q;
+
   // GRID AND BEAT COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,21 +190,19 @@ module rx_sequencer (
       pd_timeout_q <= 1'b0;
     end else begin
       pd_timeout_q <= 1'b0;
+      add_q <= add_next;
       if (loss) begin
         if (grid_q == 7'd8) begin
           write_q <= 1'b1;
-          add_q <= 1'b0;
           pending_q <= 1'b0;
           symbols_q <= 16'd1;
           window_count_q <= 8'd1;
         end else begin
           write_q <= 1'b0;
-          add_q <= 1'b0;
           pending_q <= 1'b1;
         end
       end else if (beat_valid && tick_next) begin
         write_q <= 1'b1;
-        add_q <= !tick_restart;
         pending_q <= 1'b0;
         if (tick_restart) begin
           symbols_q <= 16'd1;
@@ -199,7 +219,6 @@ module rx_sequencer (
         end
       end else if (beat_valid && freeze_next) begin
         write_q <= 1'b0;
-        add_q <= 1'b0;
       end
       if (sfd_detect) begin
         pending_q <= 1'b1;
@@ -211,10 +230,6 @@ module rx_sequencer (
   end
 
   // FREEZE, SWAP AND BUSY SETS
-  logic freeze_now;
-
-  assign freeze_now = (beat_valid && freeze_next) || (loss && freeze_q);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freeze_q <= 1'b0;
@@ -232,11 +247,9 @@ module rx_sequencer (
       drop_count_q <= 16'd0;
     end else begin
       proc_start_q <= freeze_now && swap_q;
+      fold_set_q <= set_next;
       if (freeze_now) begin
         freeze_q <= 1'b0;
-        if (swap_q) begin
-          fold_set_q <= !fold_set_q;
-        end
       end
       if (result_taken) begin
         busy_q[proc_set_q] <= 1'b0;
@@ -286,8 +299,9 @@ module rx_sequencer (
   assign window_end = end_of_window;
   assign window_accumulator = end_accumulator;
   assign fold_write = write_q;
-  assign fold_add = add_q;
+  assign fold_add_next = add_next;
   assign fold_set = fold_set_q;
+  assign fold_set_next = set_next;
   assign proc_set = proc_set_q;
   assign proc_start = proc_start_q;
   assign pd_timeout = pd_timeout_q;
