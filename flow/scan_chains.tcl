@@ -3,6 +3,85 @@ open_stage 5_place
 set ::scan_free 1
 read_constraints func
 set_layer_parasitics
+
+# PORT BUFFERS
+# Placement buffers ports before the chains exist, so a scan port that the
+# RTL left unconnected meets its first or last flop directly once stitched.
+# Each scan port gets a buffer of its own at the pin, between the boundary
+# term (a port, or the core side of its pad) and everything else on the net.
+proc buffer_port {anchor name} {
+    set block [ord::get_db_block]
+    set net [$anchor getNet]
+    if {$net eq "NULL"} { error "$name has no net" }
+    if {[string match *dbBTerm* $anchor]} {
+        set inward [expr {[$anchor getIoType] eq "INPUT"}]
+        set anchor_name $name
+    } else {
+        set inward [$anchor isOutputSignal]
+        set anchor_name "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+    }
+    set others {}
+    foreach term [$net getITerms] {
+        if {"[[$term getInst] getName]/[[$term getMTerm] getName]" ne $anchor_name} { lappend others $term }
+    }
+    if {[llength $others] == 0} { error "$name drives or takes nothing" }
+
+    set buffer_pin [expr {$inward ? "A" : "X"}]
+    if {[llength $others] == 1} {
+        set term [lindex $others 0]
+        if {[regexp {^sg13g2_buf_} [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq $buffer_pin} {
+            return [list [[$term getInst] getName] kept]
+        }
+    }
+
+    set label [string map {\[ _ \] {}} $name]
+    set master [[ord::get_db] findMaster [setting chain_port_buffer]]
+    set buffer [odb::dbInst_create $block $master port_buffer_$label]
+    set inner [odb::dbNet_create $block port_buffer_${label}_net]
+    foreach term $others {
+        $term disconnect
+        $term connect $inner
+    }
+    if {$inward} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+
+    # At the pin, pulled inside the core for the legalizer
+    set box [$anchor getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list [$buffer getName] added]
+}
+
+# First cell inside a port, or last cell ahead of it, after repair
+proc port_neighbour {anchor} {
+    set net [$anchor getNet]
+    if {[string match *dbBTerm* $anchor]} {
+        set inward [expr {[$anchor getIoType] eq "INPUT"}]
+        set skip {}
+    } else {
+        set inward [$anchor isOutputSignal]
+        set skip [$anchor getInst]
+    }
+    set cells {}
+    foreach term [$net getITerms] {
+        if {[$term getInst] eq $skip} continue
+        if {$inward ? [$term isInputSignal] : [$term isOutputSignal]} {
+            lappend cells "[[$term getInst] getName] ([[[$term getInst] getMaster] getName])"
+        }
+    }
+    return $cells
+}
+
 hook chains pre
 
 set block [ord::get_db_block]
@@ -209,6 +288,15 @@ foreach inst [$block getInsts] {
 }
 puts "removed $removed unused tie cells"
 
+# SCAN PORT BUFFERS
+set port_buffers {}
+foreach port [concat scan_en {*}[lmap i [dict keys $orders] { list "scan_in\[$i\]" "scan_out\[$i\]" }]] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    lappend port_buffers [list $bterm $port {*}[buffer_port $bterm $port]]
+}
+puts "scan port buffers: [lmap entry $port_buffers { lrange $entry 1 end }]"
+
 # REPAIR AND LEGALIZE
 # The constraints leave scan_en free here, so that repair also builds its
 # buffer tree, which placement skips while the enable is held constant.
@@ -242,6 +330,12 @@ foreach i [dict keys $orders] {
 }
 puts $report ""
 puts $report "clock roots: [join $roots {, }]"
+puts $report ""
+puts $report [format "%-12s %-28s %-8s %s" port buffer action "next cell after repair"]
+foreach entry $port_buffers {
+    lassign $entry bterm port buffer action
+    puts $report [format "%-12s %-28s %-8s %s" $port $buffer $action [join [port_neighbour $bterm] {, }]]
+}
 foreach i [dict keys $orders] {
     puts $report ""
     puts $report "chain $i"

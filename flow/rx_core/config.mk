@@ -33,6 +33,7 @@ timing_driven = 1
 # SCAN CHAINS
 chain_count = 4
 chain_strip_height = 15.12
+chain_port_buffer = sg13g2_buf_4
 
 # CLOCK TREE
 cts_buffers = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -346,6 +346,23 @@ foreach inst [$block getInsts] {
 }
 puts "removed $removed unused tie cells, added $lockups lockup latches"
 
+# SCAN PAD BUFFERS
+# Each scan pad meets a buffer on its core side, whether it drives the
+# first cell of a chain or takes the partition's scan_out.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {scan_(in|out|en)} [$inst getName]] || ![regexp {^sg13g2_IOPad(In|Out)} [[$inst getMaster] getName] -> kind]} continue
+    if {[regexp {scan_(in|out)\W*(\d+)} [$inst getName] -> direction bit]} {
+        set port "scan_$direction\[$bit\]"
+    } else {
+        set port scan_en
+    }
+    set anchor [$inst findITerm [expr {$kind eq "In" ? "p2c" : "c2p"}]]
+    lappend port_buffers [list $anchor $port {*}[buffer_port $anchor $port]]
+}
+if {[llength $port_buffers] != 2 * $chain_count + 1} { error "found [llength $port_buffers] scan pads, expected [expr {2 * $chain_count + 1}]" }
+puts "scan pad buffers: [lmap entry $port_buffers { lrange $entry 1 end }]"
+
 # REPAIR AND LEGALIZE
 global_connect
 estimate_parasitics -placement
@@ -372,6 +389,12 @@ for {set i 0} {$i < $chain_count} {incr i} {
     }
     set stages [expr {[lindex $budgets $i] + [dict get $partition_lengths $i]}]
     puts $report [format "%-6d %-7d %-10d %-16d %-8d %-8.0f" $i $stages $flops [dict get $partition_lengths $i] $latches $wire]
+}
+puts $report ""
+puts $report [format "%-12s %-28s %-8s %s" pad buffer action "next cell after repair"]
+foreach entry $port_buffers {
+    lassign $entry anchor port buffer action
+    puts $report [format "%-12s %-28s %-8s %s" $port $buffer $action [join [port_neighbour $anchor] {, }]]
 }
 for {set i 0} {$i < $chain_count} {incr i} {
     puts $report ""

@@ -32,6 +32,7 @@ threads = 4
 chain_count = 4
 chain_lockup_cell = sg13g2_dllrq_1
 chain_sync_first_stage = *stage1_q*
+chain_port_buffer = sg13g2_buf_4
 
 # CLOCK TREE
 cts_buffers = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
