@@ -112,6 +112,57 @@ foreach item $detached {
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# TREE FANOUT
+# The tree builder clusters no sinks below a gate with fewer than 200 of
+# them, and where such a gate's H-tree is shorter than the buffer distance
+# it puts no buffer at the branch points. The root buffer then drives every
+# leaf buffer (16 on three lag gates). Each such buffer is copied onto its
+# own input net, and every copy takes one group of at most the cluster
+# size, cut across the loads' longer side.
+proc cut_groups {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set left [expr {$size * int(ceil([llength $items] / (2.0 * $size)))}]
+    return [concat [cut_groups [lrange $items 0 [expr {$left - 1}]] $size] [cut_groups [lrange $items $left end] $size]]
+}
+
+set overloaded {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [load_count [[$inst findITerm X] getNet]] > $cluster_size} {
+        lappend overloaded $inst
+    }
+}
+set copies 0
+foreach inst $overloaded {
+    set input [[$inst findITerm A] getNet]
+    set loads {}
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend loads [list $term {*}[centre [[$term getInst] getBBox]]] }
+    }
+    set groups [cut_groups $loads $cluster_size]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_copy_[incr copies]]
+        set net [odb::dbNet_create $block clknet_copy_$copies]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $net
+        foreach load $group {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+    }
+    puts "[$inst getName]: [llength $loads] loads in [llength $groups] groups"
+    if {[load_count $input] > $cluster_size} { error "[$input getName] has [load_count $input] loads after the copies" }
+}
+puts "tree buffers over the cluster size: [llength $overloaded], copies added: $copies"
+
 # The tree's buffers are legalized before timing repair, so that the
 # repair sees the clock arrivals that the routed tree will have.
 detailed_placement
