@@ -8,20 +8,22 @@ KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 # PARTITION INPUTS
 # The top segments of the chains are sized against the partition's, and
-# the chip's GDS holds the partition's, so both count as inputs here.
+# the chip's GDS holds the partition's filled GDS, so both count as inputs
+# here.
 $(CHIP)/partition_chains.stamp: FORCE
 	@flow/stamp.sh $@ build/rx_core/reports/scan_chains.txt
 
 $(CHIP)/6_chains.odb: $(CHIP)/partition_chains.stamp
-$(CHIP)/final.gds: build/rx_core/final.gds
+$(CHIP)/final.gds: build/rx_core/12_gds.done
 
 # SEAL RING AND FILL
 # The stream-out writes the top with the partition, pads and SRAMs. The
-# seal ring, the metal fill and the Activ fill are then drawn in
-# the top cell, each step into a file of its own. The seal ring's PCell
+# seal ring, the metal fill and the Activ and GatPoly fill are then drawn
+# in the top cell, each step into a file of its own. The seal ring's PCell
 # lays its width along y, so the die's sides go to sealring.py swapped.
 # The metal fill is our own, in tiles: the kit's filler ran out of memory
-# on the whole chip (47 GB).
+# on the whole chip (47 GB). The partition holds its own fill, and both
+# steps keep out of its outline.
 $(eval $(call flow_stage,sindhu_tdoa,12_gds,11_finish,flow/sindhu_tdoa/fill.py flow/sindhu_tdoa/metal_fill.py,GDS))
 
 # The stage ends by putting the filled GDS in final.gds, so it first
