@@ -441,26 +441,108 @@ order with its stage numbers and latches.
 Seal ring and fill
 ------------------
 
-The chip's GDS is streamed from the routed top with the partition's own
+The chip's GDS is streamed from the routed top with the partition's filled
 GDS and the kit's pads and SRAMs. Three steps then draw in the top cell:
 
 * the kit's seal ring (``sealring.py``) on the die outline, within the
   70 um margin outside the bond pads;
 * our metal fill (``flow/sindhu_tdoa/metal_fill.py``) on Metal1 to
-  TopMetal2 inside the seal ring, drawn in 200 um tiles with the squares,
-  bars and spacings of the metal filler rules. The kit's own metal filler
-  works on the whole die at once and ran out of memory (47 GB) on the chip
-  with the routed partition. The partition, the SRAMs and the pads are kept
-  out by their outlines, since their metal leaves no room for a 1 um
-  square;
-* our Activ fill (``flow/sindhu_tdoa/fill.py``): squares of 3.4 um at a
-  5 um pitch, inside the seal ring and at least 1.5 um from the outline of
-  every cell, because no device layer may lie over a cell.
+  TopMetal2, in 200 um tiles, from 5 um inside the seal ring;
+* our Activ and GatPoly fill (``flow/sindhu_tdoa/fill.py``) inside the
+  70 um margin, at least 1.5 um from the outline of every cell, because no
+  device layer may lie over a cell.
 
-The partition's area gets filler cells in its own GDS, and no metal fill
-yet. We draw our own Activ
-squares in place of the kit's Activ and GatPoly filler, which is slow on a
-die of this size, and GatPoly is left unfilled.
+The kit's own filler works on the whole die at once and ran out of memory
+(47 GB) on the chip with the routed partition, so both fills are ours.
+
+The partition is filled in its own GDS stage (``make rx_core-gds``) by the
+same two scripts, 2 um inside its outline. The stage streams the database
+again and leaves the filled GDS in ``build/rx_core/final.gds``, which is
+the file that the chip's stream-out and both sign-off files read. Its
+sign-off therefore checks the fill that the chip's densities count. At the
+chip, both fills keep out of the partition's outline.
+
+Metal fill
+~~~~~~~~~~
+
+Each tile is filled in passes, largest pattern first, and each pass fills
+what the one before left, at the fill spacing from it. We keep 0.42 um from
+every metal, pin and earlier fill shape of the layer, and 1.0 um from
+TRANS (4.9 um on TopMetal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Large square (um)
+     - Bar (um)
+     - Small square (um)
+     - Fill spacing (um)
+   * - Metal1, Metal3
+     - 2.4
+     - 4.0 x 1.0
+     - 1.0
+     - 0.6
+   * - Metal2
+     - 2.4
+     - 1.0 x 4.0
+     - 1.0
+     - 0.6
+   * - Metal4
+     - 2.4
+     - 1.0 x 4.0
+     - 1.0
+     - 1.2
+   * - Metal5
+     - 4.0
+     - none
+     - 1.0
+     - 2.0
+   * - TopMetal1, TopMetal2
+     - 5.0 x 10.0
+     - none
+     - none
+     - 3.05
+
+The rails over filler cells are 0.44 um wide at a 3.78 um row pitch, which
+leaves 3.34 um between them, and 2.5 um once both keep-outs are taken off.
+The large square of 2.4 um is sized to that strip. The bars lie along the
+routing direction and fill the strips between wires that a large square
+misses. Metal4 keeps a wider spacing, since its fill over the partition's
+banks and its routing would otherwise take the global density near the
+60% limit.
+
+``fill_region`` lays the squares of each free polygon on a lattice of its
+own. Where two free polygons meet at a corner or across a thin keep-out,
+squares of the two lattices can come closer than the filler space rule
+(0.42 um, M2Fil.b and M3Fil.b). Each tile's squares are therefore checked
+before they are placed, largest first, and a square that lies closer than
+0.42 um to a kept one is dropped. A single lattice for the tile avoids
+the markers too, but loses the fill in narrow strips that do not line up
+with it.
+
+Cells of 40 um and more (the partition, the SRAMs and the pads) are kept
+out by their outlines and their shapes are not read. In the partition's
+own stage the banks are kept out on Metal1 to Metal3, where their own
+metal is dense, and filled over on Metal4 and Metal5, where only their
+supply pins lie. The banks carry no TRANS and no metal fill blocking
+layer.
+
+Activ and GatPoly fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each 5 um tile of free area gets a 3.4 um Activ filler square in its
+centre, covered by a 4.1 um GatPoly filler square. The GatPoly square
+caps the Activ square by 0.35 um (at least 0.18 um), stands 0.9 um from
+its neighbours (at least 0.8 um) and 1.95 um or more from any cell (at
+least 1.1 um to Activ, GatPoly, NWell and TRANS). The rows are filled with
+filler cells, so the free area is mostly the margins around the core and
+the macros.
+
+The densities that bind are the global minimum of 15% for GatPoly and of
+35% for Metal1 and Metal2, and the minimum of 25% for each metal in every
+800 um window. The partition's own run does not check densities, since
+they are judged over the whole chip.
 
 Flow
 ----

@@ -34,7 +34,7 @@ def microns(value):
 # grown by the largest spacing of the Activ filler rules, because no device
 # layer may lie over a cell. The vias and the kit's metal fill are cells of
 # metal alone, and the seal ring spans the die.
-METAL_ONLY = re.compile(r"^(VIA_|Met\d_[MS]_FILL_CELL$|TM\d_FILL_CELL$)")
+METAL_ONLY = re.compile(r"^(VIA_|Met\d_[MBS]_FILL_CELL$|TM\d_FILL_CELL$)")
 die = top.bbox()
 margin = microns(setting("margin", "seal_margin"))
 inside = pya.Region(die.enlarged(-margin, -margin))
