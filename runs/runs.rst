@@ -239,3 +239,14 @@ that measures them has run.
      - chip: fill and density rules only (r18)
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
+   * - fill of the partition, GatPoly fill, metal fill rework
+     - 5103e2f
+     - both
+     - GDS, chip DRC
+     - 
+     - 
+     - 
+     - 
+     - chip: density and filler rules pass (deck run incomplete, r26)
+     - 
+     - r26_fill_and_density
