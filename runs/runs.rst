@@ -250,3 +250,14 @@ that measures them has run.
      - not run
      - 
      - r28_ir_chain
+   * - fill of the partition, GatPoly fill, metal fill rework
+     - 5103e2f
+     - both
+     - GDS, chip DRC
+     - 
+     - 
+     - 
+     - 
+     - chip: density and filler rules pass (deck run incomplete, r26)
+     - 
+     - r26_fill_and_density
