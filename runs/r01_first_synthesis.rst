@@ -87,3 +87,51 @@ synthesized alone. Nothing was padded or cut.
 The L = 7 and L = 9 to 12 runs were made on copies of the RTL with the
 default changed; the counts of L = 9 to 11 frames are computed from the
 formula, not simulated.
+
+L = 6 against L = 8 at commit 4310f86
+-------------------------------------
+
+The sweep above started at L = 7. We added one synthesis of both levels at
+L = 6 with the same script, on a copy of the RTL whose ``LAGS`` default (in
+``rx_core`` and ``rx_lag_array``) was set to 6, and repeated L = 8 on the
+unchanged RTL so that both rows come from the same commit. The RTL has grown
+since the runs above, so the L = 8 counts are higher than in the first
+table. Cells are counted without macros and pads, and area is the standard
+cell area that ``stat -liberty`` reports from the slow-corner library (the
+macros and pads have no area there). The chip level holds ``rx_core`` as a
+black box, so it does not depend on L.
+
+.. list-table:: Both levels at L = 6 and L = 8
+   :header-rows: 1
+
+   * - L
+     - ``rx_core`` cells
+     - ``rx_core`` area (um2)
+     - ``sindhu_tdoa`` cells
+     - ``sindhu_tdoa`` area (um2)
+     - Both levels, cells
+     - Both levels, area (um2)
+     - Frame cycles
+   * - 6
+     - 26,439
+     - 372,215
+     - 15,780
+     - 222,742
+     - 42,219
+     - 594,957
+     - about 10,910
+   * - 8
+     - 27,873
+     - 394,442
+     - 15,780
+     - 222,742
+     - 43,653
+     - 617,183
+     - 8,244
+
+At L = 6 the partition loses two lags (245 flops) and is 5.1% smaller in
+cells and 5.6% in area. Both levels together come out only 3.3% smaller in
+cells and 3.6% in area, so L = 6 is not more than 5% smaller. Its frame of
+about 10,910 cycles (P = 85, R = 4) is also longer than the 8,781-cycle
+queue-full spacing that the bench uses, so L stays 8. The L = 6 frame is
+computed from the formula and was not simulated.
