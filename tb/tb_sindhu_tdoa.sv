@@ -6,7 +6,6 @@ module tb_sindhu_tdoa;
   localparam real ADC_PERIOD_NS = 10.016;
   localparam real SCK_PERIOD_NS = 50.0;
   localparam real PAD_DELAY_NS = 10.0;           // strobe clock-to-pad, absent in zero-delay simulation
-  localparam real ADC_DATA_DELAY_NS = 1.0;       // inside the ADC bus minimum input delay
   localparam real ADC_START_OFFSET_NS = 1.001;   // ADC edges then never meet core edges at 7.3 ns
   localparam real BURST_PERIOD_NS = 1.0;         // adc_burst edges, all within two core cycles
   localparam int BURST_LIMIT = 12;
@@ -267,7 +266,8 @@ module tb_sindhu_tdoa;
     end
   endfunction
 
-  // The word is changed one delay after each rising edge so that it is stable for the whole cycle.
+  // The next word goes out with the falling edge, half a period either side of the rising edge
+  // that samples it. A separate step for the data costs a third more simulation events.
   initial begin
     forever begin
       wait (adc_run);
@@ -275,10 +275,9 @@ module tb_sindhu_tdoa;
       while (adc_run) begin
         adc_clk = 1'b1;
         adc_rising_edge();
-        #(ADC_DATA_DELAY_NS);
-        present_next_word();
-        #(ADC_PERIOD_NS / 2.0 - ADC_DATA_DELAY_NS);
+        #(ADC_PERIOD_NS / 2.0);
         adc_clk = 1'b0;
+        present_next_word();
         #(ADC_PERIOD_NS / 2.0);
       end
       adc_running = 1'b0;
@@ -801,6 +800,30 @@ module tb_sindhu_tdoa;
     check_read(ADDR_CODE0, code, '1, "CODE0 written on core_clk in test_mode");
   endtask
 
+  // While scan_en is high every clock gate of rx_core is open, and its configuration registers,
+  // which load through those gates, all take the word of the latest register write.
+  task automatic directed_scan_enable();
+    logic [31:0] word = pattern(ADDR_CODE0, 6);
+    for (int i = 0; i < RW_COUNT; i++) begin
+      if (RW_ADDR[i] >= ADDR_CODE0) reg_write(RW_ADDR[i], pattern(RW_ADDR[i], 7) & RW_KEEP[i]);
+    end
+    for (int i = 0; i < RW_COUNT; i++) begin
+      if (RW_ADDR[i] >= ADDR_CODE0)
+        check_read(RW_ADDR[i], pattern(RW_ADDR[i], 7) & RW_KEEP[i], RW_MASK[i], "before scan_en");
+    end
+
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    reg_write(ADDR_CODE0, word);
+    repeat (8) @(negedge core_clk);
+    scan_en = 1'b0;
+
+    for (int i = 0; i < RW_COUNT; i++) begin
+      if (RW_ADDR[i] >= ADDR_CODE0)
+        check_read(RW_ADDR[i], word & RW_KEEP[i], RW_MASK[i], "gated register after a write with scan_en high");
+    end
+  endtask
+
   task automatic directed_rxreset();
     for (int round = 0; round < 2; round++) begin
       string what = $sformatf("receive reset %0d", round);
@@ -1014,6 +1037,8 @@ module tb_sindhu_tdoa;
         directed_chipreset();
         directed_test_mode();
         directed_test_mode_traffic();
+        chip_reset();
+        directed_scan_enable();
       end
       "rxreset": directed_rxreset();
       default: ;
