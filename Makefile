@@ -196,11 +196,46 @@ model-test:
 	    fi; \
 	done
 
-bench:
-	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out build/signoff/$(level).bench &&) true
+# One target for each level, so that make -j runs the levels side by side
+BENCH_LEVELS := $(addprefix bench-,$(LEVELS))
+MUTANT_LEVELS := $(addprefix mutants-,$(LEVELS))
+.PHONY: $(BENCH_LEVELS) $(MUTANT_LEVELS)
 
-mutants:
-	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/$(level).mutants &&) true
+bench: $(BENCH_LEVELS)
+mutants: $(MUTANT_LEVELS)
+
+$(BENCH_LEVELS): bench-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out build/signoff/$*.bench
+
+$(MUTANT_LEVELS): mutants-%:
+	$(SIGNOFF) signoff/$*.toml --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/$*.mutants
+
+# FORMAL
+# Mutant 104 of the default draw changes only previous_q, so the first-path
+# unit is proved with the mutant's previous_q and before_q beside its own, on
+# the rule that no tap reaches it in THRESHOLD. The same check without the
+# rule on a frame cut to four taps must fail. formal-m104-rule tries to prove
+# the rule on rx_core and has not finished within its 30 minutes.
+.PHONY: formal-m104 formal-m104-rule
+
+build/formal/rx_first_path_m104.sv: formal/make_m104.py rtl/rx/rx_first_path.sv
+	python3 formal/make_m104.py $@
+
+build/formal/control/rx_first_path_m104.sv: formal/make_m104.py rtl/rx/rx_first_path.sv
+	python3 formal/make_m104.py $@ 4
+
+formal-m104: build/formal/rx_first_path_m104.sv build/formal/control/rx_first_path_m104.sv
+	sby -f -d build/formal/unit formal/m104.sby unit > build/formal/unit.log
+	sby -f -d build/formal/unit_control formal/m104.sby unit_control > build/formal/unit_control.log; \
+	status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	    echo "formal-m104: the check without the tap rule returned $$status, not a failed assertion (2)"; exit 1; \
+	fi
+	@echo "formal-m104: the unit proof passes and fails as it must without the tap rule"
+
+formal-m104-rule:
+	mkdir -p build/formal
+	sby -f -d build/formal/taps formal/m104.sby taps > build/formal/taps.log
 
 # rx_core is judged on its placed database and the chip on its netlist,
 # which CI synthesizes but does not place. That netlist has its own folder,

@@ -6,7 +6,9 @@ bit-exact with the RTL at the level of beats, frames, tracker jobs and
 reports. It does not model cycles. It generates the testbench's cases into
 ``tests/cases/``, and the self-checking top-level testbench in ``tb/`` drives
 the pads with those cases: ADC words with the forwarded clock, an SPI host at
-20 MHz, and checks of reports, registers and strobes.
+20 MHz, and checks of reports, registers and strobes. Each ADC word is placed
+on the bus at the falling edge of ``adc_clk``, half a period from the rising
+edge that samples it.
 
 Case format
 -----------
@@ -163,7 +165,7 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        receive-path reset and an exact report
    * - ``test=chipreset``
      - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8);
-       ``rst_n`` in ``test_mode``
+       ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode
    * - ``test=csabort``
      - ``spi_cs_n`` raised in mid-frame, then a full access; ``REPORT`` reads
        cut before any pop (after 100 and 143 SCK rises) and after one pop
@@ -204,7 +206,8 @@ end with a chip reset before the script.
    * - ``test=chipreset``
      - the first access after each of four chip resets at different SCK
        phases, and a write cleared by the next reset; then ``rst_n`` pulsed
-       with ``test_mode`` set, twice (below)
+       with ``test_mode`` set, twice, and a write with ``scan_en`` high
+       (below)
    * - ``test=rxreset``
      - during a receive-path reset ``STATUS`` shows it, beacon writes are
        dropped and ``FRAME_COUNT`` reads zero, and the first write after it
@@ -227,3 +230,42 @@ disabled. The ADC side wrote a word of five samples in every cycle against a
 gearbox that takes four, so ``FIFO_OVERFLOW`` must be set, and the beats that
 reached ``rx_core`` have stopped, so ``TIME_LOST`` must be set too. ``CODE0``
 must read the value written in ``test_mode``.
+
+Last, with ``test_mode`` clear, we write a value of its own to every
+``rx_core`` register from ``CODE0`` to ``FIRST_PATH_CONFIG`` and read it back,
+raise ``scan_en`` at a falling ``core_clk`` edge, write ``CODE0`` and lower
+``scan_en`` 8 cycles after that write. ``scan_en`` is the test input of every
+clock gate, and these registers load through clock gates from the bus word of
+the latest write, so while it is high each of them takes the ``CODE0`` word.
+All of them must then read that word under their own bit mask. The check
+rests on that register structure of ``rx_core`` and must be revised if the
+registers stop loading through gates. A chip reset follows.
+
+Formal checks
+-------------
+
+Mutant 104 of the sign-off's default draw makes ``previous_q`` in the
+first-path unit load in every cycle outside ``THRESHOLD`` instead of only in
+the search's evaluations. ``previous_q`` is read only where ``before_q``
+loads, so the mutant equals the unit with those two registers replaced.
+``formal/make_m104.py`` writes a copy of the unit with the mutant's two
+registers beside its own (``build/formal/``), and ``formal/m104.sby`` runs
+SymbiYosys on it with the clock gates modelled as latches
+(``formal/sg13g2_slgcp_1.v``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and task
+     - What it shows
+   * - ``make formal-m104``, task ``unit``
+     - PDR proves that ``before_q`` and the mutant's copy never differ, on
+       the rule that no tap reaches the unit while it is in ``THRESHOLD``
+   * - ``make formal-m104``, task ``unit_control``
+     - the same check without the rule, on a frame cut to four taps, must
+       end on a failed assertion (a late tap leaves a gap in the
+       evaluations, across which the mutant's ``previous_q`` moves)
+   * - ``make formal-m104-rule``, task ``taps``
+     - tries to prove the rule on ``rx_core``, with the detector, fold lanes,
+       banks, lags, configuration registers and sample data as free inputs;
+       it stops after 30 minutes
