@@ -52,11 +52,8 @@ Survivors
        the next frame, one of them in the same cycle
    * - 10
      - ``scan_en`` stuck at 0 at its pad
-     - none. In the RTL ``scan_en`` reaches only the test inputs of the clock
-       gates, and the specification gives it no function in function mode.
-       What a gated register loads while its gate is forced open is left to
-       the RTL, so a check would rest on internals. The chains exist only in
-       the netlist, where the scan shift check drives ``scan_en``.
+     - none at first, since answered by ``test=chipreset`` (see the second
+       pass below)
    * - 15
      - one partial-product bit of the PD threshold product stuck at 0
      - none. The product changes by 4,096 only when that bit is set, so a
@@ -168,3 +165,135 @@ machine was loaded throughout, so these times move by 10 to 20% from run to
 run. Line coverage is 99.6% and branch coverage 99.0%. The negative clip of
 the CIR scaling is still not reached, and the five survivors above remain
 open.
+
+Second pass on the survivors
+----------------------------
+
+We went back to the survivors of both draws at commit a96317e. Before is
+the bench of that commit, after is commit ef5fda1, and each figure comes
+from ``signoff run signoff/sindhu_tdoa.toml --only mutants -j 4`` with or
+without ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - default, all
+     - 30 of 30
+     - 30 of 30
+   * - default, control
+     - 19 of 20 (104 survives)
+     - 19 of 20 (104 survives)
+   * - seed 2, all
+     - 27 of 30 (10, 15 and 27 survive)
+     - 28 of 30 (15 and 27 survive)
+   * - seed 2, control
+     - 18 of 20 (100 and 108 survive)
+     - 18 of 20 (100 and 108 survive)
+
+Mutant 10 of the second draw (``scan_en`` stuck at 0 at its pad) is now
+caught by ``test=chipreset``, which raises ``scan_en`` in function mode
+around a write of ``CODE0``. Every gated configuration register of
+``rx_core`` then takes that word, and the check reads all of them back. A
+hand-made copy of the RTL with ``scan_en`` tied low at ``rx_core`` failed the
+check on ``CODE1`` to ``CODE7`` and the rest. The check depends on these
+registers loading through clock gates, as the plan notes.
+
+Mutant 104 of the default draw sets ``evaluating`` to 1 where ``previous_q``
+loads. ``make formal-m104`` proves with PDR, in 7 s, that the first-path unit
+with the mutant's ``previous_q`` and ``before_q`` beside its own never lets
+the two ``before_q`` differ, on the rule that no tap arrives while the unit
+is in ``THRESHOLD``. Without the rule, on a frame cut to four taps, the same
+check fails at step 46, where a late tap splits the search's evaluations::
+
+    SBY [build/formal/unit] summary: engine_0 (abc pdr) returned PASS
+    SBY [build/formal/unit_control] summary: engine_0 (smtbmc yices) returned FAIL
+
+The rule itself was not proved. ``make formal-m104-rule`` ran PDR on
+``rx_core`` for 40 minutes with the detector, fold lanes, banks, lags and
+configuration registers cut to free inputs, and reached frame 136 without a
+result. A full miter of ``rx_core`` and its mutant ran 25 minutes to frame
+135 without one either. The rule needs the lag array's tap count, the unit's
+own count and the sequencer's busy flags tied together, and with a free
+detector it may not even hold, since a free SFD detect in the cycle of a
+freeze can start a second frame. The mutant therefore stays a survivor.
+
+The other four stay as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 15 (seed 2)
+     - bit 12 of the first partial product of ``PD_THRESHOLD`` x E stuck
+       at 0
+     - the decision moves only if 16 S lies within 4,096 of the product
+       while that energy bit and threshold bit 0 are set. Only a case made
+       by the model can aim a preamble that close, and the model was not
+       changed here.
+   * - 27 (seed 2)
+     - clock of the low report SRAM inverted
+     - every input of the macro comes from rising-edge registers, so a
+       falling-edge macro does in the half cycle before what the original
+       does at the next edge. Its output changes only on a read, the head
+       takes it in the next cycle, and reads never come back to back, so the
+       head is the same. Only a timed netlist can tell them apart.
+   * - 100 (seed 2)
+     - lag 6's enable loads when ``select_load`` is low
+     - the enable then follows ``last_pass`` between selects instead of
+       holding it. We expect a difference only near the start of the last
+       pass, where lag 6 is off and its tap 510 is never written, but this
+       was neither shown by a test nor proved, and sign-off left it
+       undecided.
+   * - 108 (seed 2)
+     - bit 9 of the frame count stuck at 0
+     - it needs 513 SFD detects in one run. At the queue-full spacing that
+       is about 4.5 million core cycles, some 25 s of simulation against
+       the 13 s left under the 40 s bound.
+
+Bench time
+----------
+
+``test=queuefull`` (2.67 million core cycles) and ``test=long`` (1.99
+million) take three quarters of the bench, and every run costs about
+5 us per core cycle. A ``perf`` profile of ``test=long`` puts 18% in
+Verilator's trigger computation, 27% in the active region and 8% in the NBA
+region. Probes on the short ``test=window`` counted 3.6 time steps per core
+cycle and 3.8 active-region passes per step, because every clock gate and
+clock mux edge is settled there. The testbench's own processes take about
+10%, the compile 13 s, and there is no waveform or coverage dump in the
+bench build. Polling ``STATUS`` less often in ``wait_queue`` saved only 3%
+of ``test=long`` and was not kept.
+
+The time steps come from the clocks. The ADC thread took three per word
+(rising edge, new word 1 ns later, falling edge). The word now goes out with
+the falling edge, half a period from the rising edge that samples it, which
+removes a third of the ADC steps. No case and no check changed.
+
+.. list-table:: Old bench (a96317e) and new bench (ef5fda1), run back to back
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - sign-off ``rtl_simulation_s``, two runs
+     - 30.6 s, 31.7 s
+     - 26.7 s, 27.7 s
+   * - eleven runs one after another
+     - 30.3 s
+     - 27.9 s
+   * - ``test=queuefull``
+     - 13.7 s
+     - 12.5 s
+   * - ``test=long``
+     - 9.9 s
+     - 9.1 s
+
+The 52 s seen earlier came from a loaded machine, where these figures grow
+by half or more. The gain here is about 10%, and the bound of 40 s holds
+with room only while the machine is not loaded.
+
