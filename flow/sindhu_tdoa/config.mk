@@ -49,6 +49,7 @@ mux_tree_buffer = sg13g2_buf_16
 partition_delay_buffer = sg13g2_buf_4
 partition_delay_step = 0.15
 partition_delay_limit = 30
+cts_balance_wire_layer = Metal4
 shift_clock_repeat_um = 600
 late_sink_margin = 0.1
 far_sink_um = 300

@@ -88,10 +88,10 @@ detailed_placement
 # PARTITION LATENCY
 # The skew limit holds over every core clock register of both levels. The
 # partition's registers see its pin's arrival plus the tree inside it,
-# which its Liberty view gives as the clock tree path of its clock pin. The
-# top's branch that arrives early gets delay buffers at its first buffer,
-# until the middle of the partition's range meets the middle of the top's
-# registers.
+# which the slow view gives as the clock tree paths of core_clk, measured
+# on the routed partition. The branch that arrives early gets delay
+# buffers at its first buffer, until the middle of the partition's range
+# meets the middle of the top's.
 set partition NULL
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq [setting partition_master]} { set partition $inst }
@@ -112,6 +112,14 @@ foreach kind {min max} {
 }
 lassign $inside inside_min inside_max
 
+# The view is written underated, so the balance is made without derates.
+# Clock wires are estimated as Metal4 from here to the end of the stage.
+# The default clock wire of 2.5 ohm/um put the top's registers 0.27 ns
+# late against the routed chip of r18, and the partition's pin 0.1 ns
+# late, which moved the balance by four delay buffers the wrong way.
+unset_timing_derate
+set_wire_rc -clock -layer [setting cts_balance_wire_layer]
+
 # Arrival at the slow corner, and the nets from a pin back to the pad
 proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -129,9 +137,11 @@ proc nets_to_root {term} {
     return $nets
 }
 
+# Edge-triggered registers and SRAMs of the top on core_clk, as the
+# project's clock check counts them
 proc top_registers {} {
     set pins {}
-    foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[get_full_name [get_cells -of_objects $pin]] eq [$::partition getName]} continue
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
@@ -140,15 +150,25 @@ proc top_registers {} {
     return $pins
 }
 
+# The top's range is taken between its 2nd and 98th percentiles. A few far
+# sinks get a buffer of their own later, and the placement estimate put
+# the latest of them 0.5 ns after the routed arrival in r18.
 proc spread {} {
-    set values [lmap pin [top_registers] { arrival $pin }]
-    set top_min [tcl::mathfunc::min {*}$values]
-    set top_max [tcl::mathfunc::max {*}$values]
+    set values [lsort -real [lmap pin [top_registers] { arrival $pin }]]
+    set count [llength $values]
+    set top_low [lindex $values [expr {int(0.02 * ($count - 1))}]]
+    set top_high [lindex $values [expr {int(0.98 * ($count - 1))}]]
     set pin_arrival [arrival $::clock_pin]
     set partition_min [expr {$pin_arrival + $::inside_min}]
     set partition_max [expr {$pin_arrival + $::inside_max}]
-    set offset [expr {($top_min + $top_max - $partition_min - $partition_max) / 2.0}]
-    return [list $offset $top_min $top_max $partition_min $partition_max]
+    set offset [expr {($top_low + $top_high - $partition_min - $partition_max) / 2.0}]
+    return [list $offset $top_low $top_high $partition_min $partition_max [lindex $values 0] [lindex $values end] $pin_arrival]
+}
+
+proc spread_line {label figures} {
+    lassign $figures offset top_low top_high partition_min partition_max top_min top_max pin_arrival
+    return [format "%s: pin %.3f ns, top registers %.3f to %.3f ns (all %.3f to %.3f), partition registers %.3f to %.3f ns, offset %+.3f ns" \
+        $label $pin_arrival $top_low $top_high $top_min $top_max $partition_min $partition_max $offset]
 }
 
 estimate_parasitics -placement
@@ -185,17 +205,21 @@ set register_branch [branch_pin $register_nets $common]
 set delay_buffer [setting partition_delay_buffer]
 set step [setting partition_delay_step]
 set report [open $build/reports/cts_partition_latency.txt w]
-lassign [spread] offset top_min top_max partition_min partition_max
-puts $report [format "partition view: tree inside %.3f to %.3f ns" $inside_min $inside_max]
-puts $report [format "before: top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns, offset %+.3f ns" \
-    $top_min $top_max $partition_min $partition_max $offset]
+set figures [spread]
+set offset [lindex $figures 0]
+puts $report [format "partition view (slow): tree inside %.3f to %.3f ns" $inside_min $inside_max]
+puts $report "underated, clock wires as [setting cts_balance_wire_layer]"
+puts $report [spread_line before $figures]
+set delays {partition 0 register 0}
 set added 0
 while {abs($offset) > $step / 2.0 && $added < [setting partition_delay_limit]} {
-    set branch [expr {$offset > 0 ? $partition_branch : $register_branch}]
+    set side [expr {$offset > 0 ? "partition" : "register"}]
+    set branch [expr {$side eq "partition" ? $partition_branch : $register_branch}]
     if {$branch eq "NULL"} { error "no branch pin to delay" }
     set name "[[$branch getInst] getName]/[[$branch getMTerm] getName]"
     set dbu [$block getDbUnitsPerMicron]
     set location [lmap value [[$branch getInst] getLocation] { expr {$value / double($dbu)} }]
+    dict incr delays $side
     set buffer partition_latency_[incr added]
     insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name] -location $location \
         -buffer_name $buffer -net_name ${buffer}_clock
@@ -207,14 +231,21 @@ while {abs($offset) > $step / 2.0 && $added < [setting partition_delay_limit]} {
     if {$cell eq "NULL"} { error "insert_buffer left no $buffer" }
     [[$cell findITerm X] getNet] setSigType CLOCK
     estimate_parasitics -placement
-    lassign [spread] offset top_min top_max partition_min partition_max
+    set figures [spread]
+    set offset [lindex $figures 0]
 }
-puts $report [format "after %d delay buffers on the %s branch: top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns, offset %+.3f ns" \
-    $added [expr {$offset > 0 || $added == 0 ? "partition" : "register"}] $top_min $top_max $partition_min $partition_max $offset]
-set union_spread [expr {max($top_max, $partition_max) - min($top_min, $partition_min)}]
-puts $report [format "core clock spread over both levels %.3f ns" $union_spread]
+puts $report [spread_line [format "after %d delay buffers on the partition branch and %d on the register branch" \
+    [dict get $delays partition] [dict get $delays register]] $figures]
+lassign $figures offset top_low top_high partition_min partition_max top_min top_max
+set low [expr {min($top_min, $partition_min)}]
+set high [expr {max($top_max, $partition_max)}]
+puts $report [format "core clock over both levels, underated: insertion %.3f ns, spread %.3f ns" $high [expr {$high - $low}]]
 close $report
 puts [exec cat $build/reports/cts_partition_latency.txt]
+
+# Derates back for the repairs
+read_constraints func
+estimate_parasitics -placement
 
 # REPAIR AFTER THE BALANCE
 if {$added} {
