@@ -70,11 +70,15 @@ check-flat-timing-fails:
 	    --jobs $(CHECK_JOBS) --margin 5.0,flat-timing)
 
 # CLOCK TREE AND UTILIZATION
+# CHECK_SPEF_CHIP names the parasitics folder of a sign-off run of the chip
+# other than build/signoff/sindhu_tdoa
+CLOCK_SPEF_ARG := $(if $(CHECK_SPEF_CHIP),--spef-chip $(CHECK_SPEF_CHIP))
+
 check-clock-tree:
-	$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG)
+	$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(CLOCK_SPEF_ARG)
 
 check-clock-tree-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) \
+	$(call expect_failure,$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(CLOCK_SPEF_ARG) \
 	    --skew-limit 0.0,clock-tree)
 
 # IR DROP

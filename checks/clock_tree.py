@@ -68,8 +68,8 @@ def main():
                  f"    latest  {values['core_insertion_max'][1]}",
                  f"    earliest {values['core_insertion_min'][1]}",
                  f"core_clk skew {skew:.3f} ns, limit {arguments.skew_limit} ns",
-                 f"adc_clk insertion at the {adc_registers} ADC pad registers {adc_low:.3f} to {adc_high:.3f} ns "
-                 f"(target near 1.1 ns, reported only)"]
+                 f"adc_clk insertion at the {adc_registers} ADC pad registers {adc_low:.3f} to {adc_high:.3f} ns, "
+                 f"not judged (planning figure near 1.1 ns; sign-off holds adc_data to its 1.0 to 4.5 ns budget)"]
         (BUILD / arguments.area / "summary.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         return high <= arguments.insertion_limit and skew <= arguments.skew_limit
