@@ -95,12 +95,17 @@ Checks
        at the fast or typical corner
    * - ``clock-tree``
      - The flat ``func`` session at the slow corner gives the late rising
-       arrival of ``core_clk`` at every register of both levels, from the
-       clock port (so the pad counts), and of ``adc_clk`` at the 30 ADC pad
-       registers. OpenROAD gives each level's utilization.
+       arrival of ``core_clk`` at every edge-triggered register and SRAM of
+       both levels, from the clock port (so the pad counts), and of
+       ``adc_clk`` at the 30 ADC pad registers. The ADC figure is reported
+       and not judged, because sign-off holds the ADC ports to their own
+       budget (1.0 to 4.5 ns). OpenROAD gives each level's utilization.
+       ``CHECK_SPEF_CHIP`` can name the parasitics folder of another
+       sign-off run of the chip.
      - as ``flat-timing``, and both databases
-     - the insertion exceeds 3.5 ns, the skew over all core registers exceeds
-       0.6 ns, or the ADC pad registers are not found
+     - the ``core_clk`` insertion exceeds 3.5 ns, its skew over both levels
+       exceeds 0.6 ns, or the 30 ADC pad registers are not found, so that
+       their figure cannot be given
    * - ``ir-drop``
      - OpenROAD's ``analyze_power_grid`` on VDD and VSS of each database at
        the typical corner (1.2 V). The partition is fed at its TopMetal1
@@ -201,9 +206,9 @@ which shows that it measures and how far the design is from its limit.
      - ``7_cts`` without wires
      - fail, setup -0.592 ns (func, slow), hold -0.477 ns (func, typ)
    * - ``clock-tree``
-     - ``7_cts`` without wires
-     - fail, insertion 1.42 to 2.52 ns, skew 1.10 ns, ADC pad registers
-       1.15 to 1.19 ns
+     - ``final`` with the chip's SPEF of its sign-off run (r27)
+     - pass, insertion 2.541 to 3.072 ns, skew 0.531 ns, ADC pad registers
+       1.479 to 1.952 ns (not judged)
    * - ``ir-drop``
      - ``6_chains`` at activity 0.2
      - pass, chain 1.09% on VDD, chip 1.06%, partition 0.12%

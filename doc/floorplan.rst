@@ -326,9 +326,46 @@ those against the free registers only coarsely, so the flow then puts an
 0.25 ns early, until all lie within that window. The bank clock pins are
 taken off ``core_clk`` while the tree is built and are then hung on the
 nearest leaf net with room, so that the banks are clocked with their read
-registers. The tree's insertion from the partition's pin is about 2.1 ns
-at the slow corner, which the partition's views give as the clock tree
-path of ``core_clk``.
+registers.
+
+The top balances its own tree against the insertion of this one, which
+the partition's Liberty views give as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``core_clk``. The views stage measures the
+insertion on the routed partition at each corner, from the pin to every
+register and bank clock pin, with derates off and an ideal edge at the
+pin, as the views' other arcs are written. The stage fails unless both
+arcs match that range to 1 ps, and it writes the range to
+``build/rx_core/reports/views_clock_tree_CORNER.txt``. On the partition of
+r18 (run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Earliest (ns)
+     - Median (ns)
+     - Latest (ns)
+   * - slow
+     - 3,653
+     - 1.215
+     - 1.520
+     - 1.713
+   * - typical
+     - 3,653
+     - 0.819
+     - 1.009
+     - 1.148
+   * - fast
+     - 3,653
+     - 0.580
+     - 0.711
+     - 0.813
+
+The spread of 0.50 ns at the slow corner, from the lag array's
+``hold_out`` registers to the ``hold_q`` registers of lane 2, takes most
+of the skew budget over both levels (section Clock trees). It grows to
+0.52 ns with the late derate and the edge that the top delivers.
 
 Routing
 ~~~~~~~
@@ -378,24 +415,17 @@ mode the two clock muxes hand the ADC and SPI trees the core clock, and
 lockup latches in the chains absorb the skew between the trees.
 
 * ``core_clk`` enters at north 17. The tree builder gives the partition's
-  clock pin a short tree of its own and the top's registers a second one,
-  whose root sits in the top column. The two muxes' core clock inputs,
-  which serve shift only, are kept off the net while the tree is built and
-  are then fed from the pad through repeaters every 600 um, because the
-  tree builder would otherwise balance the partition's pin against the
-  ADC mux in the far corner. The partition's registers see its pin's
-  arrival plus the tree inside it, which the partition's slow view gives
-  as the clock tree path of its clock pin. After the tree is built, the
-  branch that arrives early gets ``sg13g2_buf_4`` delay stages at its
-  first buffer, until the middle of the partition's range of arrivals
-  meets the middle of the top's, and timing is repaired again. Sinks that
-  the tree builder left more than 0.1 ns late, such as the lockup latches
-  at the partition's ``scan_in`` pins, join the nearest register leaf, and
-  the last ECO round gives sinks more than 300 um from their leaf buffer a
-  buffer of their own.
-  ``build/sindhu_tdoa/reports/cts_partition_latency.txt`` gives the ranges
-  before and after, and ``make sindhu_tdoa-clocks`` the figures on the
-  routed chip.
+  clock pin a short branch of its own from the pad's net and the top's
+  registers a second tree, whose root sits in the top column. The two
+  muxes' core clock inputs, which serve shift only, are kept off the net
+  while the tree is built and are then fed from the pad through repeaters
+  every 600 um, because the tree builder would otherwise balance the
+  partition's pin against the ADC mux in the far corner. Sinks that the
+  tree builder left more than 0.1 ns late, such as the lockup latches at
+  the partition's ``scan_in`` pins, join the nearest register leaf, and
+  sinks more than 300 um from their leaf buffer get a buffer of their own,
+  after the tree and again at the last ECO round. The balance with the
+  partition is described below.
 * ``adc_clk`` enters at south 0. Its mux is fixed on the first row next to
   the pad, and the tree is built by the flow in three levels: a root
   buffer at the mux, up to eight branch buffers and up to eight leaves
@@ -413,6 +443,75 @@ eight sinks. In shift every register runs on the core clock, and the paths
 between the trees get a hold check that the functional constraints drop.
 After the clock tree and again after global routing, the shift constraints
 are read over the functional ones and hold is repaired once more.
+
+Core clock budget
+~~~~~~~~~~~~~~~~~
+
+The core clock's limits hold at the slow corner over every edge-triggered
+register and SRAM of both levels, counted from the clock port with the
+derates of the constraints: insertion at most 3.5 ns and skew at most
+0.6 ns. A partition register's arrival is the sum of three terms, and a
+top register's of two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - From, to
+     - Budget (ns)
+     - Routed chip, r27 (ns)
+   * - pad
+     - ``core_clk`` port to ``u_pad_core_clk/p2c``
+     - 0.5
+     - 0.453
+   * - top branch to the partition
+     - ``p2c`` to ``u_rx_core/core_clk``
+     - 1.1
+     - 0.752
+   * - partition tree
+     - ``core_clk`` pin to the partition's registers
+     - 1.9
+     - 1.276 to 1.798, and 0.06 more in flat timing
+   * - top tree
+     - ``p2c`` to the top's registers
+     - within the partition's range
+     - 2.146 to 2.597
+
+The partition's latest register sets the insertion, so the three terms
+of its path share the 3.5 ns. The partition tree is taken from the views
+(1.713 ns at most, underated) with the 5% late derate and the slower edge
+at the pin, which flat timing showed to add 0.06 ns at an edge of
+0.12 ns. That leaves 1.6 ns to the pad and the branch to the pin.
+
+The partition's own spread is 0.52 ns in flat timing, so the skew limit
+leaves 0.08 ns. In r27 the union of both levels' arrivals in flat timing
+was 2.541 to 3.072 ns, a skew of 0.531 ns. Every top register must therefore arrive between the
+partition's latest register less 0.6 ns and its earliest plus 0.6 ns.
+The flow aims the middle of the top's range at the middle of the
+partition's:
+
+* After the tree is built (``flow/sindhu_tdoa/cts_post.tcl``), the
+  partition's range is its pin's arrival plus the clock tree paths of the
+  slow view, which the views stage measures on the routed partition. The
+  top's range is taken between the 2nd and 98th percentiles of its
+  registers, because the placement estimate puts a few far sinks 0.5 ns
+  late.
+* The branch that arrives early gets ``sg13g2_buf_4`` delay stages
+  (0.15 ns each) at its first buffer until the middles meet within half a
+  stage, and timing is repaired again.
+* The comparison is made without derates, because the view is underated,
+  and with clock wires estimated as Metal4, while the repairs keep the
+  default estimate. The default estimate of
+  2.5 ohm/um put the top's registers 0.27 ns and the pin 0.1 ns late
+  against the routed chip, which moved the balance by four stages the
+  wrong way in r18.
+
+``build/sindhu_tdoa/reports/cts_partition_latency.txt`` gives the ranges
+at the tree stage, and ``make sindhu_tdoa-clocks`` the terms on the routed
+chip (``reports/clock_insertion.txt``). The project's ``clock-tree`` check
+judges the limits in flat timing. When the partition's tree changes, its
+views carry the new insertion, and the chip's tree stage balances against
+it without any setting to change.
 
 Scan
 ----

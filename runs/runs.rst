@@ -239,3 +239,14 @@ that measures them has run.
      - chip: fill and density rules only (r18)
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
+   * - core clock balanced on the partition's views, three chip builds
+     - see record
+     - ``sindhu_tdoa``
+     - GDS, sign-off timing and clocks, clock check
+     - sign-off -0.084 (one SRAM read path, build 3)
+     - 
+     - +0.035 (sign-off, build 3)
+     - 0
+     - 0 router markers
+     - chip 55.8%
+     - r27_clock_budget

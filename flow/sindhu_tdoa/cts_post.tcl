@@ -113,10 +113,10 @@ foreach kind {min max} {
 lassign $inside inside_min inside_max
 
 # The view is written underated, so the balance is made without derates.
-# Clock wires are estimated as Metal4 from here to the end of the stage.
-# The default clock wire of 2.5 ohm/um put the top's registers 0.27 ns
-# late against the routed chip of r18, and the partition's pin 0.1 ns
-# late, which moved the balance by four delay buffers the wrong way.
+# Clock wires are estimated as Metal4 for the balance alone. The default
+# clock wire of 2.5 ohm/um put the top's registers 0.27 ns late against
+# the routed chip of r18, and the partition's pin 0.1 ns late, which moved
+# the balance by four delay buffers the wrong way.
 unset_timing_derate
 set_wire_rc -clock -layer [setting cts_balance_wire_layer]
 
@@ -243,7 +243,8 @@ puts $report [format "core clock over both levels, underated: insertion %.3f ns,
 close $report
 puts [exec cat $build/reports/cts_partition_latency.txt]
 
-# Derates back for the repairs
+# Derates and the default wire estimate back for the repairs
+set_layer_parasitics
 read_constraints func
 estimate_parasitics -placement
 
