@@ -126,7 +126,7 @@ that measures them has run.
      - 
      - -1.573 (``rx_core``), -0.004 (chip, shift)
      - 
-     - see record
+     - e0ee391 (builds 1 and 2: 4e71de8 and a margin trial)
      - 
      - r30_first_signoff
    * - partition outline, fences, mouths
@@ -240,7 +240,7 @@ that measures them has run.
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
    * - core clock balanced on the partition's views, three chip builds
-     - see record
+     - e0ee391 (builds 1 and 2: 4e71de8 and a margin trial)
      - ``sindhu_tdoa``
      - GDS, sign-off timing and clocks, clock check
      - sign-off -0.084 (one SRAM read path, build 3)
