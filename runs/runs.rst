@@ -126,7 +126,7 @@ that measures them has run.
      - 
      - -1.573 (``rx_core``), -0.004 (chip, shift)
      - 
-     - see record
+     - e0ee391 (builds 1 and 2: 4e71de8 and a margin trial)
      - 
      - r30_first_signoff
    * - partition outline, fences, mouths
@@ -261,3 +261,14 @@ that measures them has run.
      - chip: density and filler rules pass (deck run incomplete, r26)
      - 
      - r26_fill_and_density
+   * - core clock balanced on the partition's views, three chip builds
+     - e0ee391 (builds 1 and 2: 4e71de8 and a margin trial)
+     - ``sindhu_tdoa``
+     - GDS, sign-off timing and clocks, clock check
+     - sign-off -0.084 (one SRAM read path, build 3)
+     - 
+     - +0.035 (sign-off, build 3)
+     - 0
+     - 0 router markers
+     - chip 55.8%
+     - r27_clock_budget
