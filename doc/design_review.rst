@@ -186,8 +186,9 @@ Notes that needed no change
 
 * At L = 6 a frame takes over 11,000 cycles before the first-path search,
   too close to the 12,000-cycle spacing, so L runs from 7 to 12.
-* ADC capture hold at the slow corner holds while the forwarded clock's
-  insertion to the pad registers stays near 1.1 ns.
+* ADC capture is judged by the port budgets of sign-off (1.0 to 4.5 ns at
+  the pads). The forwarded clock's insertion to the pad registers, planned
+  near 1.1 ns, is reported by the clock check but not judged.
 * The FIFO pointer round trip is about 53 ns, so the writer sees at most 6 of
   8 entries in use.
 

@@ -486,9 +486,9 @@ Sizes and margins
 * Accumulator widths: S 29 bits (127 beats of 4 lanes of 2 x 4 x 32768), E
   26 bits.
 * Clock insertion: 3.5 ns from the ``core_clk`` pad at most, of which about
-  0.3 ns is the pad, about 1.5 ns the top trunk to the partition's clock pin
-  on its north edge, and about 1.4 ns inside ``rx_core``. Skew 0.6 ns over
-  every ``core_clk`` register of both levels.
+  0.5 ns is the pad, at most 1.1 ns the top's branch to the partition's
+  clock pin, and at most 1.9 ns inside ``rx_core``. Skew 0.6 ns over every
+  ``core_clk`` register of both levels.
 * IR drop: 3% per rail in total, 1.5% in the top from the pads to the
   partition pins and cells, and 1.5% inside ``rx_core``.
 * Die and core: see the floorplan note. The die is the core plus, on each

@@ -51,7 +51,7 @@ sindhu_tdoa-final: $(CHIP)/12_gds.done
 # CLOCK REPORT
 # Insertion and skew of the routed chip's clocks at the slow corner, the
 # partition's registers counted through its view
-$(CHIP)/reports/clock_insertion.txt: $(CHIP)/final.odb flow/sindhu_tdoa/clock_report.tcl
+$(CHIP)/reports/clock_insertion.txt: $(CHIP)/final.odb flow/sindhu_tdoa/clock_report.tcl build/rx_core/views/rx_core_slow.lib
 	$(call flow_run,sindhu_tdoa,flow/sindhu_tdoa/clock_report.tcl,12_clock_report)
 
 .PHONY: sindhu_tdoa-clocks
