@@ -140,6 +140,19 @@ highest is 64.3% (Metal3), against a limit of 75%.
      - not drawn
      - 0
 
+Partition sign-off on the filled GDS
+------------------------------------
+
+``signoff run signoff/rx_core.toml --only drc,lvs -j 4 --out
+build/signoff/rx_fill`` on the filled ``build/rx_core/final.gds``::
+
+    PASS  lvs          10 of 10 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 865 s
+            note: density was not checked
+
+The banks are black boxes there, as before, so spacing from the fill over
+them to their own Metal4 is checked and nothing inside them is.
+
 What was not finished
 ---------------------
 
