@@ -153,14 +153,34 @@ build/signoff/rx_fill`` on the filled ``build/rx_core/final.gds``::
 The banks are black boxes there, as before, so spacing from the fill over
 them to their own Metal4 is checked and nothing inside them is.
 
+Chip LVS
+--------
+
+``signoff run signoff/sindhu_tdoa.toml --only lvs -j 4 --out
+build/signoff/chip_lvs`` on the rebuilt chip GDS::
+
+    PASS  lvs          25 of 25 items passed, 331 s
+            note: black boxes, not checked inside: rx_core (passed in .../signoff/rx_fill/report.json)
+
+The partition's macro check now rests on the run above, made on the same
+filled GDS.
+
 What was not finished
 ---------------------
 
 The chip's DRC did not reach a verdict. It ran under a time-out of
-50 minutes, on a loaded machine, and each extra deck took 12 to 23
-minutes against 4 to 11 in r18, with far more fill shapes to read. When
+50 minutes, and each extra deck took 12 to 23 minutes against 4 to 11 in
+r18. The machine was loaded (load average near 25), and the GDS now holds
+about 830,000 metal fill squares, each placed as a single instance where
+``fill_region`` used to place arrays. Placing the kept squares of a tile
+as arrays again is the first thing to try for the run time. When
 it stopped, the density deck, the front-end and well decks and extra decks
 1 to 5 had finished with no marker, extra deck 0 had passed its first 72
 of 194 rules (the Activ and GatPoly filler rules among them), and the main
-back-end deck (filler to metal spacing and filler width among its rules)
-had only begun. Those two are unchecked on this GDS.
+back-end deck had only begun. The back-end deck holds the filler to metal
+spacing (MnFil.c) and the filler width limit (MnFil.a2), so those two
+rules are unchecked at the chip. They passed in the partition's run,
+which uses the same script. A run of the main decks alone with
+``--release`` was refused, since a release runs every check. A whole
+chip DRC needs more than an hour here, and the full sign-off of both
+levels was not repeated.

@@ -242,11 +242,11 @@ that measures them has run.
    * - fill of the partition, GatPoly fill, metal fill rework
      - 5103e2f
      - both
-     - GDS, chip DRC
+     - GDS, DRC and LVS
      - 
      - 
      - 
      - 
-     - chip: density and filler rules pass (deck run incomplete, r26)
+     - chip: density, filler spacing and front-end decks pass, back-end deck not finished; ``rx_core`` DRC and LVS and chip LVS pass
      - 
      - r26_fill_and_density
