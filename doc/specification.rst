@@ -159,6 +159,15 @@ The write lands a fixed number of cycles after the read. Address k recurs
 only after 127 beats, so the read of one address never meets its write, and
 the two ports of a bank never address one word in the same cycle.
 
+The despreader takes the history one cycle after the new word is formed.
+The lane registers the history as the despreader uses it (after the mode
+gating) with its sample, and the products and \|h.I\| + \|h.Q\| are computed
+from that register. The new word and its write keep their cycle, so the
+read-after-write order of the fold does not change. The landing flag, the
+fold set and the add mode that select and gate the history word are
+registered once for every byte of the word, and each copy drives only its
+byte.
+
 Despreader and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -214,7 +223,7 @@ An SFD detect at the window that ends on beat b_end does the following:
   after beat b_end+9.
 
 With both the lockout and the freeze counted in beats, the result does not
-depend on clock phases. A decision is known about six cycles after its last
+depend on clock phases. A decision is known about seven cycles after its last
 beat, and eight beats take at least eight cycles.
 
 The frame sequence number is the frame count before the increment (first
@@ -454,8 +463,9 @@ of the window that raised PD. The budget at the slow corner, in core cycles:
      - 2
    * - beat station at the partition edge
      - 1
-   * - lane product register (history read ahead) and lane sum station
-     - 2
+   * - lane history register (history read ahead), lane product register and
+       lane sum station
+     - 3
    * - symbol accumulate and decision
      - 2
    * - strobe station to the pad register
@@ -463,9 +473,9 @@ of the window that raised PD. The budget at the slow corner, in core cycles:
    * - output register at the pad, then clock-to-pad 10 ns
      - 2.4
    * - total
-     - 16.2
+     - 17.2
 
-The margin is 1.8 cycles, so no stage can be added here without removing
+The margin is 0.8 cycles, so no stage can be added here without removing
 another. With four accumulators the deciding window ends at the transmitted
 SFD end or up to 128 samples before it, so the budget holds at every
 alignment (review case R2-1). A symbol of 508 samples and a word of five share
@@ -480,6 +490,11 @@ Sizes and margins
   inside the 12,000-cycle spacing of the shortest blinks. At L = 6 it would be
   about 11,200 plus the search, too close, so L runs from 7 to 12.
 * FIFO depth: 8 entries against a round trip of about 53 ns (6 entries).
+* Freeze after an SFD detect: the sequencer's freeze register is set in the
+  seventh cycle after beat b_end leaves the beat station, and must be set
+  while beat b_end+8 is in the station, which is eight cycles after b_end at
+  the earliest. One cycle is left, so another stage between the beat station
+  and the decision needs the freeze moved one beat later.
 * CIR scaling: a peak tap can reach 256 N (4 x 64 non-zero chips), so the
   shift max(0, ceil(log2 N) - 6) keeps 64 symbols unshifted at full scale and
   1,024 symbols inside 16 bits.

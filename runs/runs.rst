@@ -239,3 +239,14 @@ that measures them has run.
      - chip: fill and density rules only (r18)
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
+   * - fold lane control copies and history register
+     - 9e118e9
+     - ``rx_core``
+     - routed, extracted (ECO stage, repair off)
+     - -0.287 (routed), -0.441 (global route), +0.023 (placement)
+     - -6.120 (global route)
+     - -0.060 (routed); +0.045 (global route)
+     - 0
+     - 0 router markers
+     - 76%
+     - r19_lane_pipeline
