@@ -272,3 +272,14 @@ that measures them has run.
      - 0 router markers
      - chip 55.8%
      - r27_clock_budget
+   * - fold lane control copies and history register
+     - 9e118e9
+     - ``rx_core``
+     - routed, extracted (ECO stage, repair off)
+     - -0.287 (routed), -0.441 (global route), +0.023 (placement)
+     - -6.120 (global route)
+     - -0.060 (routed); +0.045 (global route)
+     - 0
+     - 0 router markers
+     - 76%
+     - r19_lane_pipeline
