@@ -35,7 +35,7 @@ endef
 $(eval $(call signoff_level,rx_core))
 $(eval $(call signoff_level,sindhu_tdoa))
 
-build/signoff/rx_core.verdict: build/rx_core/final.gds build/rx_core/12_views.done
+build/signoff/rx_core.verdict: build/rx_core/12_gds.done build/rx_core/12_views.done
 build/signoff/sindhu_tdoa.verdict: build/sindhu_tdoa/12_gds.done build/signoff/rx_core.verdict
 
 signoff-levels: build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict
