@@ -1,6 +1,10 @@
 include = "signoff/sindhu_tdoa.limits.toml"
 design = "designs/sindhu_tdoa.json"
 
+# The filled chip holds about 830,000 fill squares, and the deck's parts
+# took up to 23 minutes each on a loaded machine (runs/r26)
+patience = 3
+
 [vars]
 stage = "final"
 
