@@ -30,7 +30,7 @@ First round
      - Lanes read the history two addresses ahead of the beat. The FIFO read
        side and gearbox sit against the partition edge, so one beat station
        is enough, and the detector sits under the strobe pads with one
-       station to the pad register. Budget 16.2 cycles.
+       station to the pad register. Budget 17.2 cycles.
      - ``test=align`` checks every strobe against the bound at all five word
        positions; the netlist latency simulation with the clock phases swept
        comes with the routed netlist.
