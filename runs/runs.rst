@@ -239,3 +239,14 @@ that measures them has run.
      - chip: fill and density rules only (r18)
      - chip 55.9%, ``rx_core`` 74.7%
      - r18_slew_repair_and_far_sinks, r18_worst_paths
+   * - lag clock fanout and scan port buffers
+     - c5b83d8
+     - ``rx_core``
+     - final; electrical and timing sign-off
+     - -0.141 (global route), -1.067 (sign-off)
+     - -0.660 (global route), -22.86 (sign-off)
+     - +0.020 (sign-off, fast)
+     - 0
+     - 0 router markers
+     - 
+     - r20_rx_electrical
