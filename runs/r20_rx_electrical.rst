@@ -49,8 +49,9 @@ legalizer moved the copies by 15 um at most. The copies add no level::
     tree buffers over the cluster size: 3, copies added: 3
 
 Each gate now drives two ``sg13g2_buf_16``. The step stops the stage if a
-gate would be left with more than 8 loads. The chip's tree has no buffer
-over the limit, so the step adds nothing there.
+gate would be left with more than 8 loads. No tree buffer in the chip's
+present ``7_cts.odb`` drives more than 8 loads, so the step should add
+nothing there. The chip's tree stage was not run again to confirm it.
 
 Scan ports without a buffer
 ---------------------------
