@@ -283,3 +283,14 @@ that measures them has run.
      - 0 router markers
      - 76%
      - r19_lane_pipeline
+   * - lag clock fanout and scan port buffers
+     - c5b83d8
+     - ``rx_core``
+     - final; electrical and timing sign-off
+     - -0.141 (global route), -1.067 (sign-off)
+     - -0.660 (global route), -22.86 (sign-off)
+     - +0.020 (sign-off, fast)
+     - 0
+     - 0 router markers
+     - 
+     - r20_rx_electrical
