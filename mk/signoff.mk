@@ -52,7 +52,7 @@ signoff-checks:
 	    else \
 	        verdict=FAIL; \
 	    fi; \
-	    echo "check-$$check $$verdict: $$(grep -v '^make' build/checks/logs/$$check.log | tail -1 | cut -c1-160)" \
+	    echo "check-$$check $$verdict: $$(grep -v -e '^make' -e '^CHECK ' build/checks/logs/$$check.log | tail -1 | cut -c1-160)" \
 	        | tee -a build/checks/summary.txt; \
 	done
 
