@@ -3,7 +3,7 @@ top = rx_core
 rtl = lib rx
 blackboxes =
 abc_script = flow/abc_delay.script
-keep_modules = rx_fold_lane
+keep_modules = rx_fold_lane rx_detector
 clock_period_ps = 7300
 
 # FLOORPLAN
