@@ -148,6 +148,7 @@ flow: rx_core-place rx_core-abstract sindhu_tdoa-place
 .PHONY: images
 images: build/rx_core/final.odb build/sindhu_tdoa/final.odb
 	$(foreach level,$(LEVELS),klayout -zz -rd level=$(level) -r flow/routed_image.py &&) true
+	klayout -zz -rd level=sindhu_tdoa -rd width=360 -rd output=runs/sindhu_tdoa_small.png -r flow/routed_image.py
 
 # FLOW CHECKS
 # ci-flow runs the partition through placement and fails on unconstrained
