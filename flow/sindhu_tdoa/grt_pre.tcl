@@ -95,3 +95,13 @@ puts "partition antennas: $inputs at its inputs, $loads at the gates its outputs
 global_connect
 detailed_placement
 check_placement -verbose
+
+# REBUFFER CHAINS
+# remove_buffers on the chip's rebuffer chains after repair at global
+# route crashed the router's net callback (signal 11 in
+# GlobalRouter::removeNet). The chains stay, and the ECO stage repairs
+# what they cost.
+proc remove_rebuffer_chains {} {
+    puts "rebuffer chains kept at the chip"
+    return 0
+}
