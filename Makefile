@@ -169,11 +169,12 @@ test-check-floorplan: rx_core-place
 # Stages of one level that only that level has
 -include $(wildcard flow/*/level.mk)
 
-# Hand-off, bus plan and other targets built on the signed-off databases
--include $(wildcard mk/*.mk)
 
 # The project's own checks of what sign-off does not measure
 include checks/checks.mk
+
+# Hand-off, bus plan and other targets built on the signed-off databases
+-include $(wildcard mk/*.mk)
 
 # ==========================================================================
 # MODEL, BENCH AND SIGN-OFF

@@ -41,20 +41,30 @@ build/signoff/sindhu_tdoa.verdict: build/sindhu_tdoa/12_gds.done build/signoff/r
 signoff-levels: build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict
 
 # PROJECT CHECKS
-# Each check runs on its own, so that one failure leaves the rest to run
-signoff-checks:
+# Each check runs on its own, so that one failure leaves the rest to run,
+# and up to SIGNOFF_CHECK_PARALLEL of them run side by side
+SIGNOFF_CHECK_PARALLEL ?= 3
+
+# signoff_check NAME
+define signoff_check
+build/checks/logs/$(1).verdict: FORCE
 	mkdir -p build/checks/logs
+	if $$(MAKE) --no-print-directory check-$(1) CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) \
+	        > build/checks/logs/$(1).log 2>&1; then \
+	    verdict=PASS; \
+	else \
+	    verdict=FAIL; \
+	fi; \
+	echo "check-$(1) $$$$verdict: $$$$(grep -v -e '^make' -e '^CHECK ' build/checks/logs/$(1).log | tail -1 | cut -c1-160)" > $$@
+	cat $$@
+endef
+
+$(foreach check,$(SIGNOFF_CHECKS),$(eval $(call signoff_check,$(check))))
+
+signoff-checks:
 	rm -f build/checks/summary.txt
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory check-$$check CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) \
-	            > build/checks/logs/$$check.log 2>&1; then \
-	        verdict=PASS; \
-	    else \
-	        verdict=FAIL; \
-	    fi; \
-	    echo "check-$$check $$verdict: $$(grep -v -e '^make' -e '^CHECK ' build/checks/logs/$$check.log | tail -1 | cut -c1-160)" \
-	        | tee -a build/checks/summary.txt; \
-	done
+	$(MAKE) -j$(SIGNOFF_CHECK_PARALLEL) $(foreach check,$(SIGNOFF_CHECKS),build/checks/logs/$(check).verdict)
+	cat $(foreach check,$(SIGNOFF_CHECKS),build/checks/logs/$(check).verdict) > build/checks/summary.txt
 
 # SUMMARY
 signoff:
@@ -68,3 +78,7 @@ signoff:
 	cat build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict build/checks/summary.txt >> $(SIGNOFF_SUMMARY)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! tail -n +2 $(SIGNOFF_SUMMARY) | grep -v -e '^[a-z_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null
+
+# The strobe check writes its SDF from a flat timing run of its own, in the
+# same folders as the flat timing check, so the two never run together
+build/checks/logs/strobe-latency.verdict: | build/checks/logs/flat-timing.verdict
