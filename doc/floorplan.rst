@@ -232,6 +232,10 @@ Synthesis maps each lane on its own (``keep_modules``) and flattens it only
 at the end. Flat synthesis had shared the lanes' address and write-data
 logic, so that one gate in one channel drove the banks of all four, and
 its net had to cross three banks. Every lane cell keeps its lane's name.
+The detector is mapped on its own as well. Flat, ABC recovered area on its
+accumulator adders up to the depth of the deepest path elsewhere in the
+partition, and once placed along the spine they missed setup by 0.47 ns at
+global route (r29).
 
 For global placement each lane is fenced into its channel by an exclusive
 region, which also keeps every other cell out of the channels. The fences
