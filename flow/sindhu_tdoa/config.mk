@@ -76,6 +76,9 @@ route_antenna_rounds = 3
 
 # ECO
 eco_repair = 1
+# Buffering in the ECO needs trees from the global routes, which failed on
+# u_host.request_data[19] (RSZ-0074, r29), so setup is repaired by sizing
+eco_setup_moves = sizeup,swap
 eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
