@@ -8,6 +8,13 @@ then every project check). The build ran in the main checkout with its
 build cache. The stamps are content-based, so every stage whose inputs had
 changed was redone, and both levels were rebuilt from synthesis.
 
+``make signoff`` started on 9e3ee92. The partition's whole run finished,
+but the chip's global route stage crashed (below), so the rest ran by the
+same make targets after the fixes of 5e4be2c and 15ba2c6: the chip's stages
+to its GDS, ``build/signoff/sindhu_tdoa.verdict`` with the partition's run
+kept, and ``make signoff-checks``. The builds are those of commit 15ba2c6;
+later commits change documents, records and pending rows only.
+
 Detector mapping
 ----------------
 
@@ -80,9 +87,89 @@ Whole runs
 The run ended SIGNOFF FAIL, because the gatesim and rtl items had no rows
 in the pending list when it started. Both rows were added after it.
 
+Chip
+----
+
+Global route crashed in ``remove_buffers`` on the chip's rebuffer chains
+(signal 11 in ``GlobalRouter::removeNet``, called from ``dbNet::mergeNet``).
+The chip now keeps those chains, and its ECO repairs what they cost. The
+ECO then stopped in buffering::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_host.request_data\[19\]$_DFFE_PN0P_/Q' ...
+
+so the chip's ECO repairs setup by sizing and pin swaps only
+(``eco_setup_moves``), as the flow already allowed. Sizing moved nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip, slow setup / fast hold (ns)
+     - routed
+     - after the ECO
+   * - flow's extraction
+     - -0.396 / -0.019
+     - -0.396 / +0.010
+
+The worst path is the high report SRAM's read data into ``u_host.head[92]``.
+The SRAM's clock arrives at 3.46 ns through a far-sink buffer, the read
+takes 5.46 ns, and a ``nand2_2`` drives a 0.25 pF wire (1.23 ns slew) to the
+register. The chip's whole run:
+
+* setup -0.396 ns at slow (func), four endpoints ``head[88]`` to ``[92]``;
+* hold in shift -0.155 ns at slow, -0.098 ns at typ and -0.097 ns at fast,
+  four endpoints, ``u_adc_fifo.drop_toggle`` into ``u_drop_sync.stage1_q``.
+  The ECO repairs hold in func only, and this crossing is timed in shift
+  alone, where every domain runs on the core clock;
+* electrical fails on one pin, slew 0.662 ns against 0.595 ns at
+  ``u_report_hi/A_DIN[42]``, driven by a placement buffer about 400 um away
+  (seen in r27 as well);
+* DRC passes (3 of 3, 949 s), so every fill, density and filler spacing
+  rule of r18 is closed, with the partition's own fill in place. LVS passes
+  (25 of 25), and the die area goal passes (6,333,190 um2);
+* gatesim fails on ``final/test=chipreset``, as at the partition.
+
+The run ended SIGNOFF FAIL on ``electrical``, which had no pending row when
+it started. The row was added after it.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r18
+     - r29
+   * - flat timing, func slow setup (ns)
+     - -1.130
+     - -0.410
+   * - flat timing, hold (ns)
+     - -0.023 (func, fast), -0.027 (shift, fast)
+     - -0.047 (func, fast), -0.207 (shift, slow)
+   * - clock tree, insertion / skew (ns)
+     - 2.558 to 3.570 / 1.012
+     - 2.900 to 3.483 / 0.583
+   * - IR drop, pads to a cell, VDD / VSS
+     - 1.85% / 1.94% (old model)
+     - 2.29% / 1.75% (the kit's resistances)
+   * - strobe latency, slow SDF (cycles)
+     - 13.72
+     - STROBE_R29
+   * - scan shift, reset x-propagation, pad map
+     - pass, pass, not run
+     - pass, pass, pass
+
+The flat setup is the chip's report SRAM path and ``adc_data`` into
+``adc_word``. Flat hold in shift adds the lockup latch ``scan_lockup_1_4``
+into lane 0's ``energy[12]`` of the partition to the chip's own
+``drop_toggle`` crossing.
+
 Not run
 -------
 
 * No ECO on the partition: a hold repair would change its views and so
   redo the chip from synthesis, which did not fit this run.
 * The partition's run was not repeated with the new pending rows.
+* No ECO round on the chip with the shift constraints loaded, and no
+  buffer on the report SRAM's read wire.

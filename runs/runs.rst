@@ -294,3 +294,14 @@ that measures them has run.
      - 0 router markers
      - 
      - r20_rx_electrical
+   * - detector mapped alone; closure run with ``make signoff``
+     - 15ba2c6
+     - both
+     - GDS, whole sign-off, project checks
+     - ``rx_core`` +0.076; chip -0.396; flat -0.410
+     - flat -1.816
+     - ``rx_core`` -0.020 (fast); chip -0.155 (shift, slow); flat -0.047 (func, fast)
+     - 0
+     - chip and ``rx_core`` drc pass
+     - chip 56.4%, ``rx_core`` 75.8%
+     - r29_closure_run
