@@ -9,76 +9,110 @@ wait in a queue that the host reads over SPI. The receive datapath is a
 hardened partition, `rx_core`, with eight two-port banks; the chip level holds
 the pads, ADC capture, SPI, tracker and report queue with two more SRAMs.
 
-![placed chip](runs/sindhu_tdoa_small.png)
+![routed chip](runs/sindhu_tdoa_small.png)
 
 The specification is in `doc/` (plan, interface, pad map, floorplan, port
-budgets, design review, verification plan), run records in `runs/`.
+budgets, bus plan, design review, verification plan, chip integration), run
+records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The first full pass is complete: both
-levels are routed with GDS, a whole `signoff run` has been made at both
-levels in both modes with every miss listed in `signoff/pending`, the
-project's own checks have run on the final netlists, and RTL freeze is
-declared. What stays open is below and in `signoff/pending`.
+The design is **not signed off**. `make signoff` ran on the builds of commit 15ba2c6
+(record `runs/r29`; it started on 9e3ee92, and after the chip's global
+route crash was fixed the remaining steps ran by the same make targets) and
+ended with these lines:
 
-- Closed: `rx_core` routes (outline 1,222.08 x 1,493.10 um, 499.76 um
-  spine, 80 um channels, fenced lanes, one mouth crossing a net;
-  `runs/r13`), with no global-route overflow, 0 router markers, GDS and
-  views (`runs/r15`). Its repair now works to a 0.6 ns slew at global
-  route, which took routed setup from -1.033 to -0.893 ns (`runs/r18`).
-- Closed: the chip is routed on the routed partition's views with 0 router
-  markers, ECO, seal ring, metal and Activ fill and GDS (`runs/r16`). Far
-  clock sinks are buffered after the tree, so hold repair sees them, and
-  the chip's setup, hold and electrical checks now pass (`runs/r18`).
-- Closed: RTL freeze on the RTL of a7d38b8, outline derived at 52%
-  (`runs/r14`): chip core 2,063.52 x 1,572.48 um, die 2,773.92 x
-  2,283.12 um.
-- Closed: whole sign-off at both levels (commit 988b7d4 builds).
-  `rx_core`: SIGNOFF OPEN, 26 checks pass (lock, drc and lvs among them),
-  slack and electrical open. Chip: SIGNOFF OPEN, 28 checks pass (lock,
-  slack, electrical, lvs, equiv and rtl among them), drc and levels open.
-- Open: `rx_core` setup -0.893 ns at slow (lanes' fold registers into
-  their energy and product registers). Four attempts have missed it
-  (lane copies and a sizing ECO, `runs/r17`; slew repair, adopted, and
-  wire capacitance scaled to the extraction, `runs/r18`). What limits it
-  is one 7.3 ns cycle for the lane sums across the channels; a pipeline
-  stage or a wider floorplan is what is left.
-- Open: `rx_core` electrical: three lag clock-gate roots drive 16 sinks
-  (limit 8), and `scan_in[0]` and `scan_in[1]` reach their first scan
-  flop with no buffer.
-- Open: chip DRC, 10 rules of fill and density: global GatPoly (12.25%
-  against 15%), Metal1 (34.11% against 35%) and Metal2 (29.21%)
-  density, Metal1 to Metal5 coverage in 800 um windows (the partition
-  has no fill of its own), and 20 and 6 filler spacing markers on Metal2
-  and Metal3 from the tiled metal fill. No GatPoly fill is drawn yet.
-- Open: the chip's `levels` check, until `rx_core` signs off.
-- Open, project checks on the final netlists (`runs/r18`): flat timing
-  over both levels (func slow setup -1.130 ns, hold -0.023 ns at fast),
-  clock tree (core insertion up to 3.570 ns against 3.5 ns, skew
-  1.012 ns against 0.6 ns, ADC registers 1.481 to 1.957 ns against near
-  1.1 ns) and IR drop at the chip top (1.59% VDD, 1.94% VSS against the
-  1.5% share). Scan shift (all four chains exact), reset x-propagation
-  (0 unknown values) and strobe latency (13.72 cycles against 18, with
-  the SDF of the slow corner) pass.
+| Level or check | Result |
+| --- | --- |
+| `rx_core` whole run | SIGNOFF FAIL: 25 checks pass (lock, setup, electrical, drc, lvs, equiv among them); gatesim and rtl failed without a pending row at the time, hold open |
+| `sindhu_tdoa` whole run | SIGNOFF FAIL: 26 checks pass (lock, drc with every fill and density rule, lvs, equiv, rtl, ir, goals among them); electrical failed without a pending row at the time; slack, gatesim and levels open. Repeated with the row: SIGNOFF OPEN, the same 26 pass |
+| `check-reset-xprop` | PASS, 0 unknown values in 400 cycles on the final netlists |
+| `check-strobe-latency` | STROBE_RESULT |
+| `check-scan-shift` | PASS, four chains of 1,458 stages exact |
+| `check-flat-timing` | FAIL, func slow setup -0.410 ns, hold -0.047 ns (func, fast) and -0.207 ns (shift, slow) |
+| `check-clock-tree` | PASS, `core_clk` insertion 2.900 to 3.483 ns, skew 0.583 ns over both levels |
+| `check-ir-drop` | PASS, pads to a cell 2.29% VDD and 1.75% VSS |
+| `check-pad-map` | PASS, 72 pins agree with the routed chip |
 
-Figures below come from builds of commit 988b7d4 (the flow and RTL of this
-commit, whose stages up to the ECO are those of 1885e4a; `runs/runs.rst`),
-unless a row names an earlier run.
+Every miss now has its row in `signoff/pending`. The rows added after the
+first runs are `rx_core:gatesim`, `rx_core:rtl` and
+`sindhu_tdoa:electrical`. The chip's whole run was repeated with them and
+ended SIGNOFF OPEN. The partition's was not repeated, because the chip's
+run reads its report and there was no time for both.
+
+Closed since the first full pass (r18):
+
+- `rx_core` setup: the fold lanes register their history word ahead of the
+  products and energy, and each byte of the word has its own copy of the
+  fold controls (`runs/r19`, an RTL change after freeze). The detector is
+  mapped by synthesis on its own, so its accumulators get a fast adder
+  (`runs/r29`). Sign-off setup went from -0.893 to +0.076 ns.
+- `rx_core` electrical: tree buffers over the cluster size are copied, so
+  the lag clock gates drive at most 8 sinks, and every scan port has a
+  buffer after stitching, at both levels (`runs/r20`).
+- Chip fill and density: the partition is filled at its own level, GatPoly
+  fill is drawn and the metal fill keeps its spacing (`runs/r26`). The
+  chip's DRC passes, every density and filler rule included.
+- Clock budget over both levels: the chip balances the partition's clock
+  pin by the clock tree paths of its views (`runs/r27`).
+- IR drop: the project's check judges the chain from the pads through the
+  partition to a cell, and the chip has a VSS strap along the partition's
+  west edge (`runs/r28`).
+- `make signoff`, `make handoff`, `make bus-plan`, `make check-pad-map`,
+  the bus plan and the integration notes are in place.
+
+Open (every row of `signoff/pending`):
+
+- `rx_core:slack`: hold -0.020 ns at fast in both modes, ten scan hops in
+  lane 2 into `read_b_q`, which is clocked through the lane's read clock
+  gate. The routed partition has no hold ECO, because a change to it
+  redoes the chip from synthesis.
+- `rx_core:gatesim` and `sindhu_tdoa:gatesim`: the bench's check that
+  raises `scan_en` in function mode (`test=chipreset`) expects the
+  configuration registers to load through the opened clock gates. That
+  holds for the RTL and the synthesis netlist, but after scan insertion
+  `scan_en` also selects every flop's scan input, so the check is wrong for
+  the final netlist. It stays in as a listed miss.
+- `rx_core:rtl`: 96 of 3,882 registers (the operands of lags 5 to 7) are
+  reported to differ from the RTL. Their code chips come from registers
+  that synthesis merged. The same netlist passes every bench run in gate
+  simulation, but no proof settles it.
+- `sindhu_tdoa:slack`: setup -0.396 ns at slow from the high report SRAM
+  into `u_host.head[88..92]` (late SRAM clock, 5.46 ns read, a long wire
+  behind a `nand2_2`); the chip ECO can only size, since buffering stopped
+  on a global route tree (RSZ-0074). Hold in shift -0.155 ns at four
+  endpoints from `u_adc_fifo.drop_toggle` into its synchronizer, which the
+  ECO, repairing in func only, does not see.
+- `sindhu_tdoa:electrical`: slew 0.662 ns against 0.595 ns at the report
+  SRAM's `A_DIN[42]`.
+- `sindhu_tdoa:levels`: until `rx_core` signs off.
+- `flat-timing`: as in the table above.
+
+Still open from before: mutant 104 (its unit-level proof passes, the rule
+it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
+27, 100 and 108 of the second draw and 17, 24, 100 and 105 of the
+partition's draw (`runs/r04_tests.rst`, `runs/r19_lane_pipeline.rst`), and
+the cell count, 16% over the planned 33,000. Release 1.0 is not cut, since
+the closure is not finished.
+
+Figures below come from the whole runs and checks of r29, on builds of
+commit 15ba2c6 (later commits change documents, records and pending rows
+only).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off -0.893 ns; chip (partition by its views) met at all corners; flat over both levels -1.130 ns | r18 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met in both modes at all corners | r18 |
-| Hold at fast corner | met | `rx_core` +0.002 ns; chip +0.011 ns; flat -0.023 ns | r18 |
-| Strobe latency | within 18 core cycles of the deciding sample | final netlist with the SDF of the slow corner: 13.72 cycles (100.2 ns) over five word positions and eight ADC phases; at zero delay plus the pad's 4.207 ns: 14.31 cycles; RTL bench 15.1 cycles | r18, bench |
-| Frame cycles | under 12,000 | 8,252 (`FIGURE frame_cycles`, workload run) | bench |
-| Cells | about 33,000 | 41,235 at L = 8 (38,158 without buffers and ties), 16% over; synthesized netlists of 1885e4a: 27,873 (`rx_core`) and 15,830 (chip top) | r01, r18 |
-| Starting utilization | 52% | 52.00% (core 2,063.52 x 1,572.48 um, die 2,773.92 x 2,283.12 um); routed chip 55.9%, `rx_core` 74.7% | r14, r18 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.558 to 3.570 ns, skew 1.012 ns (own check); signoff clocks passes at both levels | r18 |
-| ADC clock insertion | near 1.1 ns at the pad registers | 1.481 to 1.957 ns at the 30 ADC registers | r18 |
-| Static IR drop | 3% per rail, 1.5% a level | `signoff` ir passes at both levels; own check: `rx_core` 0.29% / 0.23%, chip top 1.59% / 1.94% (VDD / VSS), 1.85% / 1.94% from the pads | r18 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels | r18 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.076 ns; chip (partition by its views) -0.396 ns; flat over both levels -0.410 ns | r29 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r29 |
+| Hold at fast corner | met | `rx_core` -0.020 ns; chip +0.010 ns in func, -0.097 ns in shift (-0.155 ns at slow); flat -0.047 ns | r29 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | STROBE_TABLE | r29, r19 |
+| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r29 |
+| Cells | about 33,000 | 28,017 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r29 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.00% at the start (r14); die 6,333,190 um2 (goal passes); routed chip 56.4%, `rx_core` 75.8% | r14, r29 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.900 to 3.483 ns, skew 0.583 ns (own check); `clocks` passes at both levels | r29 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.29% VDD, 1.75% VSS | r29 |
+| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r29 |
+| Bench time | 40 s | 38.6 s (`rtl_simulation_s`, loaded machine) | r29 |
+| Sign-off | SIGNOFF PASS at both levels | not reached (see above) | r29 |
 
 ## Tools
 
@@ -91,27 +125,16 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test (and its injected faults), `signoff run --only lock,design,bench` and mutants at both levels, the `rx_core` flow through placement with the CI checks and the floorplan check (with its failing inputs), `signoff run --early` at both levels |
-| `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
-| `make checks` | the project's own checks (`doc/checks.rst`) |
+| `make ci` | the test command: model self-test (and its injected faults), `signoff run --only lock,design,bench,coverage` and mutants at both levels, the `rx_core` flow through placement with the CI checks and the floorplan check (with its failing inputs), `signoff run --early` at both levels |
+| `make signoff` | both levels to their sealed and filled GDS, a whole `signoff run` at each level with the lock compared (`SIGNOFF_RECORD=1` adds `--record`), every project check on the final files, and one line per level and per check in `build/signoff/summary.txt`; it fails unless every line says PASS |
+| `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
+| `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
+| `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy |
+| `make check-pad-map` | the routed chip's pads against the pin table of `doc/integration.rst` and `doc/pad_map.rst`; `make check-pad-map-fails` feeds it broken inputs |
+| `make bus-plan` | regenerates `doc/bus_plan_tables.rst` from the routed databases and the sign-off runs; `make bus-plan-fails` shows it failing on a bad input |
+| `make formal-m104` | the formal run on mutant 104 of the first-path unit (`formal/`) |
 | `make images` | the routed pictures of both levels in `runs/` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the bench at both levels through `signoff` |
 
 `build/` holds every result and is rebuilt from the committed files.
-
-## Open
-
-- `rx_core` setup (-0.893 ns) and its electrical misses; the chip's fill
-  and density rules; the clock-tree, IR-drop and flat-timing misses above.
-- The partition's ECO stays off (`eco_repair = 0`): a sizing ECO's
-  detailed route did not converge (`runs/r17`).
-- Mutation: mutant 104 survives and cannot change an output (reasoning,
-  not a finished proof). A probe with another draw (`--seed 2`) catches
-  27 of 30 and 18 of 20; its survivors 15, 27, 100 and 108 and `scan_en` in
-  function mode have no test (`runs/r04_tests.rst`).
-- The bench's eleven runs take 52 s inside `signoff` on a loaded machine,
-  over the 40 s that keeps gate simulation and mutants quick.
-- The design is 16% above the planned 33,000 cells.
-- `rtl` at the chip rests on 20,000 random cycles, not a proof, for 113 of
-  6,574 compare points (the tracker multiplier).
