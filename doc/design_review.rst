@@ -200,6 +200,12 @@ project checks on the builds of commit 988b7d4 (record r18), whose RTL,
 testbench and cases are those of the RTL freeze. They will be brought up to
 date on the release commit.
 
+Run r29 changes two of them. Gate simulation of the final netlists fails on
+``test=chipreset``, whose check with ``scan_en`` raised in function mode
+holds only before scan insertion, and the strobe latency of the final
+netlist is STROBE_REVIEW. The lane pipeline of r19 adds one cycle, so the
+RTL bench's worst is 16.11 cycles.
+
 A bench result of pass means that the run passed in the RTL testbench at
 both levels (``bench``) and in gate simulation of the synthesized and final
 netlists from three random starts and from all ones (``gatesim``). Each run

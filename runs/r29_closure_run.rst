@@ -130,7 +130,10 @@ register. The chip's whole run:
 * gatesim fails on ``final/test=chipreset``, as at the partition.
 
 The run ended SIGNOFF FAIL on ``electrical``, which had no pending row when
-it started. The row was added after it.
+it started. The row was added after it, and the chip's whole run was
+repeated on the same build: SIGNOFF OPEN, with the same 26 checks passing
+and ``gatesim``, ``slack``, ``electrical`` and ``levels`` open. In that run
+func hold at the fast corner is +0.010 ns.
 
 Project checks
 --------------
