@@ -282,7 +282,8 @@ run r29 through ``make signoff-checks``.
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
-     - STROBE_CHECKS
+     - not finished: six of the eight ADC phases ended with no failure and
+       a worst of 14.72 cycles against 18 (``strobe_pd``, position 4)
    * - ``scan-shift``
      - pass, four chains of 1,458 stages exact over 97 bits
    * - ``flat-timing``

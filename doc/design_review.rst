@@ -203,7 +203,7 @@ date on the release commit.
 Run r29 changes two of them. Gate simulation of the final netlists fails on
 ``test=chipreset``, whose check with ``scan_en`` raised in function mode
 holds only before scan insertion, and the strobe latency of the final
-netlist is STROBE_REVIEW. The lane pipeline of r19 adds one cycle, so the
+netlist is 14.72 cycles at worst over six of the eight ADC phases (the last two had not ended when this was written). The lane pipeline of r19 adds one cycle, so the
 RTL bench's worst is 16.11 cycles.
 
 A bench result of pass means that the run passed in the RTL testbench at

@@ -158,7 +158,7 @@ Project checks
      - 2.29% / 1.75% (the kit's resistances)
    * - strobe latency, slow SDF (cycles)
      - 13.72
-     - STROBE_R29
+     - 14.72 over six of eight phases (run not finished)
    * - scan shift, reset x-propagation, pad map
      - pass, pass, not run
      - pass, pass, pass
@@ -176,3 +176,8 @@ Not run
 * The partition's run was not repeated with the new pending rows.
 * No ECO round on the chip with the shift constraints loaded, and no
   buffer on the report SRAM's read wire.
+* The strobe latency check had ended six of its eight ADC phases (about
+  38 minutes each on the loaded machine) when this record was written. Its
+  worst so far is 14.72 cycles (``strobe_pd``, position 4), one cycle above
+  r18 as the lane pipeline adds, with no failure. ``make signoff`` had
+  therefore not written its summary line for that check.

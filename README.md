@@ -27,7 +27,7 @@ ended with these lines:
 | `rx_core` whole run | SIGNOFF FAIL: 25 checks pass (lock, setup, electrical, drc, lvs, equiv among them); gatesim and rtl failed without a pending row at the time, hold open |
 | `sindhu_tdoa` whole run | SIGNOFF FAIL: 26 checks pass (lock, drc with every fill and density rule, lvs, equiv, rtl, ir, goals among them); electrical failed without a pending row at the time; slack, gatesim and levels open. Repeated with the row: SIGNOFF OPEN, the same 26 pass |
 | `check-reset-xprop` | PASS, 0 unknown values in 400 cycles on the final netlists |
-| `check-strobe-latency` | STROBE_RESULT |
+| `check-strobe-latency` | not finished when these files were committed: six of the eight ADC phases had ended, worst 14.72 cycles against 18, no failure |
 | `check-scan-shift` | PASS, four chains of 1,458 stages exact |
 | `check-flat-timing` | FAIL, func slow setup -0.410 ns, hold -0.047 ns (func, fast) and -0.207 ns (shift, slow) |
 | `check-clock-tree` | PASS, `core_clk` insertion 2.900 to 3.483 ns, skew 0.583 ns over both levels |
@@ -104,7 +104,7 @@ only).
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.076 ns; chip (partition by its views) -0.396 ns; flat over both levels -0.410 ns | r29 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r29 |
 | Hold at fast corner | met | `rx_core` -0.020 ns; chip +0.010 ns in func, -0.097 ns in shift (-0.155 ns at slow); flat -0.047 ns | r29 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | STROBE_TABLE | r29, r19 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles over six of the eight ADC phases (the last two had not ended); RTL bench 16.11 cycles with the lane pipeline | r29, r19 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r29 |
 | Cells | about 33,000 | 28,017 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r29 |
 | Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.00% at the start (r14); die 6,333,190 um2 (goal passes); routed chip 56.4%, `rx_core` 75.8% | r14, r29 |
