@@ -38,7 +38,7 @@ Every miss now has its row in `signoff/pending`. The rows added after the
 first runs are `rx_core:gatesim`, `rx_core:rtl` and
 `sindhu_tdoa:electrical`. The chip's whole run was repeated with them and
 ended SIGNOFF OPEN. The partition's was not repeated, because the chip's
-run reads its report and there was no time for both.
+run reads its report, and repeating both did not fit the run.
 
 Closed since the first full pass (r18):
 
