@@ -7,6 +7,39 @@ set_layer_parasitics
 hook eco pre
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[setting eco_repair]} {
+    # GLOBAL ROUTES
+    # A routed database read from disk holds no global routes, and
+    # repair_timing stops on RSZ-0074 when it rebuffers a net without one.
+    # They are made again here, with the layers and adjustments of the global
+    # route stage, before the repair round starts its incremental routing.
+    set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer] \
+        -clock [setting min_routing_layer]-[setting max_routing_layer]
+    foreach {layer adjustment} [setting grt_adjustments] {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations [setting grt_iterations]
+
+    # MACRO PIN NETS
+    # The router cannot read back from a saved database the short diagonal
+    # jogs that it drew to the macros' off-grid pins (DRT-1010). The nets on
+    # macro pins lose their wires and are routed again in this session, before
+    # the repair round extracts the parasitics.
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "eco: $count nets on macro pins routed again"
+    set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
+    detailed_route -output_drc $build/reports/eco_macro_nets_drc.rpt -droute_end_iter [setting route_iterations] -verbose 1
+}
 set reports $build/reports
 set diode [setting antenna_diode]
 
@@ -19,10 +52,33 @@ proc slacks {} {
     return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# SHIFT HOLD
+# In shift every domain runs on the core clock through the test-mode clock
+# muxes, so the crossings into the core domain become hold paths of one
+# clock, which function mode does not time (r29: -0.155 ns into
+# u_adc_fifo.u_drop_sync). A level with such muxes (eco_shift_hold) also
+# repairs hold with test_mode set by case analysis, and then returns to
+# function mode. scan_en stays free, so the scan hops are timed as well.
+proc with_test_mode {script} {
+    set port [get_ports test_mode]
+    unset_case_analysis $port
+    set_case_analysis 1 $port
+    set failed [catch {uplevel 1 $script} result options]
+    unset_case_analysis $port
+    set_case_analysis 0 $port
+    if {$failed} { return -options $options $result }
+    return $result
+}
+
 lassign [slacks] setup_before hold_before
 puts [format "routed: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $setup_before $hold_before]
 set summary [open $reports/eco_summary.txt w]
 puts $summary [format "before: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before $hold_before]
+if {[setting_or eco_shift_hold 0]} {
+    set shift_before [with_test_mode { sta::time_sta_ui [sta::worst_slack_cmd min] }]
+    puts $summary [format "before: hold WNS %.3f ns with test_mode set" $shift_before]
+    if {$shift_before < 0} { set hold_before $shift_before }
+}
 
 # REPAIR ROUND
 # Only cells that the repair adds or resizes may move. Nets whose pins
@@ -48,6 +104,9 @@ if {![setting eco_repair]} {
     repair_timing -setup -setup_margin [setting eco_setup_margin] -repair_tns [setting eco_repair_tns] \
         -max_passes [setting eco_repair_passes] {*}[expr {[llength $moves] ? [list -sequence $moves] : {}}]
     repair_timing -hold -hold_margin [setting eco_hold_margin]
+    if {[setting_or eco_shift_hold 0]} {
+        with_test_mode { repair_timing -hold -hold_margin [setting eco_hold_margin] }
+    }
     detailed_placement
     foreach inst $moved { $inst setPlacementStatus PLACED }
 
@@ -79,6 +138,9 @@ if {![setting eco_repair]} {
     read_extracted_parasitics {slow fast}
     lassign [slacks] setup_after hold_after
     puts $summary [format "after: setup WNS %.3f ns, hold WNS %.3f ns, %d nets rerouted" $setup_after $hold_after [dict size $touched]]
+    if {[setting_or eco_shift_hold 0]} {
+        puts $summary [format "after: hold WNS %.3f ns with test_mode set" [with_test_mode { sta::time_sta_ui [sta::worst_slack_cmd min] }]]
+    }
 } else {
     puts $summary "no repair needed"
 }

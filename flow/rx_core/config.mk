@@ -67,14 +67,19 @@ route_iterations = 64
 route_antenna_rounds = 3
 
 # ECO
-# Repair on the routed partition is off. Sizing took setup from -1.03 to
-# -0.30 ns, but the ECO's detailed route then stopped on non-orthogonal
-# wires left by extraction (DRT-1010).
-eco_repair = 0
+# The ECO repairs the hold misses that routing leaves (scan hops behind the
+# lanes' read clock gates, r29). It routes the nets on the banks' pins
+# again before it extracts, so that its detailed route does not stop on
+# the jogs to their off-grid pins (DRT-1010, r17). Setup passes after
+# routing, so setup repair may only size cells. Hold is repaired to 0.05 ns,
+# because flat timing over both levels read hold up to 0.03 ns worse inside
+# the partition than its own run did (r29).
+eco_repair = 1
+eco_setup_moves = sizeup,swap
 eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
-eco_hold_margin = 0.02
+eco_hold_margin = 0.05
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -68,6 +68,7 @@ grt_repair_timing = 1
 grt_antennas = 1
 antenna_diode = sg13g2_antennanp
 sram_output_buffer = sg13g2_buf_2
+sram_input_buffer = sg13g2_buf_2
 test_mode_buffer = sg13g2_buf_8
 
 # DETAILED ROUTE
@@ -83,6 +84,9 @@ eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
 eco_hold_margin = 0.05
+# Hold is repaired with test_mode set as well, for the shift paths between
+# the domains' trees (r29)
+eco_shift_hold = 1
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

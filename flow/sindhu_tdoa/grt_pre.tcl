@@ -21,6 +21,37 @@ foreach inst [$block getInsts] {
 }
 puts "report SRAM read data: $count buffers"
 
+# REPORT SRAM INPUTS
+# The SRAMs allow 0.595 ns of slew on their inputs. An input whose driver
+# lies farther than far_sink_um from the pin, as the high SRAM's write
+# data, which comes round the low SRAM (r29: 0.662 ns at A_DIN[42]), gets a
+# buffer under the pin, so that the long wire ends on a cell input. Tie
+# cells and the clock are left alone.
+set far [expr {round([setting far_sink_um] * $dbu)}]
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [setting report_master]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL" || [string match *CLK [[$term getMTerm] getName]]} continue
+        set net [$term getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {[string match *tie* [$master getName]]} continue
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[$driver getInst] getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) < $far} continue
+        set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+        insert_buffer -buffer_cell [setting sram_input_buffer] -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu) - [setting macro_halo] - 2.0}]] \
+            -buffer_name report_input_buffer_[incr count]
+    }
+}
+puts "report SRAM inputs with far drivers: $count buffers"
+
 # TEST MODE
 # test_mode is constant under case analysis in both modes, so repair_design
 # leaves its pad driving every gate of the net. A buffer at the pad takes
