@@ -107,6 +107,11 @@ if {![setting eco_repair]} {
     if {[setting_or eco_shift_hold 0]} {
         with_test_mode { repair_timing -hold -hold_margin [setting eco_hold_margin] }
     }
+    # A resized cell may move too: left locked, it overlapped its
+    # neighbours (r31, 17 overlaps after 23 cells were sized up)
+    foreach inst $moved {
+        if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+    }
     detailed_placement
     foreach inst $moved { $inst setPlacementStatus PLACED }
 
