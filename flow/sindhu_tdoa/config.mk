@@ -87,6 +87,8 @@ eco_hold_margin = 0.05
 # Hold is repaired with test_mode set as well, for the shift paths between
 # the domains' trees (r29)
 eco_shift_hold = 1
+weak_driver_buffer = sg13g2_buf_4
+sram_input_slew = 0.5
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

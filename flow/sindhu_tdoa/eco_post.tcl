@@ -23,6 +23,71 @@ global_route -start_incremental
 set added [buffer_far_clock_sinks eco_far_sink_buffer]
 puts "eco last round: $added buffers at far clock sinks"
 
+# WEAK DRIVERS ON FAILING PATHS
+# Sizing cannot help a drive-1 cell that has no larger size, and the
+# repair's buffering finds no global route tree on the routed database
+# (RSZ-0075, r31). On each path that still misses setup after the repair
+# round (the stage's own report, with extracted parasitics), the drive-1
+# cell with the slowest edge over 0.3 ns gets a buffer beside it that takes
+# its whole load (r31: the tracker divider's o21ai_1, 0.43 ns into 31 fF).
+proc weak_drivers {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set drivers {}
+    foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+        if {![regexp {(-?[0-9.]+)\s+slack \(VIOLATED\)} $block -> slack] || ![string match "*Path Type: max*" $block]} continue
+        set worst ""
+        set worst_slew 0.3
+        foreach line [split $block "\n"] {
+            # fanout cap slew delay time edge pin (cell)
+            if {![regexp {^\s*\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+) \((sg13g2_\w+_1)\)$} $line -> slew pin cell]} continue
+            if {[string match sg13g2_buf* $cell] || [string match sg13g2_dly* $cell]} continue
+            if {$slew > $worst_slew} {
+                set worst $pin
+                set worst_slew $slew
+            }
+        }
+        if {$worst ne "" && [lsearch -exact $drivers $worst] < 0} { lappend drivers $worst }
+    }
+    return $drivers
+}
+set weak 0
+foreach name [weak_drivers $build/reports/eco_setup_paths.txt] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq "NULL"} { error "weak driver $name not found" }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [setting weak_driver_buffer] -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_weak_driver_buffer_[incr weak]
+    puts "eco last round: buffer after $name"
+}
+puts "eco last round: $weak buffers after weak drivers"
+
+# SLOW EDGES AT THE REPORT SRAMS' INPUTS
+# The SRAMs allow 0.595 ns of slew on their inputs at the slow corner, and
+# a wire that goes round the low SRAM can miss it although its driver
+# stands close by (r31: 0.695 ns at the high SRAM's A_DIN[3], whose driver
+# stood 289 um away). Every input whose edge, with the extracted
+# parasitics, is slower than sram_input_slew gets a buffer under its pin,
+# so that the long wire ends on a cell input.
+set slow_inputs 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [setting report_master]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL" || [string match *CLK [[$term getMTerm] getName]]} continue
+        set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+        if {[get_property $pin slew_max] <= [setting sram_input_slew]} continue
+        set box [$term getBBox]
+        insert_buffer -buffer_cell [setting sram_input_buffer] -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$inst getBBox] yMin] / double($dbu) - [setting macro_halo] - 2.0}]] \
+            -buffer_name eco_sram_input_buffer_[incr slow_inputs]
+        puts "eco last round: buffer under [get_full_name $pin]"
+    }
+}
+puts "eco last round: $slow_inputs buffers under slow SRAM inputs"
+
 detailed_placement
 foreach inst $moved { $inst setPlacementStatus PLACED }
 
