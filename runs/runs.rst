@@ -305,3 +305,14 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - chip 56.4%, ``rx_core`` 75.8%
      - r29_closure_run
+   * - hold ECO at both levels, read fence, chains removed on the routed chip, ECO last round
+     - 888080d
+     - both
+     - partition GDS and whole sign-off; chip GDS, slack and electrical sign-off
+     - ``rx_core`` +0.082; chip 0 (lockup latches), all endpoints met
+     - 0
+     - ``rx_core`` +0.048; chip +0.056 (shift repaired)
+     - 0
+     - 0 router markers
+     - 
+     - r31_hold_eco_and_read_fence

@@ -1,17 +1,17 @@
 name,figure,value
 rx_core,bench_frame_cycles,8251
-rx_core,cell_area_um2,570480
+rx_core,cell_area_um2,572456
 rx_core,core_area_um2,1.76874e+06
 rx_core,die_area_um2,1.82469e+06
 rx_core,excepted_endpoints,0
 rx_core,exceptions,2
-rx_core,hold_slack_ns,-0.02034
+rx_core,hold_slack_ns,0.048366
 rx_core,period_ns,7.3
-rx_core,power_mw,71.2228
-rx_core,setup_slack_ns,0.076208
+rx_core,power_mw,71.292
+rx_core,setup_slack_ns,0.082072
 rx_core,synth_cells,28017
 rx_core,timed_endpoints,24210
-rx_core,wire_length_um,2.23981e+06
+rx_core,wire_length_um,2.24142e+06
 sindhu_tdoa,bench_frame_cycles,8251
 sindhu_tdoa,cell_area_um2,303682
 sindhu_tdoa,core_area_um2,3.24484e+06
