@@ -17,56 +17,29 @@ records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran on the builds of commit 15ba2c6
-(record `runs/r29`; it started on 9e3ee92, and after the chip's global
-route crash was fixed the remaining steps ran by the same make targets) and
-ended with these lines:
+The design is **not signed off**. The latest work is record `runs/r31`
+(flow of commit 888080d). Its figures:
 
 | Level or check | Result |
 | --- | --- |
-| `rx_core` whole run | SIGNOFF FAIL: 25 checks pass (lock, setup, electrical, drc, lvs, equiv among them); gatesim and rtl failed without a pending row at the time, hold open |
-| `sindhu_tdoa` whole run | SIGNOFF FAIL: 26 checks pass (lock, drc with every fill and density rule, lvs, equiv, rtl, ir, goals among them); electrical failed without a pending row at the time; slack, gatesim and levels open. Repeated with the row: SIGNOFF OPEN, the same 26 pass |
-| `check-reset-xprop` | PASS, 0 unknown values in 400 cycles on the final netlists |
-| `check-strobe-latency` | not finished when these files were committed: six of the eight ADC phases had ended, worst 14.72 cycles against 18, no failure |
-| `check-scan-shift` | PASS, four chains of 1,458 stages exact |
-| `check-flat-timing` | FAIL, func slow setup -0.410 ns, hold -0.047 ns (func, fast) and -0.207 ns (shift, slow) |
-| `check-clock-tree` | PASS, `core_clk` insertion 2.900 to 3.483 ns, skew 0.583 ns over both levels |
-| `check-ir-drop` | PASS, pads to a cell 2.29% VDD and 1.75% VSS |
-| `check-pad-map` | PASS, 72 pins agree with the routed chip |
+| `rx_core` whole run (`--record`, final build of r31) | SIGNOFF OPEN: 26 checks pass, setup +0.082 ns and hold +0.048 ns among them; open: gatesim and rtl |
+| `sindhu_tdoa`, final build of r31 | `--only parasitics,slack,electrical`: slack passes in both modes at every corner (hold +0.056 ns), electrical passes. The whole run with `--record` on this build had not ended when these files were committed; the whole run on the chip's previous build of r31 passed 26 checks, drc, lvs, rtl, equiv and ir among them |
+| project checks | not repeated on the builds of r31; on those of r29: reset-xprop, scan-shift, clock-tree, ir-drop and pad-map PASS, flat-timing FAIL (its two failing classes are fixed at the chip in r31), strobe-latency unfinished (6 of 8 phases, worst 14.72 cycles against 18) |
 
-Every miss now has its row in `signoff/pending`. The rows added after the
-first runs are `rx_core:gatesim`, `rx_core:rtl` and
-`sindhu_tdoa:electrical`. The chip's whole run was repeated with them and
-ended SIGNOFF OPEN. The partition's was not repeated, because the chip's
-run reads its report, and repeating both did not fit the run.
+Closed in r31:
 
-Closed since the first full pass (r18):
-
-- `rx_core` setup: the fold lanes register their history word ahead of the
-  products and energy, and each byte of the word has its own copy of the
-  fold controls (`runs/r19`, an RTL change after freeze). The detector is
-  mapped by synthesis on its own, so its accumulators get a fast adder
-  (`runs/r29`). Sign-off setup went from -0.893 to +0.076 ns.
-- `rx_core` electrical: tree buffers over the cluster size are copied, so
-  the lag clock gates drive at most 8 sinks, and every scan port has a
-  buffer after stitching, at both levels (`runs/r20`).
-- Chip fill and density: the partition is filled at its own level, GatPoly
-  fill is drawn and the metal fill keeps its spacing (`runs/r26`). The
-  chip's DRC passes, every density and filler rule included.
-- Clock budget over both levels: the chip balances the partition's clock
-  pin by the clock tree paths of its views (`runs/r27`).
-- IR drop: the project's check judges the chain from the pads through the
-  partition to a cell, and the chip has a VSS strap along the partition's
-  west edge (`runs/r28`).
-- `make signoff`, `make handoff`, `make bus-plan`, `make check-pad-map`,
-  the bus plan and the integration notes are in place.
+- `rx_core` hold: the partition's ECO repairs hold on the routed database
+  (the ECO routes the nets on the banks' pins again before extracting).
+- Chip shift hold: the ECO repairs hold a second time with `test_mode` set.
+- Chip setup: the high report SRAM's read registers are fenced into the
+  channel beside it, the rebuffer chains are removed on the routed
+  database, and the ECO's last round buffers slow drive-1 cells on failing
+  paths.
+- Chip electrical: report SRAM inputs with slow edges get a buffer under
+  the pin.
 
 Open (every row of `signoff/pending`):
 
-- `rx_core:slack`: hold -0.020 ns at fast in both modes, ten scan hops in
-  lane 2 into `read_b_q`, which is clocked through the lane's read clock
-  gate. The routed partition has no hold ECO, because a change to it
-  redoes the chip from synthesis.
 - `rx_core:gatesim` and `sindhu_tdoa:gatesim`: the bench's check that
   raises `scan_en` in function mode (`test=chipreset`) expects the
   configuration registers to load through the opened clock gates. That
@@ -74,19 +47,12 @@ Open (every row of `signoff/pending`):
   `scan_en` also selects every flop's scan input, so the check is wrong for
   the final netlist. It stays in as a listed miss.
 - `rx_core:rtl`: 96 of 3,882 registers (the operands of lags 5 to 7) are
-  reported to differ from the RTL. Their code chips come from registers
-  that synthesis merged. The same netlist passes every bench run in gate
+  reported to differ from the RTL; synthesis removes registers that hold a
+  constant after reset (`runs/r31`). A `[[retimed]]` entry made it worse
+  and was taken out. The same netlist passes every bench run in gate
   simulation, but no proof settles it.
-- `sindhu_tdoa:slack`: setup -0.396 ns at slow from the high report SRAM
-  into `u_host.head[88..92]` (late SRAM clock, 5.46 ns read, a long wire
-  behind a `nand2_2`); the chip ECO can only size, since buffering stopped
-  on a global route tree (RSZ-0074). Hold in shift -0.155 ns at four
-  endpoints from `u_adc_fifo.drop_toggle` into its synchronizer, which the
-  ECO, repairing in func only, does not see.
-- `sindhu_tdoa:electrical`: slew 0.662 ns against 0.595 ns at the report
-  SRAM's `A_DIN[42]`.
 - `sindhu_tdoa:levels`: until `rx_core` signs off.
-- `flat-timing`: as in the table above.
+- `flat-timing`: not repeated on the builds of r31.
 
 Still open from before: mutant 104 (its unit-level proof passes, the rule
 it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
@@ -96,14 +62,14 @@ the cell count, 16% over the planned 33,000. Release 1.0 is not cut, since
 the closure is not finished.
 
 Figures below come from the whole runs and checks of r29, on builds of
-commit 15ba2c6 (later commits change documents, records and pending rows
-only).
+commit 15ba2c6, except where the run column names r31 (the flow of commit
+888080d).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.076 ns; chip (partition by its views) -0.396 ns; flat over both levels -0.410 ns | r29 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.082 ns; chip (partition by its views) met, slack 0 at the lockup latches; flat over both levels -0.410 ns (r29, not repeated) | r31, r29 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r29 |
-| Hold at fast corner | met | `rx_core` -0.020 ns; chip +0.010 ns in func, -0.097 ns in shift (-0.155 ns at slow); flat -0.047 ns | r29 |
+| Hold at fast corner | met | `rx_core` +0.048 ns; chip +0.056 ns, both modes at every corner; flat -0.047 ns (r29, not repeated) | r31, r29 |
 | Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles over six of the eight ADC phases (the last two had not ended); RTL bench 16.11 cycles with the lane pipeline | r29, r19 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r29 |
 | Cells | about 33,000 | 28,017 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r29 |
