@@ -105,6 +105,16 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
-detailed_route -output_drc $build/reports/eco_last_round_drc.rpt -droute_end_iter [setting route_iterations] -verbose 1
+set last_route_args [list -output_drc $build/reports/eco_last_round_drc.rpt -droute_end_iter [setting route_iterations] -verbose 1]
+detailed_route {*}$last_route_args
+# A buffer that this round puts under an SRAM pin ends a long wire on a
+# small gate, which broke the antenna rule once (r31: ratio 567 on Metal3
+# at eco_sram_input_buffer_114961/A), so the antennas are repaired as in
+# the repair round.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas [setting antenna_diode] -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route {*}$last_route_args
+}
 global_connect
 puts "eco last round: [dict size $touched] nets routed again"
