@@ -200,11 +200,28 @@ borrowing; hold +0.056 ns) and electrical (20 of 20 items); it ended FAIL
 only because the pending rows for both had become stale, and they were
 removed.
 
+Chip's whole run
+----------------
+
+The first whole run on that build failed antenna on one net: a buffer that
+the last round had put under ``A_DIN[3]``'s pin ended a long Metal3 wire on
+its input (ratio 567 against 200). The last round now repairs antennas
+after its detailed route, as the repair round does (one net, repaired in
+one round). On the rebuilt database (flow of commit be624b1)
+``signoff run signoff/sindhu_tdoa.toml -j 8 --record`` ended::
+
+    SIGNOFF OPEN sindhu_tdoa (not signed off): 28 passed; open: gatesim, levels
+    figures: setup_slack_ns=0 hold_slack_ns=0.056206 cell_area_um2=3.3545e+05
+    wire_length_um=1.2449e+06 power_mw=94.784
+
+drc, lvs, antenna, slack, electrical, rtl, equiv, ir and goals pass. The
+two open items are the listed miss of ``test=chipreset`` and the
+partition's own verdict.
+
 Not done in this run
 --------------------
 
-* The chip's whole run with ``--record`` on this final build, and the
-  project checks (flat timing, strobe latency, clock tree, IR, scan shift,
-  reset, pad map) on it, were not run: the session ended first. The
-  partition's whole run (``--record``) was made on its final build.
+* The project checks (flat timing, strobe latency, clock tree, IR, scan
+  shift, reset, pad map) were not repeated on these builds.
 * The bus plan tables and the routed pictures were not regenerated.
+* A clean clone of commit 32e4d7c passed ``.ci/run`` in about 15 minutes.

@@ -13,16 +13,16 @@ rx_core,synth_cells,28017
 rx_core,timed_endpoints,24210
 rx_core,wire_length_um,2.24142e+06
 sindhu_tdoa,bench_frame_cycles,8251
-sindhu_tdoa,cell_area_um2,303682
+sindhu_tdoa,cell_area_um2,335450
 sindhu_tdoa,core_area_um2,3.24484e+06
 sindhu_tdoa,die_area_um2,6.33319e+06
-sindhu_tdoa,excepted_endpoints,5516
+sindhu_tdoa,excepted_endpoints,5520
 sindhu_tdoa,exceptions,17
-sindhu_tdoa,hold_slack_ns,-0.155051
+sindhu_tdoa,hold_slack_ns,0.056206
 sindhu_tdoa,max_delays_ns,47.3
 sindhu_tdoa,period_ns,7.3
-sindhu_tdoa,power_mw,94.9022
-sindhu_tdoa,setup_slack_ns,-0.395862
+sindhu_tdoa,power_mw,94.7837
+sindhu_tdoa,setup_slack_ns,0
 sindhu_tdoa,synth_cells,15830
-sindhu_tdoa,timed_endpoints,12432
-sindhu_tdoa,wire_length_um,1.07223e+06
+sindhu_tdoa,timed_endpoints,12434
+sindhu_tdoa,wire_length_um,1.24485e+06

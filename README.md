@@ -18,12 +18,12 @@ records in `runs/`.
 ## Status
 
 The design is **not signed off**. The latest work is record `runs/r31`
-(flow of commit 888080d). Its figures:
+(flow of commit be624b1). Its figures:
 
 | Level or check | Result |
 | --- | --- |
 | `rx_core` whole run (`--record`, final build of r31) | SIGNOFF OPEN: 26 checks pass, setup +0.082 ns and hold +0.048 ns among them; open: gatesim and rtl |
-| `sindhu_tdoa`, final build of r31 | `--only parasitics,slack,electrical`: slack passes in both modes at every corner (hold +0.056 ns), electrical passes. The whole run with `--record` on this build had not ended when these files were committed; the whole run on the chip's previous build of r31 passed 26 checks, drc, lvs, rtl, equiv and ir among them |
+| `sindhu_tdoa` whole run (`--record`, final build of r31, flow of be624b1) | SIGNOFF OPEN: 28 checks pass (lock, slack with hold +0.056 ns, electrical, antenna, drc, lvs, rtl, equiv, ir, goals among them); open: gatesim and levels |
 | project checks | not repeated on the builds of r31; on those of r29: reset-xprop, scan-shift, clock-tree, ir-drop and pad-map PASS, flat-timing FAIL (its two failing classes are fixed at the chip in r31), strobe-latency unfinished (6 of 8 phases, worst 14.72 cycles against 18) |
 
 Closed in r31:
