@@ -262,7 +262,9 @@ runs ceil(508/L) passes. Pass p computes taps pL to pL+L-1 (taps above 507 are
 skipped). A pass streams word address (m_p + i) mod 127, i = 0 to 126, from all
 four banks through port B, with m_p = floor(pL/4). Lag l, for tap t = pL + l,
 takes lane t mod 4 and the code chip delayed by floor(t/4) - m_p (0 to 3)
-cycles, and adds, subtracts or skips the word. At the end of a pass each tap
+cycles, and adds, subtracts or skips the word. When L is a multiple of 4,
+every pass starts in lane 0 (m_p = pL/4), so each lag's lane (l mod 4) and
+delay (floor(l/4)) are constants of the lag. At the end of a pass each tap
 is scaled and written back through port A to bank t mod 4 at address
 128 + floor(t/4), while the next pass runs.
 

@@ -1,5 +1,6 @@
 // One lag of the correlator: ternary accumulate of a lane's words and its hold register.
 module rx_lag #(
+  parameter bit ALIGNED = 1'b0,
   parameter int LAG = 0,
   parameter int LAST_LAGS = 4
 ) (
@@ -40,22 +41,40 @@ module rx_lag #(
 
   // LANE AND CODE DELAY
   // Tap pL + LAG lies in lane (pL + LAG) mod 4 and uses the chip delayed by
-  // floor(((pL mod 4) + LAG) / 4) steps.
-  logic [3:0] position;
-  logic [1:0] lane_q;
-  logic [1:0] delay_q;
+  // floor(((pL mod 4) + LAG) / 4) steps. When every pass starts in lane 0
+  // (ALIGNED), lane and delay are constants of the lag.
+  logic [1:0] lane;
+  logic [1:0] delay;
   logic       enabled_q;
 
-  assign position = 4'(base_offset) + 4'(LAG);
+  if (ALIGNED) begin : g_fixed
+    assign lane = 2'(LAG % 4);
+    assign delay = 2'(LAG / 4);
+  end else begin : g_moving
+    logic [3:0] position;
+    logic [1:0] lane_q;
+    logic [1:0] delay_q;
+
+    assign position = 4'(base_offset) + 4'(LAG);
+
+    always_ff @(posedge lag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_q <= 2'd0;
+        delay_q <= 2'd0;
+      end else if (select_load) begin
+        lane_q <= position[1:0];
+        delay_q <= position[3:2];
+      end
+    end
+
+    assign lane = lane_q;
+    assign delay = delay_q;
+  end
 
   always_ff @(posedge lag_clock or negedge rst_n) begin
     if (!rst_n) begin
-      lane_q <= 2'd0;
-      delay_q <= 2'd0;
       enabled_q <= 1'b0;
     end else if (select_load) begin
-      lane_q <= position[1:0];
-      delay_q <= position[3:2];
       enabled_q <= !last_pass || (LAG < LAST_LAGS);
     end
   end
@@ -70,8 +89,8 @@ module rx_lag #(
   logic        carry_q;
   logic        first_q;
 
-  assign word = words[lane_q];
-  assign chip = chips[delay_q];
+  assign word = words[lane];
+  assign chip = chips[delay];
   assign use_word = step_valid && enabled_q && chip[0];
   assign negate = chip[1];
 

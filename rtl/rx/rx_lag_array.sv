@@ -34,7 +34,7 @@ module rx_lag_array #(
   logic [6:0] address_q;
   logic [6:0] pass_q;
   logic [6:0] base_address_q;
-  logic [1:0] base_offset_q;
+  logic [1:0] base_offset;
   logic       step_valid;
   logic       step_first;
   logic       step_last;
@@ -46,7 +46,7 @@ module rx_lag_array #(
   assign step_first = (step_q == 7'd0);
   assign step_last = (step_q == 7'd126);
   assign last_pass = (pass_q == LAST_PASS);
-  assign offset_sum = 3'(base_offset_q) + 3'(LAG_REMAINDER);
+  assign offset_sum = 3'(base_offset) + 3'(LAG_REMAINDER);
   assign next_base_address = base_address_q + 7'(LAG_ADVANCE) + 7'(offset_sum[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,7 +57,6 @@ module rx_lag_array #(
       address_q <= 7'd0;
       pass_q <= 7'd0;
       base_address_q <= 7'd0;
-      base_offset_q <= 2'd0;
     end else if (start) begin
       active_q <= 1'b1;
       prefill_q <= 1'b1;
@@ -65,7 +64,6 @@ module rx_lag_array #(
       address_q <= 7'd0;
       pass_q <= 7'd0;
       base_address_q <= 7'd0;
-      base_offset_q <= 2'd0;
     end else if (active_q) begin
       if (step_last) begin
         step_q <= 7'd0;
@@ -76,7 +74,6 @@ module rx_lag_array #(
           end else begin
             pass_q <= pass_q + 7'd1;
             base_address_q <= next_base_address;
-            base_offset_q <= offset_sum[1:0];
             address_q <= next_base_address;
           end
         end
@@ -89,19 +86,50 @@ module rx_lag_array #(
     end
   end
 
+  // BASE OFFSET
+  // The lane of each pass's first tap. When LAGS is a multiple of 4 every
+  // pass starts in lane 0, so the offset is the constant 0 and no register
+  // holds it; otherwise it advances by LAGS mod 4 with each pass.
+  logic [1:0] lag_offset;
+
+  if (LAG_REMAINDER == 2'd0) begin : g_aligned
+    assign base_offset = 2'd0;
+    assign lag_offset = 2'd0;
+  end else begin : g_offset
+    logic [1:0] base_offset_q;
+    logic [1:0] offset_q [2:1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_offset_q <= 2'd0;
+        offset_q[1] <= 2'd0;
+        offset_q[2] <= 2'd0;
+      end else begin
+        if (start) begin
+          base_offset_q <= 2'd0;
+        end else if (active_q && step_last && !prefill_q && !last_pass) begin
+          base_offset_q <= offset_sum[1:0];
+        end
+        offset_q[1] <= base_offset_q;
+        offset_q[2] <= offset_q[1];
+      end
+    end
+
+    assign base_offset = base_offset_q;
+    assign lag_offset = offset_q[2];
+  end
+
   // CODE CHIPS
   // The line shifts in every cycle, so the last steps still reach the operand
   // stage after the stream stops. Taps 2 to 5 are delays 0 to 3 there.
-  logic [1:0] chip;
-  logic [1:0] chips_q [6];
+  logic [1:0]      chip;
+  logic [5:0][1:0] chips_q;
 
   assign chip = code[2*step_q +: 2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 6; stage++) begin
-        chips_q[stage] <= 2'd0;
-      end
+      chips_q <= '0;
     end else begin
       chips_q[0] <= chip;
       for (int stage = 1; stage < 6; stage++) begin
@@ -115,7 +143,6 @@ module rx_lag_array #(
   logic [3:1] first_q;
   logic [5:1] last_q;
   logic [2:1] last_pass_q;
-  logic [1:0] offset_q [2:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,15 +150,11 @@ module rx_lag_array #(
       first_q <= '0;
       last_q <= '0;
       last_pass_q <= '0;
-      offset_q[1] <= 2'd0;
-      offset_q[2] <= 2'd0;
     end else begin
       valid_q <= {valid_q[4:1], step_valid};
       first_q <= {first_q[2:1], step_valid && step_first};
       last_q <= {last_q[4:1], step_valid && step_last};
       last_pass_q <= {last_pass_q[1], last_pass};
-      offset_q[1] <= base_offset_q;
-      offset_q[2] <= offset_q[1];
     end
   end
 
@@ -187,6 +210,7 @@ module rx_lag_array #(
 
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_lag
     rx_lag #(
+      .ALIGNED   (LAG_REMAINDER == 2'd0),
       .LAG       (lag),
       .LAST_LAGS (LAST_LAGS)
     ) u_lag (
@@ -197,7 +221,7 @@ module rx_lag_array #(
       .words       (station_q),
       .chips       (delayed_chips),
       .select_load (first_q[2]),
-      .base_offset (offset_q[2]),
+      .base_offset (lag_offset),
       .last_pass   (last_pass_q[2]),
       .step_valid  (valid_q[3]),
       .step_first  (first_q[3]),
