@@ -5,6 +5,14 @@
 # are added after the clock tree, so that the partition balance and the
 # hold repair see their delay; r18 found a buffer added at the ECO's last
 # round 0.09 ns late on a report SRAM's clock, after hold was repaired.
+# Distances and the buffer's place are taken at the sinks' pins: a report
+# SRAM is 785 um wide with its clock pin in the middle of its lower edge,
+# and its origin had put a buffer 386 um from that pin, 0.2 ns late (r32).
+proc pin_center {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc buffer_far_clock_sinks {prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +21,7 @@ proc buffer_far_clock_sinks {prefix} {
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
-        set origin [[$driver getInst] getLocation]
+        set origin [pin_center $driver]
         set pins {}
         set x 0
         set y 0
@@ -21,7 +29,7 @@ proc buffer_far_clock_sinks {prefix} {
             if {![$term isInputSignal]} continue
             # A buffer that an earlier call put at far sinks is no sink
             if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} continue
-            set location [[$term getInst] getLocation]
+            set location [pin_center $term]
             if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) < $far} continue
             lappend pins [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
             incr x [lindex $location 0]
