@@ -5,14 +5,19 @@ set result [open $::env(RESULT) w]
 
 # LIBERTY
 # Standard cells, pads and SRAMs of one corner. The fast SRAM view is the
-# kit's only fast one, at -55 C.
+# kit's only fast one, at -55 C. The standard cells' views are the ones
+# that synthesis, repair and sign-off use: the flow platform's copy of the
+# kit's Liberty (revision 0.1.3). The kit also holds revision 0.1.4, which
+# is recharacterised (about 1.5% slower at the slow corner on the chip's
+# worst paths); timing the netlists with it would measure the library
+# revision rather than the hierarchy.
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cells pads srams
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$srams.lib
