@@ -101,3 +101,7 @@ target_utilization = 52
 fill_keep_out = 1.5
 fill_tile = 5.0
 fill_activ = 3.4
+# A shift hold estimate at global route below this stops the stage: the
+# real misses between the domains' trees are tenths of a nanosecond (r29,
+# r31), and r32 saw an estimate of -5 ns from stale incremental routes
+shift_hold_floor = -1.0

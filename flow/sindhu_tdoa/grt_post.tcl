@@ -2,9 +2,21 @@
 # As after the clock tree, the shift constraints are read over the
 # functional ones to repair hold between the domains' trees on the routed
 # estimate, which ends the stage.
+# The incremental routes that the stage's repairs leave behind gave this
+# estimate -5.159 ns in r32 (169 endpoints, 26 delay cells in a row put on
+# adc_data[13], setup -12 ns after routing), where a fresh global route of
+# the same database reads -0.12 ns. The global routes are made again
+# first, and an estimate below shift_hold_floor stops the stage rather
+# than feed the repair.
+global_route -congestion_iterations [setting grt_iterations] \
+    {*}[expr {[setting grt_allow_congestion] ? "-allow_congestion" : ""}]
 read_sdc constraints/sindhu_tdoa/shift.sdc
 estimate_parasitics -global_routing
-puts [format "shift hold WNS before repair %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set shift_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "shift hold WNS before repair %.3f ns" $shift_before]
+if {$shift_before < [setting shift_hold_floor]} {
+    error [format "shift hold estimate %.3f ns is below the floor of %.3f ns" $shift_before [setting shift_hold_floor]]
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin [setting cts_hold_margin]
 detailed_placement
