@@ -91,7 +91,10 @@ Checks
        place of its abstract, the chip's SPEF and the partition's SPEF read
        with ``-path u_rx_core``, and the chip's committed SDC. One session
        for each of ``func`` and ``shift`` at the slow, typical and fast
-       corners.
+       corners. The standard cells' Liberty is the one that synthesis,
+       repair and sign-off read (the flow platform's copy, revision 0.1.3),
+       so that the check measures the hierarchy and not a library revision
+       (record r32).
      - the stage's netlists, both levels' SPEF, ``constraints/sindhu_tdoa/``
      - setup slack is negative at the slow or typical corner, or hold slack
        at the fast or typical corner
@@ -272,28 +275,33 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r29 through ``make signoff-checks``.
+run r31 (flow of commit be624b1) through ``make signoff-checks``, with the
+checks of commit 1e8c6dc (record r32).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (r29)
+     - Result (r31 builds)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
-     - not finished: six of the eight ADC phases ended with no failure and
-       a worst of 14.72 cycles against 18 (``strobe_pd``, position 4)
+     - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
+       all eight ADC phases and five word positions
    * - ``scan-shift``
-     - pass, four chains of 1,458 stages exact over 97 bits
+     - pass, chains of 1,459, 1,459, 1,458 and 1,458 stages exact over 96
+       or 97 bits
    * - ``flat-timing``
-     - fail, setup -0.410 ns (func, slow), hold -0.047 ns (func, fast) and
-       -0.207 ns (shift, slow)
+     - pass, setup 0.000 ns at the lockup latches (func and shift, slow),
+       hold +0.048 ns (func and shift, fast); with the kit's Liberty
+       revision 0.1.4 it read -0.125 ns at the slow corner (record r32)
    * - ``clock-tree``
-     - pass, insertion 2.900 to 3.483 ns, skew 0.583 ns, ADC pad registers
-       1.465 to 1.830 ns (not judged)
+     - fail, insertion 2.874 to 3.693 ns (limit 3.5 ns), skew 0.819 ns
+       (limit 0.6 ns): the high report SRAM's clock pin behind a far-sink
+       buffer placed at the SRAM's origin (record r32); ADC pad registers
+       1.486 to 1.852 ns (not judged)
    * - ``ir-drop``
-     - pass, chain 2.29% on VDD and 1.75% on VSS (chip 2.19% and 1.65%,
+     - pass, chain 2.32% on VDD and 1.77% on VSS (chip 2.22% and 1.67%,
        partition 0.10% and 0.09%)
    * - ``pad-map``
      - pass, 72 pins agree with the routed chip and the pad map

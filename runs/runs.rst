@@ -316,3 +316,14 @@ that measures them has run.
      - 0 router markers
      - 
      - r31_hold_eco_and_read_fence
+   * - project checks on the r31 builds; flat timing with sign-off's Liberty; rtl trials on the synthesized partition
+     - 1e8c6dc
+     - both
+     - project checks on the final builds; ``rtl`` on ``1_synth`` (trial)
+     - flat 0.000 (lockup latches); -0.125 with the kit's Liberty 0.1.4
+     - flat 0.000
+     - flat +0.048 (fast)
+     - 
+     - 
+     - clock check fails: insertion 3.693 ns, skew 0.819 ns
+     - r32_checks_and_causes

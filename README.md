@@ -17,14 +17,15 @@ records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The latest work is record `runs/r31`
-(flow of commit be624b1). Its figures:
+The design is **not signed off**. The latest builds are those of record
+`runs/r31` (flow of commit be624b1); record `runs/r32` ran the project
+checks on them (checks of commit 1e8c6dc). Their figures:
 
 | Level or check | Result |
 | --- | --- |
 | `rx_core` whole run (`--record`, final build of r31) | SIGNOFF OPEN: 26 checks pass, setup +0.082 ns and hold +0.048 ns among them; open: gatesim and rtl |
 | `sindhu_tdoa` whole run (`--record`, final build of r31, flow of be624b1) | SIGNOFF OPEN: 28 checks pass (lock, slack with hold +0.056 ns, electrical, antenna, drc, lvs, rtl, equiv, ir, goals among them); open: gatesim and levels |
-| project checks | not repeated on the builds of r31; on those of r29: reset-xprop, scan-shift, clock-tree, ir-drop and pad-map PASS, flat-timing FAIL (its two failing classes are fixed at the chip in r31), strobe-latency unfinished (6 of 8 phases, worst 14.72 cycles against 18) |
+| project checks (`make signoff-checks` on the r31 builds, r32) | reset-xprop, strobe-latency (worst 14.72 cycles of 18 over all eight phases), scan-shift, flat-timing (setup 0 at the lockup latches, hold +0.048 ns), ir-drop and pad-map PASS; clock-tree FAIL (insertion 3.693 ns, skew 0.819 ns) |
 
 Closed in r31:
 
@@ -52,7 +53,13 @@ Open (every row of `signoff/pending`):
   and was taken out. The same netlist passes every bench run in gate
   simulation, but no proof settles it.
 - `sindhu_tdoa:levels`: until `rx_core` signs off.
-- `flat-timing`: not repeated on the builds of r31.
+- `clock-tree`: the far-sink rule measured a report SRAM's clock pin at the
+  SRAM's origin and put a buffer 386 um from the pin, which made it the
+  latest sink (3.693 ns against 3.5 ns, skew 0.819 ns against 0.6 ns).
+  The fix (measure and place at the pins) and the RTL change that settles
+  `rx_core:rtl` (the lag offsets written as the constants they are, which
+  passes the comparison on the synthesized partition) need both levels
+  rebuilt from synthesis (`runs/r32`).
 
 Still open from before: mutant 104 (its unit-level proof passes, the rule
 it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
@@ -63,19 +70,19 @@ the closure is not finished.
 
 Figures below come from the whole runs and checks of r29, on builds of
 commit 15ba2c6, except where the run column names r31 (the flow of commit
-888080d).
+be624b1) or r32 (the checks of commit 1e8c6dc on the builds of r31).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.082 ns; chip (partition by its views) met, slack 0 at the lockup latches; flat over both levels -0.410 ns (r29, not repeated) | r31, r29 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.082 ns; chip (partition by its views) met, slack 0 at the lockup latches; flat over both levels 0.000 ns at the lockup latches | r31, r32 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r29 |
-| Hold at fast corner | met | `rx_core` +0.048 ns; chip +0.056 ns, both modes at every corner; flat -0.047 ns (r29, not repeated) | r31, r29 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles over six of the eight ADC phases (the last two had not ended); RTL bench 16.11 cycles with the lane pipeline | r29, r19 |
+| Hold at fast corner | met | `rx_core` +0.048 ns; chip +0.056 ns, both modes at every corner; flat +0.048 ns | r31, r32 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles with the lane pipeline | r32, r19 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r29 |
 | Cells | about 33,000 | 28,017 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r29 |
 | Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.00% at the start (r14); die 6,333,190 um2 (goal passes); routed chip 56.4%, `rx_core` 75.8% | r14, r29 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.900 to 3.483 ns, skew 0.583 ns (own check); `clocks` passes at both levels | r29 |
-| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.29% VDD, 1.75% VSS | r29 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.874 to 3.693 ns, skew 0.819 ns (own check, fails: see the open list); `clocks` passes at both levels | r32 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.32% VDD, 1.77% VSS | r31, r32 |
 | Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r29 |
 | Bench time | 40 s | 38.6 s (`rtl_simulation_s`, loaded machine) | r29 |
 | Sign-off | SIGNOFF PASS at both levels | not reached (see above) | r29 |
