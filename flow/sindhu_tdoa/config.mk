@@ -88,6 +88,10 @@ eco_hold_margin = 0.05
 # the domains' trees (r29)
 eco_shift_hold = 1
 weak_driver_buffer = sg13g2_buf_4
+# Edge on a failing path above which a drive-1 cell gets a buffer (ns)
+weak_driver_slew = 0.2
+# Buffer beside the driver of a routed wire over the slew or load limit
+long_wire_buffer = sg13g2_buf_8
 sram_input_slew = 0.5
 
 # FINISH

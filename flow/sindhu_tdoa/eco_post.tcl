@@ -38,7 +38,7 @@ proc weak_drivers {report} {
     foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
         if {![regexp {(-?[0-9.]+)\s+slack \(VIOLATED\)} $block -> slack] || ![string match "*Path Type: max*" $block]} continue
         set worst ""
-        set worst_slew 0.3
+        set worst_slew [setting weak_driver_slew]
         foreach line [split $block "\n"] {
             # fanout cap slew delay time edge pin (cell)
             if {![regexp {^\s*\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+) \((sg13g2_\w+_1)\)$} $line -> slew pin cell]} continue
@@ -52,8 +52,14 @@ proc weak_drivers {report} {
     }
     return $drivers
 }
+# The stage's own report holds the ten worst paths of one group only; in
+# r33 the tracker multiplier's five failing endpoints lay outside it, with
+# xor2_1 edges of 0.25 ns. The round reads every failing endpoint's worst
+# path instead, and takes edges over weak_driver_slew.
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
+    -fields {slew cap fanout} -digits 3 > $build/reports/eco_failing_paths.txt
 set weak 0
-foreach name [weak_drivers $build/reports/eco_setup_paths.txt] {
+foreach name [weak_drivers $build/reports/eco_failing_paths.txt] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
     if {$pin eq "NULL"} { error "weak driver $name not found" }
@@ -64,6 +70,46 @@ foreach name [weak_drivers $build/reports/eco_setup_paths.txt] {
     puts "eco last round: buffer after $name"
 }
 puts "eco last round: $weak buffers after weak drivers"
+
+# LONG WIRES OVER THE ELECTRICAL LIMITS
+# repair_design cannot run here (RSZ-0074 after incremental routing). In
+# r33 two routed wires round the report SRAMs broke the limits that the
+# global route estimate had met: adc_word[14]'s flop drove 434 fF against
+# 300 fF, with a 2.76 ns edge at the far end, and a buf_1 drove 384 fF.
+# Each net with a capacitance or slew violation, with the extracted
+# parasitics, gets a strong buffer beside its driver that takes the whole
+# load. Nets driven by ports, pads, macros or the clock trees are left to
+# the listed rules.
+set file [file join $build reports eco_electrical_before_last_round.txt]
+report_check_types -max_slew -max_capacitance -violators > $file
+set handle [open $file]
+set text [read $handle]
+close $handle
+set long_nets [dict create]
+foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq "NULL"} { error "electrical violator $name not found" }
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] eq "CLOCK" || [$dbnet getBTerms] ne ""} continue
+    set driver [$dbnet getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [$master isPad] || [string match clkbuf* [[$driver getInst] getName]]} continue
+    dict set long_nets [$dbnet getName] [list $net $driver]
+}
+set long 0
+dict for {name entry} $long_nets {
+    lassign $entry net driver
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell [setting long_wire_buffer] -net $net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_long_wire_buffer_[incr long]
+    puts "eco last round: buffer on $name"
+}
+puts "eco last round: $long buffers on long wires"
 
 # SLOW EDGES AT THE REPORT SRAMS' INPUTS
 # The SRAMs allow 0.595 ns of slew on their inputs at the slow corner, and
