@@ -54,9 +54,11 @@ proc weak_drivers {report} {
 }
 # The stage's own report holds the ten worst paths of one group only; in
 # r33 the tracker multiplier's five failing endpoints lay outside it, with
-# xor2_1 edges of 0.25 ns. The round reads every failing endpoint's worst
-# path instead, and takes edges over weak_driver_slew.
-report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0 \
+# xor2_1 edges of 0.25 ns. The round reads up to ten failing paths of every
+# failing endpoint instead, since a buffer on the worst one left a sibling
+# through another xor2_1 failing (r33: -0.073 ns), and takes edges over
+# weak_driver_slew.
+report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 10 -slack_max 0 \
     -fields {slew cap fanout} -digits 3 > $build/reports/eco_failing_paths.txt
 set weak 0
 foreach name [weak_drivers $build/reports/eco_failing_paths.txt] {
