@@ -90,6 +90,8 @@ eco_shift_hold = 1
 weak_driver_buffer = sg13g2_buf_4
 # Edge on a failing path above which a drive-1 cell gets a buffer (ns)
 weak_driver_slew = 0.2
+# Paths within this slack (ns, flow's extraction) count as failing for it
+weak_driver_margin = 0.1
 # Buffer beside the driver of a routed wire over the slew or load limit
 long_wire_buffer = sg13g2_buf_8
 sram_input_slew = 0.5

@@ -36,7 +36,8 @@ proc weak_drivers {report} {
     close $file
     set drivers {}
     foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
-        if {![regexp {(-?[0-9.]+)\s+slack \(VIOLATED\)} $block -> slack] || ![string match "*Path Type: max*" $block]} continue
+        if {![regexp {(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $block -> slack] || ![string match "*Path Type: max*" $block]} continue
+        if {$slack > [setting weak_driver_margin]} continue
         set worst ""
         set worst_slew [setting weak_driver_slew]
         foreach line [split $block "\n"] {
@@ -57,8 +58,10 @@ proc weak_drivers {report} {
 # xor2_1 edges of 0.25 ns. The round reads up to ten failing paths of every
 # failing endpoint instead, since a buffer on the worst one left a sibling
 # through another xor2_1 failing (r33: -0.073 ns), and takes edges over
-# weak_driver_slew.
-report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 10 -slack_max 0 \
+# weak_driver_slew. Sign-off's extraction read that sibling 0.07 ns worse
+# than the flow's, so paths within weak_driver_margin of failing count.
+report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 10 \
+    -slack_max [setting weak_driver_margin] \
     -fields {slew cap fanout} -digits 3 > $build/reports/eco_failing_paths.txt
 set weak 0
 foreach name [weak_drivers $build/reports/eco_failing_paths.txt] {
