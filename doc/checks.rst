@@ -275,33 +275,29 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r31 (flow of commit be624b1) through ``make signoff-checks``, with the
-checks of commit 1e8c6dc (record r32).
+run r33 (flow and RTL of commit d12daf1) through ``make signoff-checks``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (r31 builds)
+     - Result (r33)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
-     - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
-       all eight ADC phases and five word positions
+     - STROBE_R33
    * - ``scan-shift``
-     - pass, chains of 1,459, 1,459, 1,458 and 1,458 stages exact over 96
+     - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits
    * - ``flat-timing``
-     - pass, setup 0.000 ns at the lockup latches (func and shift, slow),
-       hold +0.048 ns (func and shift, fast); with the kit's Liberty
-       revision 0.1.4 it read -0.125 ns at the slow corner (record r32)
+     - fail, setup -0.073 ns (func, slow) on the tracker multiplier
+       endpoint that the chip's own run misses too; hold +0.020 ns (fast).
+       On the r31 builds it passed (record r32).
    * - ``clock-tree``
-     - fail, insertion 2.874 to 3.693 ns (limit 3.5 ns), skew 0.819 ns
-       (limit 0.6 ns): the high report SRAM's clock pin behind a far-sink
-       buffer placed at the SRAM's origin (record r32); ADC pad registers
-       1.486 to 1.852 ns (not judged)
+     - pass, insertion 2.635 to 3.056 ns, skew 0.421 ns; ADC pad registers
+       1.453 to 1.879 ns (not judged)
    * - ``ir-drop``
-     - pass, chain 2.32% on VDD and 1.77% on VSS (chip 2.22% and 1.67%,
-       partition 0.10% and 0.09%)
+     - pass, chain 2.25% on VDD and 1.73% on VSS (chip 2.16% and 1.63%,
+       partition 0.09% and 0.11%)
    * - ``pad-map``
      - pass, 72 pins agree with the routed chip and the pad map

@@ -200,6 +200,17 @@ project checks on the builds of commit 988b7d4 (record r18), whose RTL,
 testbench and cases are those of the RTL freeze. They will be brought up to
 date on the release commit.
 
+Record r33 rebuilt both levels; its whole runs and checks give the same
+results for every finding below except where noted here. Gate simulation
+of the final netlists still fails on ``test=chipreset`` (the listed miss
+below). DR-8 on r33: ``spi_cs_n`` recovery +3.355 ns at the slow corner and
+removal +0.393 ns at the fast corner. DR-10 on r33: output setup +1.443 ns
+(``irq``), +1.752 ns and +1.973 ns (strobes) at the slow corner. DR-11 on
+r33: margins 355.20 um (west, east) and 355.32 um (south, north), chip DRC
+with seal ring and fill passes. ADC capture hold on r33: +2.199 ns at the
+fast corner; insertion at the ADC registers 1.453 to 1.879 ns. The table's
+own column is not yet rewritten to r33.
+
 Run r29 changes two of them. Gate simulation of the final netlists fails on
 ``test=chipreset``, whose check with ``scan_en`` raised in function mode
 holds only before scan insertion, and the strobe latency of the final

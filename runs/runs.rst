@@ -327,3 +327,14 @@ that measures them has run.
      - 
      - clock check fails: insertion 3.693 ns, skew 0.819 ns
      - r32_checks_and_causes
+   * - both levels rebuilt: constant lag offsets, far sinks at their pins, fresh global routes before the shift estimate, ECO last round for long wires and weak drivers
+     - d12daf1
+     - both
+     - GDS of both levels, whole sign-off runs, project checks
+     - ``rx_core`` +0.197; chip -0.073 (one endpoint); flat -0.073
+     - chip -0.073
+     - ``rx_core`` +0.020; chip +0.044; flat +0.020
+     - 0
+     - chip and ``rx_core`` drc pass
+     - chip with both levels 57.2%, ``rx_core`` 75.5%
+     - r33_rebuild

@@ -1,28 +1,28 @@
 name,figure,value
 rx_core,bench_frame_cycles,8251
-rx_core,cell_area_um2,572456
+rx_core,cell_area_um2,565133
 rx_core,core_area_um2,1.76874e+06
 rx_core,die_area_um2,1.82469e+06
 rx_core,excepted_endpoints,0
 rx_core,exceptions,2
-rx_core,hold_slack_ns,0.048366
+rx_core,hold_slack_ns,0.020238
 rx_core,period_ns,7.3
-rx_core,power_mw,71.292
-rx_core,setup_slack_ns,0.082072
-rx_core,synth_cells,28017
-rx_core,timed_endpoints,24210
-rx_core,wire_length_um,2.24142e+06
+rx_core,power_mw,68.9597
+rx_core,setup_slack_ns,0.197415
+rx_core,synth_cells,27731
+rx_core,timed_endpoints,24186
+rx_core,wire_length_um,2.18331e+06
 sindhu_tdoa,bench_frame_cycles,8251
-sindhu_tdoa,cell_area_um2,335450
+sindhu_tdoa,cell_area_um2,333543
 sindhu_tdoa,core_area_um2,3.24484e+06
 sindhu_tdoa,die_area_um2,6.33319e+06
-sindhu_tdoa,excepted_endpoints,5520
+sindhu_tdoa,excepted_endpoints,5556
 sindhu_tdoa,exceptions,17
-sindhu_tdoa,hold_slack_ns,0.056206
+sindhu_tdoa,hold_slack_ns,0.04353
 sindhu_tdoa,max_delays_ns,47.3
 sindhu_tdoa,period_ns,7.3
-sindhu_tdoa,power_mw,94.7837
-sindhu_tdoa,setup_slack_ns,0
+sindhu_tdoa,power_mw,92.3764
+sindhu_tdoa,setup_slack_ns,-0.073444
 sindhu_tdoa,synth_cells,15830
-sindhu_tdoa,timed_endpoints,12434
-sindhu_tdoa,wire_length_um,1.24485e+06
+sindhu_tdoa,timed_endpoints,12452
+sindhu_tdoa,wire_length_um,1.27083e+06

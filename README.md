@@ -18,26 +18,30 @@ records in `runs/`.
 ## Status
 
 The design is **not signed off**. The latest builds are those of record
-`runs/r31` (flow of commit be624b1); record `runs/r32` ran the project
-checks on them (checks of commit 1e8c6dc). Their figures:
+`runs/r33`: both levels rebuilt from synthesis with the flow and RTL of
+commit d12daf1. Their figures:
 
 | Level or check | Result |
 | --- | --- |
-| `rx_core` whole run (`--record`, final build of r31) | SIGNOFF OPEN: 26 checks pass, setup +0.082 ns and hold +0.048 ns among them; open: gatesim and rtl |
-| `sindhu_tdoa` whole run (`--record`, final build of r31, flow of be624b1) | SIGNOFF OPEN: 28 checks pass (lock, slack with hold +0.056 ns, electrical, antenna, drc, lvs, rtl, equiv, ir, goals among them); open: gatesim and levels |
-| project checks (`make signoff-checks` on the r31 builds, r32) | reset-xprop, strobe-latency (worst 14.72 cycles of 18 over all eight phases), scan-shift, flat-timing (setup 0 at the lockup latches, hold +0.048 ns), ir-drop and pad-map PASS; clock-tree FAIL (insertion 3.693 ns, skew 0.819 ns) |
+| `rx_core` whole run (`--record`, r33) | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns, hold +0.020 ns and rtl among them; open: gatesim |
+| `sindhu_tdoa` whole run (`--record`, r33) | SIGNOFF FAIL: 27 checks pass (lock, electrical, antenna, drc, lvs, rtl, equiv, ir and goals among them, hold +0.044 ns); failed: slack (setup -0.073 ns on one endpoint, which had no pending row when the run started); open: gatesim and levels |
+| project checks (`make signoff-checks`, r33) | reset-xprop, scan-shift, clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS) and pad-map PASS; flat-timing FAIL on the same endpoint as the chip's slack (-0.073 ns; hold +0.020 ns); strobe-latency STROBELINE |
 
-Closed in r31:
+Closed in r32 and r33:
 
-- `rx_core` hold: the partition's ECO repairs hold on the routed database
-  (the ECO routes the nets on the banks' pins again before extracting).
-- Chip shift hold: the ECO repairs hold a second time with `test_mode` set.
-- Chip setup: the high report SRAM's read registers are fenced into the
-  channel beside it, the rebuffer chains are removed on the routed
-  database, and the ECO's last round buffers slow drive-1 cells on failing
-  paths.
-- Chip electrical: report SRAM inputs with slow edges get a buffer under
-  the pin.
+- `rx_core:rtl`: with `LAGS` a multiple of 4 the lag array's base offset
+  and each lag's lane and delay are written as the constants that they
+  are, so the RTL and the netlist have the same registers; the comparison
+  passes.
+- Clock insertion and skew over both levels: far clock sinks are measured
+  and buffered at their pins, so the report SRAMs' clock pins no longer sit
+  behind a buffer 386 um away (insertion 2.635 to 3.056 ns, skew 0.421 ns).
+- Flat timing reads the standard cells' Liberty that the flow and sign-off
+  read.
+- The chip's global route stage routes again before its shift hold
+  estimate (a stale estimate of -5 ns had strung 26 delay cells on an ADC
+  input), and the ECO's last round buffers routed wires over the slew or
+  load limit.
 
 Open (every row of `signoff/pending`):
 
@@ -47,45 +51,39 @@ Open (every row of `signoff/pending`):
   holds for the RTL and the synthesis netlist, but after scan insertion
   `scan_en` also selects every flop's scan input, so the check is wrong for
   the final netlist. It stays in as a listed miss.
-- `rx_core:rtl`: 96 of 3,882 registers (the operands of lags 5 to 7) are
-  reported to differ from the RTL; synthesis removes registers that hold a
-  constant after reset (`runs/r31`). A `[[retimed]]` entry made it worse
-  and was taken out. The same netlist passes every bench run in gate
-  simulation, but no proof settles it.
+- `sindhu_tdoa:slack` and `flat-timing`: one tracker multiplier endpoint,
+  `u_host.u_tracker.u_multiplier.group[159]`, misses setup by 0.073 ns at
+  the slow corner. The ECO mended its worst path (five endpoints missed
+  before), but the sibling path through another xor2_1 that now fails was
+  not within 0.1 ns of failing with the flow's extraction. The r31 build
+  of the same top met it; the rebuild's placement differs.
 - `sindhu_tdoa:levels`: until `rx_core` signs off.
-- `clock-tree`: the far-sink rule measured a report SRAM's clock pin at the
-  SRAM's origin and put a buffer 386 um from the pin, which made it the
-  latest sink (3.693 ns against 3.5 ns, skew 0.819 ns against 0.6 ns).
-  The fix (measure and place at the pins) and the RTL change that settles
-  `rx_core:rtl` (the lag offsets written as the constants they are, which
-  passes the comparison on the synthesized partition) need both levels
-  rebuilt from synthesis (`runs/r32`).
 
 Still open from before: mutant 104 (its unit-level proof passes, the rule
 it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
-27, 100 and 108 of the second draw and 17, 24, 100 and 105 of the
-partition's draw (`runs/r04_tests.rst`, `runs/r19_lane_pipeline.rst`), and
+27, 100 and 108 of the second draw and 17, 24, 101 and 106 of the
+partition's draw (the sites of 17, 24, 100 and 105 before the lag array
+change) (`runs/r04_tests.rst`, `runs/r19_lane_pipeline.rst`), and
 the cell count, 16% over the planned 33,000. Release 1.0 is not cut, since
 the closure is not finished.
 
-Figures below come from the whole runs and checks of r29, on builds of
-commit 15ba2c6, except where the run column names r31 (the flow of commit
-be624b1) or r32 (the checks of commit 1e8c6dc on the builds of r31).
+Figures below come from the whole runs and checks of r33 (flow and RTL of
+commit d12daf1), except where the run column names an older record.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.082 ns; chip (partition by its views) met, slack 0 at the lockup latches; flat over both levels 0.000 ns at the lockup latches | r31, r32 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r29 |
-| Hold at fast corner | met | `rx_core` +0.048 ns; chip +0.056 ns, both modes at every corner; flat +0.048 ns | r31, r32 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles with the lane pipeline | r32, r19 |
-| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r29 |
-| Cells | about 33,000 | 28,017 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r29 |
-| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.00% at the start (r14); die 6,333,190 um2 (goal passes); routed chip 56.4%, `rx_core` 75.8% | r14, r29 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.874 to 3.693 ns, skew 0.819 ns (own check, fails: see the open list); `clocks` passes at both levels | r32 |
-| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.32% VDD, 1.77% VSS | r31, r32 |
-| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r29 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.197 ns; chip (partition by its views) -0.073 ns on one tracker endpoint (open); flat over both levels -0.073 ns on the same endpoint | r33 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r33 |
+| Hold at fast corner | met | `rx_core` +0.020 ns; chip +0.044 ns, both modes at every corner; flat +0.020 ns | r33 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: STROBEFIG; RTL bench 16.11 cycles with the lane pipeline | r33, r19 |
+| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r33 |
+| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r33 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.2%, `rx_core` 75.5% | r33 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r33 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r33 |
+| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r33 |
 | Bench time | 40 s | 38.6 s (`rtl_simulation_s`, loaded machine) | r29 |
-| Sign-off | SIGNOFF PASS at both levels | not reached (see above) | r29 |
+| Sign-off | SIGNOFF PASS at both levels | not reached (see above) | r33 |
 
 ## Tools
 
