@@ -64,8 +64,11 @@ it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
 27, 100 and 108 of the second draw and 17, 24, 101 and 106 of the
 partition's draw (the sites of 17, 24, 100 and 105 before the lag array
 change) (`runs/r04_tests.rst`, `runs/r19_lane_pipeline.rst`), and
-the cell count, 16% over the planned 33,000. Release 1.0 is not cut, since
-the closure is not finished.
+the cell count, 16% over the planned 33,000. The flow, sign-off and flat
+timing read the flow platform's standard-cell Liberty (revision 0.1.3);
+the kit also holds revision 0.1.4, which times the chip's tracker paths
+about 1.5% slower (`runs/r32`). Release 1.0 is not cut, since the closure
+is not finished, and `signoff run --release` was not run on these builds.
 
 Figures below come from the whole runs and checks of r33 (flow and RTL of
 commit d12daf1), except where the run column names an older record.
