@@ -285,7 +285,8 @@ run r33 (flow and RTL of commit d12daf1) through ``make signoff-checks``.
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
-     - STROBE_R33
+     - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
+       all eight ADC phases and five word positions
    * - ``scan-shift``
      - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits

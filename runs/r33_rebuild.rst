@@ -165,7 +165,8 @@ Project checks (``make signoff-checks`` on the r33 builds):
      - pass
    * - ``strobe-latency``
      - pass, 14.72 cycles
-     - STROBE_R33
+     - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
+       all eight ADC phases and five word positions
 
 ``make bus-plan`` and ``make images`` were run on these builds; the tables
 in the bus plan and the pictures in ``runs/`` come from them.

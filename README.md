@@ -25,7 +25,7 @@ commit d12daf1. Their figures:
 | --- | --- |
 | `rx_core` whole run (`--record`, r33) | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns, hold +0.020 ns and rtl among them; open: gatesim |
 | `sindhu_tdoa` whole run (`--record`, r33) | SIGNOFF FAIL: 27 checks pass (lock, electrical, antenna, drc, lvs, rtl, equiv, ir and goals among them, hold +0.044 ns); failed: slack (setup -0.073 ns on one endpoint, which had no pending row when the run started); open: gatesim and levels |
-| project checks (`make signoff-checks`, r33) | reset-xprop, scan-shift, clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS) and pad-map PASS; flat-timing FAIL on the same endpoint as the chip's slack (-0.073 ns; hold +0.020 ns); strobe-latency STROBELINE |
+| project checks (`make signoff-checks`, r33) | reset-xprop, scan-shift, clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS) and pad-map PASS; flat-timing FAIL on the same endpoint as the chip's slack (-0.073 ns; hold +0.020 ns); strobe-latency PASS (worst 14.72 cycles, 107.5 ns, of 18 over all eight phases) |
 
 Closed in r32 and r33:
 
@@ -78,7 +78,7 @@ commit d12daf1), except where the run column names an older record.
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.197 ns; chip (partition by its views) -0.073 ns on one tracker endpoint (open); flat over both levels -0.073 ns on the same endpoint | r33 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r33 |
 | Hold at fast corner | met | `rx_core` +0.020 ns; chip +0.044 ns, both modes at every corner; flat +0.020 ns | r33 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: STROBEFIG; RTL bench 16.11 cycles with the lane pipeline | r33, r19 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles with the lane pipeline | r33, r19 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r33 |
 | Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r33 |
 | Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.2%, `rx_core` 75.5% | r33 |
