@@ -94,6 +94,14 @@ weak_driver_slew = 0.2
 weak_driver_margin = 0.1
 # Buffer beside the driver of a routed wire over the slew or load limit
 long_wire_buffer = sg13g2_buf_8
+# Closing rounds timed with the routed extraction, and their useful skew:
+# buffers per register, the setup slack they aim at and the slack that the
+# register's outputs must keep (ns)
+eco_closing_rounds = 3
+useful_skew_buffer = sg13g2_buf_2
+useful_skew_buffers = 3
+useful_skew_margin = 0.03
+useful_skew_room = 0.5
 sram_input_slew = 0.5
 
 # FINISH

@@ -1,22 +1,64 @@
 source flow/sindhu_tdoa/procs.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# Placed cells are locked, so that only the cells that a round adds or
+# resizes move in its legalisation
+proc open_round {} {
+    set moved {}
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    return [list $moved $masters]
+}
+
+# Nets of new or resized cells lose their wires and are routed again
+proc close_round {state drc_report} {
+    lassign $state moved masters
+    detailed_placement
+    foreach inst $moved { $inst setPlacementStatus PLACED }
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
+    set route_args [list -output_drc $drc_report -droute_end_iter [setting route_iterations] -verbose 1]
+    detailed_route {*}$route_args
+
+    # A buffer that a round puts under an SRAM pin ends a long wire on a
+    # small gate, which broke the antenna rule once (r31: ratio 567 on
+    # Metal3 at eco_sram_input_buffer_114961/A), so the antennas are
+    # repaired as in the repair round.
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas [setting antenna_diode] -iterations 5 -ratio_margin 10
+        global_connect
+        detailed_route {*}$route_args
+    }
+    global_connect
+    return [dict size $touched]
+}
+
 # LAST ROUND
 # The ECO's extraction drops the router's patches from the database. A
 # last round buffers far clock sinks and routes the changed nets again,
 # and the router draws the missing patches on the way. It repairs nothing
 # else, because repair_design and repair_timing stop on RSZ-0074 after the
 # ECO's incremental routing.
-set dbu [$block getDbUnitsPerMicron]
-set moved {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend moved $inst
-    }
-}
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-
-global_route -start_incremental
+set round_state [open_round]
 
 # Far clock sinks were buffered after the clock tree (cts_post.tcl); any
 # that routing and repair left far from their leaf get a buffer here.
@@ -28,7 +70,7 @@ puts "eco last round: $added buffers at far clock sinks"
 # repair's buffering finds no global route tree on the routed database
 # (RSZ-0075, r31). On each path that still misses setup after the repair
 # round (the stage's own report, with extracted parasitics), the drive-1
-# cell with the slowest edge over 0.3 ns gets a buffer beside it that takes
+# cell with the slowest edge over weak_driver_slew gets a buffer beside it that takes
 # its whole load (r31: the tracker divider's o21ai_1, 0.43 ns into 31 fF).
 proc weak_drivers {report} {
     set file [open $report]
@@ -58,22 +100,30 @@ proc weak_drivers {report} {
 # xor2_1 edges of 0.25 ns. The round reads up to ten failing paths of every
 # failing endpoint instead, since a buffer on the worst one left a sibling
 # through another xor2_1 failing (r33: -0.073 ns), and takes edges over
-# weak_driver_slew. Sign-off's extraction read that sibling 0.07 ns worse
-# than the flow's, so paths within weak_driver_margin of failing count.
-report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 10 \
-    -slack_max [setting weak_driver_margin] \
-    -fields {slew cap fanout} -digits 3 > $build/reports/eco_failing_paths.txt
-set weak 0
-foreach name [weak_drivers $build/reports/eco_failing_paths.txt] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
-    if {$pin eq "NULL"} { error "weak driver $name not found" }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell [setting weak_driver_buffer] -net [get_nets -of_objects $pin] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_weak_driver_buffer_[incr weak]
-    puts "eco last round: buffer after $name"
+# weak_driver_slew. Paths within weak_driver_margin of failing count too,
+# because every buffer of a round is placed before any of them is timed.
+proc weak_driver_report {report} {
+    report_checks -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 10 \
+        -slack_max [setting weak_driver_margin] \
+        -fields {slew cap fanout} -digits 3 > $report
+    return [weak_drivers $report]
 }
+proc buffer_weak_drivers {names tag} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set weak 0
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
+        if {$pin eq "NULL"} { error "weak driver $name not found" }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [setting weak_driver_buffer] -net [get_nets -of_objects $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_${tag}_buffer_[incr weak]
+        puts "eco: buffer after $name"
+    }
+    return $weak
+}
+set weak [buffer_weak_drivers [weak_driver_report $build/reports/eco_failing_paths.txt] weak_driver]
 puts "eco last round: $weak buffers after weak drivers"
 
 # LONG WIRES OVER THE ELECTRICAL LIMITS
@@ -139,33 +189,105 @@ foreach inst [$block getInsts] {
 }
 puts "eco last round: $slow_inputs buffers under slow SRAM inputs"
 
-detailed_placement
-foreach inst $moved { $inst setPlacementStatus PLACED }
+set rerouted [close_round $round_state $build/reports/eco_last_round_drc.rpt]
+puts "eco last round: $rerouted nets routed again"
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+# USEFUL SKEW AT FAILING CAPTURES
+# The tracker multiplier's group registers miss setup by up to 0.11 ns
+# after the weak-driver rounds (r34), through Booth rows with no larger
+# drive, while their own outputs have over 5 ns to spare. Each failing
+# endpoint whose register keeps useful_skew_room on its outputs gets up
+# to useful_skew_buffers buffers on its clock pin, until its slack reaches
+# useful_skew_margin. Hold at the register's inputs is read after each
+# buffer in both modes, and a buffer that takes it below eco_hold_margin
+# stops the register's chain.
+proc find_pin_named {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq "NULL"} { error "pin $name not found" }
+    return $pin
+}
+proc worst_pin_slack {inst type kind} {
+    set worst 1e30
     foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        if {[$term getNet] eq "NULL"} continue
+        if {$type eq "output" ? ![$term isOutputSignal] : ![$term isInputSignal]} continue
+        set pin [find_pin_named [$inst getName]/[[$term getMTerm] getName]]
+        if {[get_property $pin is_register_clock]} continue
+        set slack [get_property $pin $kind]
+        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
     }
+    return $worst
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+proc delay_failing_captures {tag} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        if {[get_property $path slack] < 0} { lappend endpoints [get_full_name [get_property $path endpoint]] }
+    }
+    set added 0
+    foreach name [lsort -unique $endpoints] {
+        set pin [find_pin_named $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isCore]} continue
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"]
+        if {[llength $clock_pin] != 1} continue
+        lassign [$inst getLocation] x y
+        for {set count 0} {$count < [setting useful_skew_buffers]} {incr count} {
+            if {[get_property $pin slack_max] >= [setting useful_skew_margin]} break
+            if {[worst_pin_slack $inst output slack_max] < [setting useful_skew_room]} break
+            insert_buffer -buffer_cell [setting useful_skew_buffer] -load_pins $clock_pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_${tag}_skew_buffer_[incr added]
+            set hold [worst_pin_slack $inst input slack_min]
+            set shift_hold [with_test_mode { worst_pin_slack $inst input slack_min }]
+            puts [format "eco: clock buffer %d at %s, setup %.3f ns, hold %.3f ns, %.3f ns with test_mode set" \
+                [expr {$count + 1}] [$inst getName] [get_property $pin slack_max] $hold $shift_hold]
+            if {min($hold, $shift_hold) < [setting eco_hold_margin]} break
+        }
+    }
+    return $added
 }
-global_route -end_incremental
-set_routing_layers -signal [setting min_routing_layer]-[setting max_routing_layer]
-set last_route_args [list -output_drc $build/reports/eco_last_round_drc.rpt -droute_end_iter [setting route_iterations] -verbose 1]
-detailed_route {*}$last_route_args
-# A buffer that this round puts under an SRAM pin ends a long wire on a
-# small gate, which broke the antenna rule once (r31: ratio 567 on Metal3
-# at eco_sram_input_buffer_114961/A), so the antennas are repaired as in
-# the repair round.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas [setting antenna_diode] -iterations 5 -ratio_margin 10
-    global_connect
-    detailed_route {*}$last_route_args
+
+# CLOSING ROUNDS
+# The last round's buffers and routes were not yet timed with extracted
+# parasitics. In r33 its buffer mended the worst multiplier path and left a
+# sibling through the same net 0.073 ns short at sign-off. Each closing
+# round saves the database and extracts it in a session of its own, because
+# extraction here would drop the router's patches again, and reads the
+# SPEF back. In r33 that extraction was the same file as sign-off's. While
+# setup misses, the failing captures get useful skew, or where none can
+# take it the weak drivers on the paths near failing get buffers, and the
+# changed nets are routed again.
+set closing [open $build/reports/eco_closing.txt w]
+for {set round 1} {1} {incr round} {
+    write_db $build/10_eco_closing.odb
+    set log $build/logs/10_eco_closing_$round.log
+    if {[catch {exec env STAGE=10_eco_closing openroad -no_init -no_splash -exit flow/sindhu_tdoa/eco_extract.tcl >& $log}]} {
+        error "closing round $round: extraction failed, see $log"
+    }
+    foreach corner {slow fast} { read_spef -corner $corner $build/parasitics/$corner.spef }
+    lassign [slacks] setup hold
+    set shift [with_test_mode { sta::time_sta_ui [sta::worst_slack_cmd min] }]
+    puts $closing [format "round %d: setup WNS %.3f ns, hold WNS %.3f ns, %.3f ns with test_mode set" $round $setup $hold $shift]
+    flush $closing
+    if {$setup >= 0 || $round > [setting eco_closing_rounds]} break
+
+    set round_state [open_round]
+    set skewed [delay_failing_captures closing$round]
+    if {$skewed} {
+        puts $closing "round $round: $skewed clock buffers at failing captures, [close_round $round_state $build/reports/eco_closing_drc.rpt] nets routed again"
+        continue
+    }
+    set names [weak_driver_report $build/reports/eco_closing_paths_$round.txt]
+    if {![llength $names]} {
+        puts $closing "round $round: no capture could take skew and no weak driver lies on the failing paths"
+        close_round $round_state $build/reports/eco_closing_drc.rpt
+        break
+    }
+    set weak [buffer_weak_drivers $names closing$round]
+    puts $closing "round $round: $weak buffers after weak drivers, [close_round $round_state $build/reports/eco_closing_drc.rpt] nets routed again"
 }
-global_connect
-puts "eco last round: [dict size $touched] nets routed again"
+close $closing
+file delete $build/10_eco_closing.odb
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/eco_closing_setup_paths.txt
