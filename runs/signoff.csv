@@ -13,7 +13,7 @@ rx_core,synth_cells,27731
 rx_core,timed_endpoints,24186
 rx_core,wire_length_um,2.18331e+06
 sindhu_tdoa,bench_frame_cycles,8251
-sindhu_tdoa,cell_area_um2,333543
+sindhu_tdoa,cell_area_um2,333552
 sindhu_tdoa,core_area_um2,3.24484e+06
 sindhu_tdoa,die_area_um2,6.33319e+06
 sindhu_tdoa,excepted_endpoints,5556
@@ -21,8 +21,8 @@ sindhu_tdoa,exceptions,17
 sindhu_tdoa,hold_slack_ns,0.04353
 sindhu_tdoa,max_delays_ns,47.3
 sindhu_tdoa,period_ns,7.3
-sindhu_tdoa,power_mw,92.3764
-sindhu_tdoa,setup_slack_ns,-0.073444
+sindhu_tdoa,power_mw,92.3794
+sindhu_tdoa,setup_slack_ns,0
 sindhu_tdoa,synth_cells,15830
 sindhu_tdoa,timed_endpoints,12452
-sindhu_tdoa,wire_length_um,1.27083e+06
+sindhu_tdoa,wire_length_um,1.27084e+06
