@@ -159,10 +159,11 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
      - receive-path reset and receiver disable in mid-traffic, ``adc_clk``
        stopped during the reset, an access in the first cycle after each
        (DR-6); the receiver disabled early in a preamble with samples held in
-       the gearbox, the first beat after ``enable`` a tick, the blink reported
-       exactly; bursts of 8 and 9 words into an empty FIFO at an odd and an
-       even position, ``FIFO_OVERFLOW`` only after the ninth, then a
-       receive-path reset and an exact report
+       the gearbox, ``TIME_LOST`` cleared while it is off and read clear 200
+       cycles later (one time loss per stop), the first beat after ``enable``
+       a tick, the blink reported exactly; bursts of 8 and 9 words into an
+       empty FIFO at an odd and an even position, ``FIFO_OVERFLOW`` only
+       after the ninth, then a receive-path reset and an exact report
    * - ``test=chipreset``
      - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8);
        ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode
