@@ -165,7 +165,9 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        empty FIFO at an odd and an even position, ``FIFO_OVERFLOW`` only
        after the ninth, then a receive-path reset and an exact report
    * - ``test=chipreset``
-     - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8);
+     - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8),
+       then a blink with ``SEARCH_WINDOW`` 0 whose tap before the peak is
+       over the threshold, so that the peak is the first path with q = 0;
        ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode
    * - ``test=csabort``
      - ``spi_cs_n`` raised in mid-frame, then a full access; ``REPORT`` reads

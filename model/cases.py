@@ -4,7 +4,7 @@ import numpy as np
 
 from .chip import (FIFO_OVERFLOW, IRQ_ERROR_EN, IRQ_REPORT_EN, RX_ENABLE, RX_RESET, pack_samples,
                    unpack_words)
-from .receiver import SYMBOL_BEATS, SYMBOL_SAMPLES, TICK_BEAT, RxConfig
+from .receiver import SYMBOL_BEATS, SYMBOL_SAMPLES, TAPS, TICK_BEAT, RxConfig
 from .scenario import Scenario, build_stream
 from .timeline import ADC_PERIOD, CORE_PERIOD, READ_TIME, REPORT_TIME
 from .waveform import Blink, Channel, quantize
@@ -573,13 +573,23 @@ def chipreset():
     run.read(0x2B)
     run.read(0x01)
     run.report_empty()
-    run.configure(config)
+    run.comment("SEARCH_WINDOW 0 after the reset, with the tap before the peak over the threshold")
+    run.configure(RxConfig(pd_threshold=pd, sfd_threshold=sfd, search_window=0))
     run.start()
     run.wait_queue(1)
     run.report()
     run.read(0x2B)
     run.check_blinks()
+    check_tap_before_peak(run.chip.reports[-1])
     return run
+
+
+def check_tap_before_peak(frame):
+    """The search reads only the tap before the peak, which is over the threshold, and the peak."""
+    if frame.no_path or frame.magnitudes[(frame.peak - 1) % TAPS] <= frame.threshold:
+        raise RuntimeError("the tap before the peak is not over the threshold")
+    if frame.first_path != frame.peak or frame.fraction != 0:
+        raise RuntimeError(f"first path {frame.first_path} and fraction {frame.fraction} at peak {frame.peak}")
 
 
 def csabort():
