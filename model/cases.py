@@ -198,10 +198,14 @@ def long():
     pd, sfd, full = thresholds(blinks, 0.0, 0)
     stop = blinks[-1].sfd_end // 5 + 12000
     clip_samples, clip_sfd_beat = clipping_segment()
-    words = build_stream(stop + 1 + len(clip_samples) // 5 + 2000, blinks, 0.0, 0)
+    near_stop = stop + 1 + len(clip_samples) // 5 + 12000
+    near_samples, near_sfd_beat = near_threshold_segment()
+    words = build_stream(near_stop + 1 + len(near_samples) // 5 + 2000, blinks, 0.0, 0)
     words[stop + 1:stop + 1 + len(clip_samples) // 5] = pack_samples(clip_samples)
+    words[near_stop + 1:near_stop + 1 + len(near_samples) // 5] = pack_samples(near_samples)
     clip = Burst(start=5 * (stop + 1), sfd_end=5 * (stop + 1) + 4 * clip_sfd_beat + 3)
-    run = Scenario("long", words, blinks + [clip])
+    near = Burst(start=5 * (near_stop + 1), sfd_end=5 * (near_stop + 1) + 4 * near_sfd_beat + 3)
+    run = Scenario("long", words, blinks + [clip, near])
     run.comment(f"full-scale noise-free preambles of 64, 1024 and 4096 symbols, 16 S / E {full:.1f}")
     run.comment(f"then {SATURATING_SYMBOLS} symbols on four paths, which saturate the fold in every lane")
     run.comment("SFD_TIMEOUT 0 keeps PD held until the SFD on every length")
@@ -223,8 +227,20 @@ def long():
     run.enable()
     run.wait_queue(1)
     run.report()
-    run.check_blinks()
     check_clipping(run.chip.reports[-1])
+
+    run.comment(f"{NEAR_PASSES} passes at 16 S / E {NEAR_RATIO:.2f} under a PD threshold of {NEAR_THRESHOLD}, "
+                "then a step that raises PD")
+    run.wait_word(near_stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    run.configure(RxConfig(pd_threshold=NEAR_THRESHOLD, sfd_threshold=16, fold_window=255,
+                           sfd_timeout=0, sfd_pattern=(1,) * 8))
+    run.enable()
+    run.wait_queue(1)
+    run.report()
+    run.check_blinks()
+    check_near_threshold(run)
     return run
 
 
@@ -264,6 +280,50 @@ def clipping_segment():
     samples[:, 0, 1] = lane
     samples = samples.reshape(-1, 2)
     return samples[:len(samples) - len(samples) % 5], restart_symbol + 62
+
+
+NEAR_THRESHOLD = 19
+NEAR_PASSES = 115
+NEAR_DOUBLES = 51
+NEAR_RATIO = 16 * (1016 + 3 * NEAR_DOUBLES) / (1016 + NEAR_DOUBLES)
+NEAR_STEP = SYMBOL_BEATS * NEAR_PASSES + 95
+
+
+def near_threshold_segment():
+    """Samples in every lane from the first beat after a receive-path reset, and the SFD beat.
+
+    One symbol of +1 and -1, with 51 of its 1,016 values at +2 or -2, repeats, so that every
+    window has 16 S / E close to 17.5 against a PD threshold of 19 while E climbs by about
+    1,070 a pass to about 120,000. A threshold product that comes out more than 8% low at any
+    of these energies raises PD early. After pass 115 the samples go to +3 and -3 from grid
+    beat 95, so that accumulator 0 raises PD at grid beat 126 and accumulator 1 matches the
+    all-plus pattern at grid beat 30 of the next symbol.
+    """
+    rng = np.random.default_rng(19)
+    magnitudes = np.ones(SYMBOL_BEATS * 8, dtype=np.int64)
+    magnitudes[rng.choice(len(magnitudes), NEAR_DOUBLES, replace=False)] = 2
+    symbol = (magnitudes * rng.choice([-1, 1], size=len(magnitudes))).reshape(SYMBOL_BEATS, 4, 2)
+
+    sfd_beat = SYMBOL_BEATS * (NEAR_PASSES + 1) + 30
+    samples = np.tile(symbol, (NEAR_PASSES + 3, 1, 1))[:sfd_beat + 2 * SYMBOL_BEATS]
+    samples[NEAR_STEP:] = 3 * np.sign(samples[NEAR_STEP:])
+    samples = samples.reshape(-1, 2)
+    return samples[:len(samples) - len(samples) % 5], sfd_beat
+
+
+def check_near_threshold(run):
+    """Before the step every decision lies 5% to 15% under the PD threshold, up to E of 110,000.
+
+    The receive-path reset before the segment cleared the receiver's list of decisions, so
+    their beats count from the segment's first beat.
+    """
+    decisions = [(value, energy) for end, _, value, energy, _ in run.chip.receiver.decisions
+                 if energy and end < NEAR_STEP]
+    ratios = [16 * value / energy for value, energy in decisions]
+    if not all(0.85 * NEAR_THRESHOLD < ratio < 0.95 * NEAR_THRESHOLD for ratio in ratios):
+        raise RuntimeError(f"near-threshold decisions from {min(ratios):.2f} to {max(ratios):.2f}")
+    if max(energy for _, energy in decisions) < 110000:
+        raise RuntimeError("the near-threshold fold never reaches E of 110,000")
 
 
 def check_clipping(frame):
