@@ -146,8 +146,8 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        every lane in I and Q; then a fold window of 255 passes followed by PD
        and SFD in the first pass of the next fold, so that a frame with N = 1
        holds most of the old fold and its peak tap clips to +32767 in I and Q;
-       last, 115 passes in all lanes whose 16 S / E stays about 8% under
-       ``PD_THRESHOLD`` while E climbs to about 120,000, with no PD until a
+       last, 115 passes in all lanes whose 16 S / E stays about 4% under
+       ``PD_THRESHOLD`` while E climbs to about 125,000, with no PD until a
        step in the samples raises it
    * - ``test=window``
      - PD on the last symbol of a fold window (DR-4)

@@ -284,7 +284,7 @@ def clipping_segment():
 
 NEAR_THRESHOLD = 19
 NEAR_PASSES = 115
-NEAR_DOUBLES = 51
+NEAR_DOUBLES = 75
 NEAR_RATIO = 16 * (1016 + 3 * NEAR_DOUBLES) / (1016 + NEAR_DOUBLES)
 NEAR_STEP = SYMBOL_BEATS * NEAR_PASSES + 95
 
@@ -292,9 +292,9 @@ NEAR_STEP = SYMBOL_BEATS * NEAR_PASSES + 95
 def near_threshold_segment():
     """Samples in every lane from the first beat after a receive-path reset, and the SFD beat.
 
-    One symbol of +1 and -1, with 51 of its 1,016 values at +2 or -2, repeats, so that every
-    window has 16 S / E close to 17.5 against a PD threshold of 19 while E climbs by about
-    1,070 a pass to about 120,000. A threshold product that comes out more than 8% low at any
+    One symbol of +1 and -1, with 75 of its 1,016 values at +2 or -2, repeats, so that every
+    window has 16 S / E close to 18.2 against a PD threshold of 19 while E climbs by about
+    1,090 a pass to about 125,000. A threshold product that comes out more than 4% low at any
     of these energies raises PD early. After pass 115 the samples go to +3 and -3 from grid
     beat 95, so that accumulator 0 raises PD at grid beat 126 and accumulator 1 matches the
     all-plus pattern at grid beat 30 of the next symbol.
@@ -312,7 +312,7 @@ def near_threshold_segment():
 
 
 def check_near_threshold(run):
-    """Before the step every decision lies 5% to 15% under the PD threshold, up to E of 110,000.
+    """Before the step every decision lies 3% to 10% under the PD threshold, up to E of 110,000.
 
     The receive-path reset before the segment cleared the receiver's list of decisions, so
     their beats count from the segment's first beat.
@@ -320,7 +320,7 @@ def check_near_threshold(run):
     decisions = [(value, energy) for end, _, value, energy, _ in run.chip.receiver.decisions
                  if energy and end < NEAR_STEP]
     ratios = [16 * value / energy for value, energy in decisions]
-    if not all(0.85 * NEAR_THRESHOLD < ratio < 0.95 * NEAR_THRESHOLD for ratio in ratios):
+    if not all(0.90 * NEAR_THRESHOLD < ratio < 0.97 * NEAR_THRESHOLD for ratio in ratios):
         raise RuntimeError(f"near-threshold decisions from {min(ratios):.2f} to {max(ratios):.2f}")
     if max(energy for _, energy in decisions) < 110000:
         raise RuntimeError("the near-threshold fold never reaches E of 110,000")
