@@ -145,7 +145,10 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        symbols on four paths one sample apart, which saturate the fold of
        every lane in I and Q; then a fold window of 255 passes followed by PD
        and SFD in the first pass of the next fold, so that a frame with N = 1
-       holds most of the old fold and its peak tap clips to +32767 in I and Q
+       holds most of the old fold and its peak tap clips to +32767 in I and Q;
+       last, 115 passes in all lanes whose 16 S / E stays about 4% under
+       ``PD_THRESHOLD`` while E climbs to about 125,000, with no PD until a
+       step in the samples raises it
    * - ``test=window``
      - PD on the last symbol of a fold window (DR-4)
    * - ``test=spi``
@@ -159,12 +162,15 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
      - receive-path reset and receiver disable in mid-traffic, ``adc_clk``
        stopped during the reset, an access in the first cycle after each
        (DR-6); the receiver disabled early in a preamble with samples held in
-       the gearbox, the first beat after ``enable`` a tick, the blink reported
-       exactly; bursts of 8 and 9 words into an empty FIFO at an odd and an
-       even position, ``FIFO_OVERFLOW`` only after the ninth, then a
-       receive-path reset and an exact report
+       the gearbox, ``TIME_LOST`` cleared while it is off and read clear 200
+       cycles later (one time loss per stop), the first beat after ``enable``
+       a tick, the blink reported exactly; bursts of 8 and 9 words into an
+       empty FIFO at an odd and an even position, ``FIFO_OVERFLOW`` only
+       after the ninth, then a receive-path reset and an exact report
    * - ``test=chipreset``
-     - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8);
+     - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8),
+       then a blink with ``SEARCH_WINDOW`` 0 whose tap before the peak is
+       over the threshold, so that the peak is the first path with q = 0;
        ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode
    * - ``test=csabort``
      - ``spi_cs_n`` raised in mid-frame, then a full access; ``REPORT`` reads
