@@ -275,13 +275,13 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r33 (flow and RTL of commit d12daf1) through ``make signoff-checks``.
+run r35 (``make signoff`` on commit 3b6599f).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (r33)
+     - Result (r35)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
@@ -291,9 +291,10 @@ run r33 (flow and RTL of commit d12daf1) through ``make signoff-checks``.
      - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits
    * - ``flat-timing``
-     - fail, setup -0.073 ns (func, slow) on the tracker multiplier
-       endpoint that the chip's own run misses too; hold +0.020 ns (fast).
-       On the r31 builds it passed (record r32).
+     - pass, setup met in both modes at every corner (0.000 ns at the
+       lockup latches), hold +0.020 ns (fast). On the r33 builds it failed
+       by 0.073 ns on the tracker multiplier endpoint that the chip's ECO
+       now closes (record r35).
    * - ``clock-tree``
      - pass, insertion 2.635 to 3.056 ns, skew 0.421 ns; ADC pad registers
        1.453 to 1.879 ns (not judged)

@@ -444,7 +444,10 @@ lockup latches in the chains absorb the skew between the trees.
   tree builder left more than 0.1 ns late, such as the lockup latches at
   the partition's ``scan_in`` pins, join the nearest register leaf, and
   sinks more than 300 um from their leaf buffer get a buffer of their own,
-  after the tree and again at the last ECO round. The balance with the
+  after the tree and again at the last ECO round. A capture register that
+  still misses setup after the ECO, and whose own outputs have room, gets
+  up to three buffers on its clock pin as useful skew (in r35 one, at a
+  group register of the tracker multiplier). The balance with the
   partition is described below.
 * ``adc_clk`` enters at south 0. Its mux is fixed on the first row next to
   the pad, and the tree is built by the flow in three levels: a root
@@ -706,7 +709,10 @@ file is an input of its stage.
      - ``9_route.odb``: detailed route on Metal1 to Metal5, antenna rounds
    * - ``make <level>-eco``
      - ``10_eco.odb``: setup and hold repair on extracted parasitics, with
-       incremental routing, only where the routed layout misses
+       incremental routing, only where the routed layout misses. The chip
+       adds a last round (far clock sinks, weak drivers, long wires) and
+       closing rounds that time it with the routed extraction and give a
+       failing capture register useful skew on its clock pin
    * - ``make <level>-final``
      - ``final.odb``, ``final.def``, ``final.v`` with fill cells, and
        ``final.gds``

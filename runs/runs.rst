@@ -338,3 +338,25 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - chip with both levels 57.2%, ``rx_core`` 75.5%
      - r33_rebuild
+   * - tests for the partition's mutant survivors (17, 24, 101, 106)
+     - 5fd4e27
+     - both
+     - bench and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r34_mutant_tests
+   * - rebuild from an empty build folder; chip ECO closing rounds with the routed extraction and useful skew
+     - 3b6599f
+     - both
+     - GDS of both levels, whole sign-off runs, project checks (``make signoff``)
+     - ``rx_core`` +0.197; chip +0.011 (registers), 0.000 (lockup latches); flat 0.000
+     - 0
+     - ``rx_core`` +0.020; chip +0.044; flat +0.020
+     - 0
+     - chip and ``rx_core`` drc pass
+     - cell area 333,550 um2 (chip top) and 565,130 um2 (``rx_core``), sign-off's figures
+     - r35_eco_closing_rounds

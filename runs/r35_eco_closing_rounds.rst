@@ -1,0 +1,138 @@
+Chip ECO closing rounds and useful skew at the multiplier captures
+=================================================================
+
+The build folder was empty at the start of this run, so ``make`` rebuilt
+both levels from synthesis with the flow and RTL of r33. The partition
+came out the same as in r33 (setup +0.197 ns, hold +0.020 ns, 27 checks
+pass, open gatesim), and the chip's routed database was the one that
+missed setup by 0.073 ns at sign-off.
+
+Cause of the chip's miss
+------------------------
+
+r33 put the miss down to a difference between the flow's extraction and
+sign-off's. We compared the two on the partition's final build, whose ECO
+routes nothing after its extraction. The flow's slow SPEF and the one that
+sign-off wrote are the same file apart from the ``*DATE`` line, so rules,
+corners and scaling agree.
+
+The difference is in the chip's ECO itself. Its last round adds weak-driver,
+long-wire and far-sink buffers and routes their nets again after the
+stage's last extraction, and nothing timed that result. The ECO now saves
+the database after the last round, extracts it in a session of its own
+(extraction in the ECO's session drops the router's patches) and reads the
+SPEF back. The first such timing read exactly sign-off's r33 figure::
+
+    round 1: setup WNS -0.073 ns, hold WNS 0.050 ns, 0.044 ns with test_mode set
+
+Attempt 1: weak-driver rounds on the extracted timing
+-----------------------------------------------------
+
+The first variant repeated the weak-driver buffers on the extracted timing
+(paths within 0.1 ns of failing, drive-1 cells with edges over 0.2 ns). It
+did not converge, because each buffer on the Booth rows moves the load and
+the edge that its neighbours see::
+
+    round 1: setup WNS -0.073 ns ... 5 buffers after weak drivers
+    round 2: setup WNS -0.051 ns ... 3 buffers after weak drivers
+    round 3: setup WNS -0.108 ns ... 2 buffers after weak drivers
+    round 4: setup WNS -0.108 ns
+
+The failing path runs from the multiplier register that synthesis named
+``g_row[12].digit[2]`` to ``group[159]``: 0.8 ns of fanout buffers for the
+Booth select, 1.4 ns of xor2_1 and xnor2_1 cells in the row compression
+(no larger size in the kit) and 3.4 ns of carry chain, 6.85 ns in all. The
+capture clock arrives at 2.555 ns against a launch of 2.860 ns, which is
+the 5% derate on a 2.8 ns tree, with 0.300 ns given back as reconvergence
+pessimism. Three endpoints missed (``group[157]``, ``[159]`` and ``[161]``),
+and their registers' own outputs had 5.3 ns to spare (the worst path from
+any group register has +0.449 ns, into ``pair_low[36]``).
+
+Attempt 2: useful skew at the failing captures
+----------------------------------------------
+
+A closing round now gives each failing capture register up to three
+sg13g2_buf_2 on its clock pin, until its slack reaches +0.03 ns, provided
+its outputs keep 0.5 ns. Hold at the register's inputs is read after each
+buffer in both modes. Only where no register can take skew does the round
+fall back to weak-driver buffers. Then the changed nets are routed again
+and the next round times them with the extraction::
+
+    round 1: setup WNS -0.073 ns, hold WNS 0.050 ns, 0.044 ns with test_mode set
+    round 1: 1 clock buffers at failing captures, 2 nets routed again
+    round 2: setup WNS 0.000 ns, hold WNS 0.050 ns, 0.044 ns with test_mode set
+
+One buffer at ``group[159]`` was enough (+0.032 ns on the estimate). The
+worst register endpoint is then ``group[157]`` at +0.011 ns, and the
+setup figure of 0.000 ns comes from the lockup latches, as in r31.
+
+Results
+-------
+
+Whole runs (``make signoff`` with ``SIGNOFF_RECORD=1``, commit 3b6599f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r33
+     - r35
+   * - ``rx_core``
+     - SIGNOFF OPEN, 27 pass; open gatesim
+     - SIGNOFF OPEN, 27 pass; open gatesim
+   * - ``sindhu_tdoa``
+     - SIGNOFF FAIL, 27 pass; failed slack; open gatesim, levels
+     - SIGNOFF OPEN, 28 pass (slack, electrical, drc, lvs among them);
+       open gatesim, levels
+   * - chip setup (slow, registers)
+     - -0.073 ns (``group[159]``)
+     - +0.011 ns (``group[157]``)
+   * - chip hold (fast)
+     - +0.044 ns (shift)
+     - +0.044 ns (shift), +0.050 ns (func)
+
+The chip's whole run::
+
+    PASS  slack        39 of 39 items passed, 56 s
+    OPEN  gatesim      21 of 22 items passed, 437 s
+    SIGNOFF OPEN sindhu_tdoa (not signed off): 28 passed; open: gatesim, levels; not applicable: frozen, rebuilt, faults, record
+
+Project checks on the same builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r33 builds
+     - r35 builds
+   * - ``flat-timing``
+     - fail, setup -0.073 ns (func, slow); hold +0.020 ns
+     - pass, setup met (0.000 ns at the lockup latches); hold +0.020 ns
+   * - ``clock-tree``
+     - pass, 2.635 to 3.056 ns, skew 0.421 ns
+     - pass, 2.635 to 3.056 ns, skew 0.421 ns
+   * - ``ir-drop``
+     - pass, 2.25% VDD / 1.73% VSS
+     - pass, 2.25% VDD / 1.73% VSS
+   * - ``scan-shift``
+     - pass, 1,458, 1,458, 1,457 and 1,457 stages
+     - pass, the same chains
+   * - ``reset-xprop``, ``pad-map``
+     - pass
+     - pass
+   * - ``strobe-latency``
+     - pass, worst 14.72 cycles (107.5 ns)
+     - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
+       all eight ADC phases and five word positions
+
+The useful-skew buffer stays inside the core clock's limits, since
+``group[159]`` sat below the tree's latest leaf.
+
+Not done here
+-------------
+
+The weak-driver variant was tried on the r33 database in this rebuild's
+first ECO pass, and its figures above come from that pass. Gate simulation
+was not run again beyond the whole runs, where ``test=chipreset`` stays the
+listed miss at both levels. The partition's new checks of r34 landed after
+this run, so its bench and mutant figures are those of the previous cases.

@@ -18,30 +18,26 @@ records in `runs/`.
 ## Status
 
 The design is **not signed off**. The latest builds are those of record
-`runs/r33`: both levels rebuilt from synthesis with the flow and RTL of
-commit d12daf1. Their figures:
+`runs/r35`: one `make signoff` (with `SIGNOFF_RECORD=1`) from an empty
+build folder on commit 3b6599f, which rebuilt both levels from synthesis to
+their sealed and filled GDS, ran a whole `signoff run` at each level and
+every project check. Its summary:
 
 | Level or check | Result |
 | --- | --- |
-| `rx_core` whole run (`--record`, r33) | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns, hold +0.020 ns and rtl among them; open: gatesim |
-| `sindhu_tdoa` whole run (`--record`, r33) | SIGNOFF FAIL: 27 checks pass (lock, electrical, antenna, drc, lvs, rtl, equiv, ir and goals among them, hold +0.044 ns); failed: slack (setup -0.073 ns on one endpoint, which had no pending row when the run started); open: gatesim and levels |
-| project checks (`make signoff-checks`, r33) | reset-xprop, scan-shift, clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS) and pad-map PASS; flat-timing FAIL on the same endpoint as the chip's slack (-0.073 ns; hold +0.020 ns); strobe-latency PASS (worst 14.72 cycles, 107.5 ns, of 18 over all eight phases) |
+| `rx_core` whole run | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns and hold +0.020 ns among them; open: gatesim |
+| `sindhu_tdoa` whole run | SIGNOFF OPEN: 28 checks pass (slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.011 ns at the worst register, 0.000 ns at the lockup latches; hold +0.044 ns); open: gatesim, levels |
+| project checks | all seven pass: flat-timing (setup met, hold +0.020 ns), clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (14.72 cycles (107.5 ns)) |
 
-Closed in r32 and r33:
+Closed in r34 and r35:
 
-- `rx_core:rtl`: with `LAGS` a multiple of 4 the lag array's base offset
-  and each lag's lane and delay are written as the constants that they
-  are, so the RTL and the netlist have the same registers; the comparison
-  passes.
-- Clock insertion and skew over both levels: far clock sinks are measured
-  and buffered at their pins, so the report SRAMs' clock pins no longer sit
-  behind a buffer 386 um away (insertion 2.635 to 3.056 ns, skew 0.421 ns).
-- Flat timing reads the standard cells' Liberty that the flow and sign-off
-  read.
-- The chip's global route stage routes again before its shift hold
-  estimate (a stale estimate of -5 ns had strung 26 delay cells on an ADC
-  input), and the ECO's last round buffers routed wires over the slew or
-  load limit.
+- `sindhu_tdoa:slack` and `flat-timing`: the chip's ECO now times its last
+  round with the routed extraction, which is the same file as sign-off's,
+  and gives a failing capture register useful skew on its clock pin. One
+  buffer at a tracker multiplier register closed the 0.073 ns miss.
+- The partition's mutant survivors 17, 24, 101 and 106: each is caught by
+  a new check in an existing case (`rxreset`, `long`, `chipreset`), and
+  the partition's draw now catches 30 of 30 and 20 of 20.
 
 Open (every row of `signoff/pending`):
 
@@ -51,42 +47,36 @@ Open (every row of `signoff/pending`):
   holds for the RTL and the synthesis netlist, but after scan insertion
   `scan_en` also selects every flop's scan input, so the check is wrong for
   the final netlist. It stays in as a listed miss.
-- `sindhu_tdoa:slack` and `flat-timing`: one tracker multiplier endpoint,
-  `u_host.u_tracker.u_multiplier.group[159]`, misses setup by 0.073 ns at
-  the slow corner. The ECO mended its worst path (five endpoints missed
-  before), but the sibling path through another xor2_1 that now fails was
-  not within 0.1 ns of failing with the flow's extraction. The r31 build
-  of the same top met it; the rebuild's placement differs.
 - `sindhu_tdoa:levels`: until `rx_core` signs off.
 
-Still open from before: mutant 104 (its unit-level proof passes, the rule
-it rests on is unproved at `rx_core`, `make formal-m104`), survivors 15,
-27, 100 and 108 of the second draw and 17, 24, 101 and 106 of the
-partition's draw (the sites of 17, 24, 100 and 105 before the lag array
-change) (`runs/r04_tests.rst`, `runs/r19_lane_pipeline.rst`), and
-the cell count, 16% over the planned 33,000. The flow, sign-off and flat
-timing read the flow platform's standard-cell Liberty (revision 0.1.3);
-the kit also holds revision 0.1.4, which times the chip's tracker paths
-about 1.5% slower (`runs/r32`). Release 1.0 is not cut, since the closure
-is not finished, and `signoff run --release` was not run on these builds.
+Still open from before: mutant 104 of the chip's control draw (its
+unit-level proof passes, the rule it rests on is unproved at `rx_core`,
+`make formal-m104`), survivors 27 and 108 of the chip's second draw and
+0, 3, 7, 28, 104, 105 and 111 of the partition's second draw, whose bars
+pass (`runs/r34_mutant_tests.rst`), and the cell count, 16% over the
+planned 33,000. The flow, sign-off and flat timing read the flow
+platform's standard-cell Liberty (revision 0.1.3); the kit also holds
+revision 0.1.4, which times the chip's tracker paths about 1.5% slower
+(`runs/r32`). Release 1.0 is not cut, because gate simulation stays open;
+the `signoff run --release` results are in the r35 record.
 
-Figures below come from the whole runs and checks of r33 (flow and RTL of
-commit d12daf1), except where the run column names an older record.
+Figures below come from the whole runs and checks of r35 (commit 3b6599f),
+except where the run column names an older record.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.197 ns; chip (partition by its views) -0.073 ns on one tracker endpoint (open); flat over both levels -0.073 ns on the same endpoint | r33 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r33 |
-| Hold at fast corner | met | `rx_core` +0.020 ns; chip +0.044 ns, both modes at every corner; flat +0.020 ns | r33 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles with the lane pipeline | r33, r19 |
-| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r33 |
-| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r33 |
-| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.2%, `rx_core` 75.5% | r33 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r33 |
-| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r33 |
-| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r33 |
-| Bench time | 40 s | 38.6 s (`rtl_simulation_s`, loaded machine) | r29 |
-| Sign-off | SIGNOFF PASS at both levels | not reached (see above) | r33 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.197 ns; chip (partition by its views) +0.011 ns at the worst register; flat over both levels met | r35 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r35 |
+| Hold at fast corner | met | `rx_core` +0.020 ns; chip +0.044 ns, both modes at every corner; flat +0.020 ns | r35 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r35 |
+| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r35 |
+| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r35 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.2%, `rx_core` 75.5% (r33) | r33, r35 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r35 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r35 |
+| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r35 |
+| Bench time | 40 s | 33.2 s at the chip, 32.5 s at `rx_core` (`rtl_simulation_s`, loaded machine), before the new checks of r34, which add about 2% to `test=long` | r35, r34 |
+| Sign-off | SIGNOFF PASS at both levels | not reached: SIGNOFF OPEN at both levels, on gate simulation (see above) | r35 |
 
 ## Tools
 
