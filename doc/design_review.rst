@@ -208,9 +208,9 @@ A bench result of pass means that the run passed in the RTL testbench at
 both levels (``bench``) and in gate simulation of the synthesized and final
 netlists from three random starts and from all ones (``gatesim``). Each run
 checks its reports against the model and every strobe against the 18-cycle
-bound. The mutation runs pass at both levels (the chip's with survivor 104 of
-the control draw, the partition's with survivors 17, 24, 101 and 106),
-which shows that the bench fails on a wrong design.
+bound. The mutation runs pass at both levels, which shows that the bench fails on
+a wrong design. The chip's control draw leaves mutant 104, and since the
+new checks of r34 the partition's draw catches every mutant.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ previous anchor board, so the board layout stays. This note is for the board
 and package team.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
-levels on the builds of commit 988b7d4 (record r18) unless a row says
+levels in record r35 (``make signoff`` on commit 3b6599f) unless a row says
 otherwise.
 
 Package pinout
@@ -163,9 +163,9 @@ the kit's I/O Liberty at 1.08 V and 3.0 V (slow, 125 C), 1.2 V and 3.3 V
 
 Every supply pin must be connected. The static drop was analysed with the
 chip fed at all seven VDD and all seven VSS bond pads, and sign-off gives
-1.25% on VDD and 0.95% on VSS at the typical corner (limit 1.5%). Sign-off
-puts the chip's power at 90.11 mW at the typical corner on the bench's
-workload (the partition's own run gives 66.56 mW of it), with activity from a
+1.29% on VDD and 0.97% on VSS at the typical corner (limit 1.5%). Sign-off
+puts the chip's power at 92.38 mW at the typical corner on the bench's
+workload (the partition's own run gives 68.96 mW of it), with activity from a
 simulation without cell delays, so glitch power is left out. The pads' own
 current and the IOVDD and IOVSS rails were not analysed.
 
@@ -215,7 +215,7 @@ bring the chip up in this order:
 2. Start ``core_clk`` and keep ``rst_n`` low for at least 10 core cycles.
    This is the length that the reset check and the testbench use.
 3. Release ``rst_n``. Every output is at a known level from 4 core cycles
-   after the release (reset x-propagation check, r18).
+   after the release (reset x-propagation check, r35).
 4. Configure the registers over SPI and set ``RX_ENABLE`` once ``adc_clk``
    runs.
 
@@ -243,7 +243,7 @@ Timing at the pins
 Every input was timed as driven by a strong buffer (``sg13g2_buf_4``). Board
 edges much slower than that must be timed again. The slacks below are the
 worst over the bits of each port, setup at the slow corner and hold at the
-fast corner, in function mode.
+fast corner, in function mode, from the chip's whole sign-off run of r35.
 
 .. list-table::
    :header-rows: 1
@@ -258,44 +258,44 @@ fast corner, in function mode.
      - ``adc_clk`` rising
      - valid from 4.5 ns after one edge until 1.0 ns after the next
      -
-     - +0.024
-     - +2.156
+     - +0.023
+     - +2.199
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - valid from 20 ns after one rise until the next rise
      -
-     - +24.838
+     - +24.846
      -
    * - ``spi_cs_n``
      - ``spi_sck`` rising
      - falls at least 30 ns before the first rise of a frame, timed as the
        release of the frame logic (recovery and removal)
      -
-     - +25.686 at the shift registers, +3.968 at the MISO register, which
+     - +24.917 at the shift registers, +3.355 at the MISO register, which
        is clocked on the fall
-     - +0.281
+     - +0.393
    * - ``spi_miso``
      - ``spi_sck`` rising
      - changes on the fall, valid 12 ns before the next rise
      - 2 pF
-     - +5.260
-     - +27.098
+     - +5.117
+     - +27.156
    * - ``strobe_pd``, ``strobe_sfd``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.775
-     - +2.598
+     - +1.752
+     - +2.597
    * - ``irq``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +0.648
-     - +2.796
+     - +1.443
+     - +2.710
 
 Notes for the board:
 
-* The ADC bus has only 24 ps of setup slack. The 4.5 ns from the
+* The ADC bus has only 23 ps of setup slack. The 4.5 ns from the
   ``adc_clk`` edge to settled data at the pins is therefore a hard limit,
   which holds the transceiver's clock to output and the board skew between
   ``adc_clk`` and every data line. The hold side has 2.2 ns to spare.
@@ -303,8 +303,8 @@ Notes for the board:
   which is later than the 20 ns in the constraints. The 24.8 ns of setup
   slack covers it. MOSI may settle as late as 5.2 ns before the capturing
   rise at the slow corner.
-* The recovery slack of ``spi_cs_n`` leaves room down to 4.3 ns between its
-  fall and the first SCK rise at the slow corner (30 ns less 25.69 ns).
+* The recovery slack of ``spi_cs_n`` leaves room down to 5.1 ns between its
+  fall and the first SCK rise at the slow corner (30 ns less 24.92 ns).
 * ``spi_miso`` was timed into 2 pF, and the 16 mA pad's Liberty limit is
   2.10 pF. A longer trace or a heavier host input is outside what was signed
   off and needs a buffer or a new check.
@@ -323,9 +323,9 @@ pulse width is below 29.2 ns.
 
 A strobe must reach its pin within 18 core cycles (131 ns) of the deciding
 symbol's last sample at the ADC pins. The strobe latency check on the final
-netlist with the slow corner's SDF measured 11.76 to 13.72 core cycles
-(85.8 to 100.2 ns) over the five word positions of the SFD end and eight
-phases of ``adc_clk`` against ``core_clk`` (r18). A board timer will see a
+netlist with the slow corner's SDF measured 12.76 to 14.72 core cycles
+(93.1 to 107.5 ns) over the five word positions of the SFD end and eight
+phases of ``adc_clk`` against ``core_clk`` (r35). A board timer will see a
 spread of about two core cycles from the ADC clock phase and the word
 position alone.
 
@@ -349,9 +349,9 @@ For shift, the tester sets ``test_mode`` and ``scan_en`` high, holds
 25 MHz. Every domain then runs on ``core_clk`` and takes its reset straight
 from ``rst_n``. The receive reset bit, the enable hold and the chip-select
 clear are blocked, so shifting does not clear the chains. The four chains run
-from ``scan_in[i]`` to ``scan_out[i]`` with 1,408, 1,408, 1,407 and 1,407
+from ``scan_in[i]`` to ``scan_out[i]`` with 1,458, 1,458, 1,457 and 1,457
 stages, and the scan shift check on the final netlist shifts each one
-exactly (r18). The tester drives inputs within 10 ns after the ``core_clk``
+exactly (r35). The tester drives inputs within 10 ns after the ``core_clk``
 rise and reads outputs that are valid 10 ns before the next rise.
 
 Only shift is a constrained mode. Capture cycles (``test_mode`` high,
@@ -422,8 +422,9 @@ partition's layout. Each check must then fail.
 Open items
 ----------
 
-The design is not signed off: both whole runs end SIGNOFF OPEN. The items
-below are open in r18 and will change the hand-off when they close.
+The design is not signed off: both whole runs of r35 end SIGNOFF OPEN. Every
+timing, electrical, layout and power check passes at both levels, so none
+of the items below changes the pin timing or the views.
 
 .. list-table::
    :header-rows: 1
@@ -431,31 +432,13 @@ below are open in r18 and will change the hand-off when they close.
    * - Item
      - State
      - Effect on integration
-   * - ``rx_core`` setup
-     - -0.893 ns at the slow corner (typical +2.254 ns, fast +2.956 ns),
-       and -1.130 ns flat over both levels
-     - 137 MHz is not yet met at the slow corner
-   * - Flat hold
-     - -0.023 ns at the fast corner (top ``beat_data`` into the partition),
-       -0.027 ns in shift
-     - none at the pins
-   * - ``rx_core`` electrical
-     - three lag clock-gate roots drive 16 sinks (limit 8), ``scan_in[0]``
-       and ``scan_in[1]`` meet their first scan flop with no buffer
-     - none at the pins
-   * - Clock tree
-     - ``core_clk`` insertion up to 3.570 ns (limit 3.5 ns) and skew
-       1.012 ns (limit 0.6 ns). ``adc_clk`` reaches the ADC registers in
-       1.481 to 1.957 ns (target near 1.1 ns).
-     - already inside the pin timing above
-   * - IR drop, own check
-     - chip top 1.59% on VDD and 1.94% on VSS against its 1.5% share; from
-       the pads to a cell 1.85% and 1.94%, within 3%
-     - none at the pins
-   * - Chip DRC
-     - ten fill and density rules (GatPoly, Metal1 and Metal2 density, Metal1
-       to Metal5 coverage, Metal2 and Metal3 filler spacing)
-     - the causes are fill and density, so the pads are not expected to move
+   * - Gate simulation
+     - ``test=chipreset`` fails on the final netlists of both levels. Its
+       check raises ``scan_en`` in function mode and expects the
+       configuration registers to load through the opened clock gates,
+       which holds before scan insertion only. It stays a listed miss.
+     - ``scan_en`` must be held low in function mode, as in every scan
+       design
    * - Chip ``levels``
      - open until ``rx_core`` signs off
      -
@@ -466,6 +449,7 @@ below are open in r18 and will change the hand-off when they close.
      - not analysed
      - see the sections above
 
-The README also lists items that do not reach the pins: a surviving mutant,
-the bench's run time, the design being 16% above its planned cell count and
-113 compare points of the chip's RTL comparison resting on random cycles.
+The README also lists items that do not reach the pins: a surviving mutant
+(104 of the chip's control draw), the design being 16% above its planned
+cell count and 108 of the chip's 6,574 compare points in the RTL comparison
+of r35 resting on random cycles.
