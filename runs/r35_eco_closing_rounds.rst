@@ -125,8 +125,30 @@ Project checks on the same builds:
      - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
        all eight ADC phases and five word positions
 
-The useful-skew buffer stays inside the core clock's limits, since
-``group[159]`` sat below the tree's latest leaf.
+The clock check's range did not move, since ``group[159]``'s clock pin
+(2.88 ns at the slow corner before the buffer) stays below the latest
+leaf with its buffer.
+
+Release runs
+------------
+
+After the partition's new checks of r34 were merged, ``signoff run
+--release`` ran at each level on commit 7d36a73 (``-j 7``, both at once,
+each with its own ``--out``)::
+
+    FAIL  gatesim      21 of 22 items passed, 874 s
+            fail final/test=chipreset: fails from seed1, seed2, seed3, ones: BENCH FAIL gated register after a write with scan_en high: ...
+    SIGNOFF FAIL rx_core (not signed off): 28 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, goals, faults
+
+    FAIL  gatesim      21 of 22 items passed, 495 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sindhu_tdoa (not signed off): 29 passed; failed: gatesim, levels; not applicable: frozen, rebuilt, faults
+
+A release run admits no open item, so the listed gate simulation miss
+fails it, and the chip's ``levels`` follows the partition. Every other
+check passed, among them the new cases in gate simulation of both final
+netlists, mutants at 30 of 30 and 20 of 20 (``rx_core``) and 30 of 30 and
+19 of 20 (chip, 104 survives), and bench times of 29.2 s and 29.1 s.
 
 Not done here
 -------------
@@ -135,4 +157,4 @@ The weak-driver variant was tried on the r33 database in this rebuild's
 first ECO pass, and its figures above come from that pass. Gate simulation
 was not run again beyond the whole runs, where ``test=chipreset`` stays the
 listed miss at both levels. The partition's new checks of r34 landed after
-this run, so its bench and mutant figures are those of the previous cases.
+the ``make signoff`` run, so only the release runs above include them.

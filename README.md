@@ -58,7 +58,9 @@ planned 33,000. The flow, sign-off and flat timing read the flow
 platform's standard-cell Liberty (revision 0.1.3); the kit also holds
 revision 0.1.4, which times the chip's tracker paths about 1.5% slower
 (`runs/r32`). Release 1.0 is not cut, because gate simulation stays open;
-the `signoff run --release` results are in the r35 record.
+`signoff run --release` on commit 7d36a73 (with the new checks of r34)
+fails at both levels on gate simulation alone (`rx_core`: 28 pass, failed
+gatesim; chip: 29 pass, failed gatesim and levels), as `runs/r35` quotes.
 
 Figures below come from the whole runs and checks of r35 (commit 3b6599f),
 except where the run column names an older record.
@@ -75,7 +77,7 @@ except where the run column names an older record.
 | Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r35 |
 | Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r35 |
 | Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r35 |
-| Bench time | 40 s | 33.2 s at the chip, 32.5 s at `rx_core` (`rtl_simulation_s`, loaded machine), before the new checks of r34, which add about 2% to `test=long` | r35, r34 |
+| Bench time | 40 s | 29.1 s at the chip, 29.2 s at `rx_core` (`rtl_simulation_s` of the release runs, with the checks of r34) | r35 |
 | Sign-off | SIGNOFF PASS at both levels | not reached: SIGNOFF OPEN at both levels, on gate simulation (see above) | r35 |
 
 ## Tools
