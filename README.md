@@ -21,13 +21,14 @@ The design is **not signed off**. The latest builds are those of record
 `runs/r35`: one `make signoff` (with `SIGNOFF_RECORD=1`) from an empty
 build folder on commit 3b6599f, which rebuilt both levels from synthesis to
 their sealed and filled GDS, ran a whole `signoff run` at each level and
-every project check. Its summary:
+every project check. Its summary (the only local change it names is the
+figures file that `--record` writes):
 
 | Level or check | Result |
 | --- | --- |
 | `rx_core` whole run | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns and hold +0.020 ns among them; open: gatesim |
 | `sindhu_tdoa` whole run | SIGNOFF OPEN: 28 checks pass (slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.011 ns at the worst register, 0.000 ns at the lockup latches; hold +0.044 ns); open: gatesim, levels |
-| project checks | all seven pass: flat-timing (setup met, hold +0.020 ns), clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (14.72 cycles (107.5 ns)) |
+| project checks | all seven pass: flat-timing (setup met, hold +0.020 ns), clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
 
 Closed in r34 and r35:
 
@@ -61,6 +62,7 @@ revision 0.1.4, which times the chip's tracker paths about 1.5% slower
 `signoff run --release` on commit 7d36a73 (with the new checks of r34)
 fails at both levels on gate simulation alone (`rx_core`: 28 pass, failed
 gatesim; chip: 29 pass, failed gatesim and levels), as `runs/r35` quotes.
+`make handoff` on the r35 builds passes its own checks (HANDOFF PASS).
 
 Figures below come from the whole runs and checks of r35 (commit 3b6599f),
 except where the run column names an older record.
