@@ -194,7 +194,7 @@ puts "eco last round: $rerouted nets routed again"
 
 # USEFUL SKEW AT FAILING CAPTURES
 # The tracker multiplier's group registers miss setup by up to 0.11 ns
-# after the weak-driver rounds (r34), through Booth rows with no larger
+# after the weak-driver rounds (r35), through Booth rows with no larger
 # drive, while their own outputs have over 5 ns to spare. Each failing
 # endpoint whose register keeps useful_skew_room on its outputs gets up
 # to useful_skew_buffers buffers on its clock pin, until its slack reaches
