@@ -190,7 +190,11 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        marked unsynchronized until new beacons (R2-4); ``irq`` raised by
        ``TIME_LOST`` with ``IRQ_REPORT_EN`` off, masked by ``IRQ_ERROR_EN``
        and dropped by the RW1C write, and a queued report that leaves ``irq``
-       low until ``IRQ_REPORT_EN`` is set
+       low until ``IRQ_REPORT_EN`` is set; last, after a receive-path reset,
+       a time loss that leaves accumulator 0 with seven decisions matching
+       entries 1 to 7 of the default ``SFD_PATTERN`` while PD is held, which
+       must not give an SFD because the history holds fewer than eight
+       entries
 
 Directed checks
 ---------------

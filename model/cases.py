@@ -759,7 +759,17 @@ def timelost():
         blinks.append(blink_at(earliest, 77 + 53 * index, index % 5, 20, tag, seed=index))
     words = build_stream(blinks[-1].end // 5 + 2000, blinks, NOISE, 909)
     pd, sfd, full = thresholds(blinks, NOISE, 909)
-    run = Scenario("timelost", words, blinks)
+
+    # Idle words, then the short-history segment
+    stop = blinks[-1].sfd_end // 5 + 12000
+    short_samples = short_history_segment()
+    short_start = 5 * (stop + 1)
+    idle = np.zeros(stop + 1 - len(words), dtype=np.int64)
+    words = np.concatenate([words, idle, pack_samples(short_samples)])
+    short_stop = short_start + 4 * SHORT_STOP_BEAT
+    short = [Burst(start=short_start, sfd_end=short_stop, sfd_lost=True),
+             Burst(start=short_stop, sfd_end=short_start + len(short_samples), sfd_lost=True)]
+    run = Scenario("timelost", words, blinks + short)
     run.comment(f"tracker converged, receiver disabled for 1 ms, 16 S / E {full:.1f}")
     run.configure(RxConfig(pd_threshold=pd, sfd_threshold=sfd))
     run.start()
@@ -814,8 +824,57 @@ def timelost():
     run.read(0x0D)
     run.read(0x0E)
     run.read(0x0F)
-    run.check_blinks()
+
+    run.comment("a time loss that leaves seven decisions before the SFD pattern, which must not match")
+    run.wait_word(stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    run.configure(RxConfig(pd_threshold=16, sfd_threshold=16))
+    run.enable()
+    run.wait_word((short_stop - 1) // 5)
+    run.stop_adc()
+    run.wait_cycles(40)
+    run.run_adc()
+    run.wait_word((short_start + len(short_samples)) // 5 + 3000)
+    run.read(0x2B)
+    run.read(0x02)
+    run.check_blinks(lost={len(blinks), len(blinks) + 1})
+    check_short_history(run)
     return run
+
+
+SHORT_PASSES = (3,) * 13 + (3, -2, 3, 0, 0, -2, 0, 0)
+SHORT_STOP_BEAT = TICK_BEAT + 12 * SYMBOL_BEATS + 37
+
+
+def short_history_segment():
+    """Samples in every lane from the first beat after a receive-path reset.
+
+    One symbol of +1 and -1 is repeated, scaled by SHORT_PASSES for each pass from grid beat 8.
+    The stream stops at grid beat 45 of pass 12 for a time loss, which clears PD and the sign
+    histories and restarts the fold at the next tick. The windows cut by the stop raise PD
+    again. Accumulator 0 decides +1 on its cut window, 0 on the first pass of the new fold, and
+    -1, +1, 0, 0 and -1 on the passes scaled by -2, 3, 0, 0 and -2 against a fold of 3, 1,
+    4, 4 and 4. Its seven entries match entries 1 to 7 of the default SFD_PATTERN behind the
+    cleared entry 0, which must not count as an SFD.
+    """
+    rng = np.random.default_rng(45)
+    symbol = rng.choice([-1, 1], size=(SYMBOL_BEATS, 4, 2))
+    beats = TICK_BEAT + SYMBOL_BEATS * len(SHORT_PASSES)
+    grid = np.arange(beats) % SYMBOL_BEATS
+    scale = np.zeros(beats, dtype=np.int64)
+    scale[TICK_BEAT:] = np.repeat(SHORT_PASSES, SYMBOL_BEATS)
+    samples = (scale[:, None, None] * symbol[grid]).reshape(-1, 2)
+    return samples[:len(samples) - len(samples) % 5]
+
+
+def check_short_history(run):
+    """Accumulator 0 holds exactly the seven entries that match the pattern behind a cleared entry."""
+    pattern = tuple(run.chip.receiver.config.sfd_pattern)
+    signs = [sign for end, accumulator, _, _, sign in run.chip.receiver.decisions
+             if accumulator == 0 and end >= SHORT_STOP_BEAT and sign is not None]
+    if tuple(signs[:7]) != pattern[1:] or pattern[0] != 0:
+        raise RuntimeError(f"accumulator 0 decides {signs[:8]} after the time loss")
 
 
 RUNS = [workload, align, long, window, spi, rxreset, chipreset, csabort, queuefull, nosfd, timelost]
