@@ -171,7 +171,9 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
      - ``rst_n`` in mid-traffic and the first SPI access after it (DR-8),
        then a blink with ``SEARCH_WINDOW`` 0 whose tap before the peak is
        over the threshold, so that the peak is the first path with q = 0;
-       ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode
+       ``rst_n`` in ``test_mode``; ``scan_en`` raised in function mode;
+       last, a frame on a code with no zero chip whose peak is tap 507, the
+       last tap of the last lag pass
    * - ``test=csabort``
      - ``spi_cs_n`` raised in mid-frame, then a full access; ``REPORT`` reads
        cut before any pop (after 100 and 143 SCK rises) and after one pop

@@ -619,7 +619,15 @@ def chipreset():
     words = build_stream(blinks[-1].end // 5 + 2000, blinks, NOISE, 606)
     pd, sfd, full = thresholds(blinks, NOISE, 606)
     config = RxConfig(pd_threshold=pd, sfd_threshold=sfd)
-    run = Scenario("chipreset", words, blinks)
+
+    # Idle words, then the last-tap segment
+    stop = blinks[-1].sfd_end // 5 + 12000
+    last_samples = last_tap_segment()
+    last_start = 5 * (stop + 1)
+    idle = np.zeros(stop + 1 - len(words), dtype=np.int64)
+    words = np.concatenate([words, idle, pack_samples(last_samples)])
+    last = Burst(start=last_start, sfd_end=last_start + 4 * LAST_TAP_SFD_BEAT + 3)
+    run = Scenario("chipreset", words, blinks + [last])
     run.comment(f"rst_n in mid-traffic with a report queued, 16 S / E {full:.1f}")
     run.configure(config)
     run.start()
@@ -639,9 +647,48 @@ def chipreset():
     run.wait_queue(1)
     run.report()
     run.read(0x2B)
-    run.check_blinks()
     check_tap_before_peak(run.chip.reports[-1])
+
+    run.comment("a frame whose peak is tap 507, so that it takes the last step of the last lag pass")
+    run.wait_word(stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    run.configure(RxConfig(code=CLIP_CODE, pd_threshold=16, sfd_threshold=16, sfd_pattern=(1,) * 8))
+    run.enable()
+    run.wait_queue(1)
+    run.report()
+    run.check_blinks()
+    check_last_tap(run.chip.reports[-1])
     return run
+
+
+LAST_TAP_PASSES = 9
+LAST_TAP_SFD_BEAT = 1046
+
+
+def last_tap_segment():
+    """Lane-3 samples from the first beat after a receive-path reset.
+
+    Beat k holds 3 c[(k + 1) mod 127] in I and Q for LAST_TAP_PASSES symbols and zeros after
+    them, so the fold correlates with the code at tap 507 alone. That tap is the last of the
+    last lag pass, and with every chip of CLIP_CODE non-zero the last step of that pass adds
+    c[126] F[125], a 127th of the peak.
+    """
+    chips = np.array(CLIP_CODE)
+    lane = np.zeros(SYMBOL_BEATS * (LAST_TAP_PASSES + 3), dtype=np.int64)
+    beats = np.arange(SYMBOL_BEATS * LAST_TAP_PASSES)
+    lane[beats] = 3 * chips[(beats + 1) % SYMBOL_BEATS]
+    samples = np.zeros((len(lane), 4, 2), dtype=np.int64)
+    samples[:, 3, 0] = lane
+    samples[:, 3, 1] = lane
+    samples = samples.reshape(-1, 2)
+    return samples[:len(samples) - len(samples) % 5]
+
+
+def check_last_tap(frame):
+    """The peak is tap 507, and c[126] F[125] is part of it."""
+    if frame.peak != TAPS - 1 or CLIP_CODE[-1] == 0:
+        raise RuntimeError(f"the last-tap frame peaks at tap {frame.peak}")
 
 
 def check_tap_before_peak(frame):
