@@ -216,3 +216,14 @@ Open
 * ``rtl_simulation_s`` read 32 to 44 s today with the old and the new
   cases alike (see Bench time). It should be taken again on a quiet
   machine before the next release run.
+
+Gate simulation
+---------------
+
+After the merge, ``signoff run --only gatesim`` ran at each level on the
+r35 netlists with the new cases (``--out build/gatesim36/LEVEL``). Both end
+21 of 22, and the one failure is the listed ``test=chipreset`` miss: its 11
+failed checks are all the ``scan_en`` check in function mode, while the run
+goes on to its four reports, the new frame on ``CLIP_CODE`` among them,
+which match. ``test=timelost`` with its new segment passes on both final
+netlists.

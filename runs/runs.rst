@@ -360,3 +360,14 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - cell area 333,550 um2 (chip top) and 565,130 um2 (``rx_core``), sign-off's figures
      - r35_eco_closing_rounds
+   * - tests for the partition's seed 2 survivors (105, 111, 28)
+     - 88adfb6
+     - both
+     - bench and mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r36_seed2_tests

@@ -30,7 +30,7 @@ figures file that `--record` writes):
 | `sindhu_tdoa` whole run | SIGNOFF OPEN: 28 checks pass (slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.011 ns at the worst register, 0.000 ns at the lockup latches; hold +0.044 ns); open: gatesim, levels |
 | project checks | all seven pass: flat-timing (setup met, hold +0.020 ns), clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
 
-Closed in r34 and r35:
+Closed in r34 to r36:
 
 - `sindhu_tdoa:slack` and `flat-timing`: the chip's ECO now times its last
   round with the routed extraction, which is the same file as sign-off's,
@@ -38,7 +38,9 @@ Closed in r34 and r35:
   buffer at a tracker multiplier register closed the 0.073 ns miss.
 - The partition's mutant survivors 17, 24, 101 and 106: each is caught by
   a new check in an existing case (`rxreset`, `long`, `chipreset`), and
-  the partition's draw now catches 30 of 30 and 20 of 20.
+  the partition's draw now catches 30 of 30 and 20 of 20. Of its second
+  draw, 105 and 111 (`timelost`) and 28 (`chipreset`) are caught as well
+  (r36).
 
 Open (every row of `signoff/pending`):
 
@@ -53,9 +55,9 @@ Open (every row of `signoff/pending`):
 Still open from before: mutant 104 of the chip's control draw (its
 unit-level proof passes, the rule it rests on is unproved at `rx_core`,
 `make formal-m104`), survivors 27 and 108 of the chip's second draw and
-0, 3, 7, 28, 104, 105 and 111 of the partition's second draw, whose bars
-pass (`runs/r34_mutant_tests.rst`), and the cell count, 16% over the
-planned 33,000. The flow, sign-off and flat timing read the flow
+0, 3, 7 and 104 of the partition's second draw, whose bars pass
+(`runs/r34_mutant_tests.rst`, `runs/r36_seed2_tests.rst`), and the cell
+count, 16% over the planned 33,000. The flow, sign-off and flat timing read the flow
 platform's standard-cell Liberty (revision 0.1.3); the kit also holds
 revision 0.1.4, which times the chip's tracker paths about 1.5% slower
 (`runs/r32`). Release 1.0 is not cut, because gate simulation stays open;
@@ -79,7 +81,7 @@ except where the run column names an older record.
 | Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r35 |
 | Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r35 |
 | Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r35 |
-| Bench time | 40 s | 29.1 s at the chip, 29.2 s at `rx_core` (`rtl_simulation_s` of the release runs, with the checks of r34) | r35 |
+| Bench time | 40 s | 29.1 s at the chip, 29.2 s at `rx_core` (`rtl_simulation_s` of the release runs, with the checks of r34); the checks of r36 took the eleven runs from 31.6 s to 30.7 s run alone one after another, while the sign-off figure read 32 to 44 s on the loaded machine with old and new cases alike | r35, r36 |
 | Sign-off | SIGNOFF PASS at both levels | not reached: SIGNOFF OPEN at both levels, on gate simulation (see above) | r35 |
 
 ## Tools
