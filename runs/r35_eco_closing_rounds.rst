@@ -158,3 +158,10 @@ first ECO pass, and its figures above come from that pass. Gate simulation
 was not run again beyond the whole runs, where ``test=chipreset`` stays the
 listed miss at both levels. The partition's new checks of r34 landed after
 the ``make signoff`` run, so only the release runs above include them.
+
+A comment in the chip's ECO script was corrected after these runs, so the
+chip was rebuilt from its ECO stage. The closing rounds read the same
+figures and ``final.v`` is the same file. The chip's whole run was then
+repeated on commit d473ebb (with the cases of r36) and ended as above,
+SIGNOFF OPEN with 28 checks passed and the same recorded figures, and
+``make handoff`` on it passed with a clean tree.
