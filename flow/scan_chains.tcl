@@ -290,7 +290,7 @@ puts "removed $removed unused tie cells"
 
 # SCAN PORT BUFFERS
 set port_buffers {}
-foreach port [concat scan_en {*}[lmap i [dict keys $orders] { list "scan_in\[$i\]" "scan_out\[$i\]" }]] {
+foreach port [concat scan_en test_mode {*}[lmap i [dict keys $orders] { list "scan_in\[$i\]" "scan_out\[$i\]" }]] {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "no port $port" }
     lappend port_buffers [list $bterm $port {*}[buffer_port $bterm $port]]

@@ -30,6 +30,7 @@ module rx_core_probe (
     .rst_n          (rst_n),
     .rx_rst_n       (rx_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (1'b0),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .beat_valid     (beat_valid),

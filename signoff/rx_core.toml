@@ -83,7 +83,7 @@ modes = ["func"]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
-name = ["beat_valid", "beat_data*", "reg_write", "reg_read", "reg_addr*", "reg_wdata*", "result_ready", "rx_rst_n", "rst_n", "scan_in*", "scan_en"]
+name = ["beat_valid", "beat_data*", "reg_write", "reg_read", "reg_addr*", "reg_wdata*", "result_ready", "rx_rst_n", "rst_n", "scan_in*", "scan_en", "test_mode"]
 modes = ["shift"]
 input_ns = [0.1, 10.0]
 
@@ -103,4 +103,4 @@ reason = "quality bits 24 and 25 are zero by the report format and bit 26, the u
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flops by scan flops and stitches the four segments after synthesis; in function mode scan_en is low"
+reason = "the flow replaces flops by scan flops, gives them the shift enable scan_en AND test_mode, and stitches the four segments after synthesis; in function mode scan_en is low"

@@ -148,4 +148,4 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock tree"
 hold = { scan_en = 0, "u_rx_core/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flops by scan flops and stitches the four chains after synthesis, each through a lockup latch into the partition's scan_in pin, which synthesis ties low; in function mode scan_en is low, and the partition, whose own scan_en pin it drives, then reads no scan_in (its sign-off proves its function with scan_in held as here)"
+reason = "the flow replaces flops by scan flops, gives them the shift enable scan_en AND test_mode, and stitches the four chains after synthesis, each through a lockup latch into the partition's scan_in pin, which synthesis ties low; in function mode scan_en is low, and the partition, whose own scan_en pin it drives, then reads no scan_in (its sign-off proves its function with scan_in held as here)"

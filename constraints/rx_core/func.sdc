@@ -13,11 +13,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Shift is a mode of its own, so scan enable is held low here. The flow
-# sets ::scan_free while it repairs hold after the clock tree, so that the
-# paths between chained flops get their hold buffers in the same pass.
+# Shift is a mode of its own, so scan enable and test mode are held low
+# here. The flow sets ::scan_free while it repairs hold after the clock
+# tree, so that the paths between chained flops, whose shift enable is
+# scan_en AND test_mode, get their hold buffers in the same pass.
 if {![info exists ::scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS

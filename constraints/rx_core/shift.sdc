@@ -13,8 +13,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# The chains shift in this mode
+# The chains shift in this mode: every scan flop's shift enable is
+# scan_en AND test_mode.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 # The top drives every input from a register or repeater and buffers every

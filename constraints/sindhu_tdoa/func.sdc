@@ -30,8 +30,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Shift is a mode of its own, so scan enable is held low here. The flow
 # sets ::scan_free while it repairs hold after the clock tree, so that the
 # paths along the chains get their hold buffers in the same pass.
+# The scan flops' shift enable is scan_en AND test_mode (the flow's gate
+# scan_shift_gate), so with test_mode held low here the chains would stay
+# untimed; while the flow repairs, that gate's test_mode input alone is
+# taken as high. STA warns that the value differs from the one propagated.
 if {![info exists ::scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
+} elseif {[llength [get_cells -quiet scan_shift_gate]]} {
+    set_case_analysis 1 [get_pins scan_shift_gate/B]
 }
 
 # DRIVERS

@@ -84,7 +84,7 @@ set_io_pin_constraint -region [span left [expr {0.28 * $height}] [expr {0.54 * $
 set_io_pin_constraint -region [span left [expr {0.12 * $height}] [expr {0.24 * $height}]] \
     -pin_names [get_ports {beat_valid beat_data*}]
 set_io_pin_constraint -region [span top 110 290] -pin_names [get_ports {strobe_pd strobe_sfd}]
-set_io_pin_constraint -region [span top 320 480] -pin_names [get_ports {rst_n rx_rst_n scan_en}]
+set_io_pin_constraint -region [span top 320 480] -pin_names [get_ports {rst_n rx_rst_n scan_en test_mode}]
 set_io_pin_constraint -region [span top [expr {0.5 * $width - 10}] [expr {0.5 * $width + 10}]] -pin_names [get_ports core_clk]
 set_io_pin_constraint -region [span top [expr {0.70 * $width}] [expr {0.95 * $width}]] -pin_names [get_ports {scan_in* scan_out*}]
 place_pins -hor_layers [setting pin_layer_horizontal] -ver_layers [setting pin_layer_vertical] -min_distance 2.4

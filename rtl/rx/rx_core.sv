@@ -6,6 +6,7 @@ module rx_core #(
   input  logic        rst_n,
   input  logic        rx_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out,
   input  logic        beat_valid,
@@ -27,6 +28,10 @@ module rx_core #(
 
   // SCAN
   // Chains are stitched by the flow, so the segment ports carry nothing here.
+  // scan_en is the test input of every clock gate. The flow gives each scan
+  // flop the shift enable scan_en AND test_mode, so that in function mode
+  // scan_en only opens the clock gates, as it does in this RTL; test_mode is
+  // read by that gate alone.
   assign scan_out = 4'b0000;
 
   // BEAT STATION

@@ -235,6 +235,7 @@ module sindhu_tdoa (
     .rst_n          (core_rst_n),
     .rx_rst_n       (rx_rst_n),
     .scan_en        (scan_en_in),
+    .test_mode      (test_mode_in),
     .scan_in        (scan_in_in),
     .scan_out       (scan_out_out),
     .beat_valid     (beat_valid),
