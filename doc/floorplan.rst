@@ -288,7 +288,7 @@ partition's southwest corner.
      - north
      - x 110 to 290
      - output registers at the strobe pads
-   * - ``rst_n``, ``rx_rst_n``, ``scan_en``
+   * - ``rst_n``, ``rx_rst_n``, ``scan_en``, ``test_mode``
      - north
      - x 320 to 480
      - reset synchronizers and the scan enable pad
@@ -541,9 +541,14 @@ Scan
 
 Every flop is replaced by its scan twin (``sg13g2_sdfrbpq_1`` and its
 relatives) before the power grid is built, because ``scan_replace`` fails on
-IHP once the grid exists. Every scan enable is joined to the level's
-``scan_en``. Until the four chains are stitched, each scan data input is
-tied low.
+IHP once the grid exists. Every scan enable is joined to one gate,
+``scan_shift_gate`` (``sg13g2_and2_1``), whose inputs are the level's
+``scan_en`` and ``test_mode``, so that in function mode ``scan_en`` only opens
+the clock gates. Until the four chains are stitched, each scan data input is
+tied low. The function-mode constraints hold ``test_mode`` low; while the
+flow repairs hold with the chains free, the chip's constraints take that
+gate's ``test_mode`` input as high, and the partition's leave both inputs
+free, so that the chains get their hold buffers in the same pass.
 
 Each chain is a top segment followed by a partition segment, entering the
 partition at ``scan_in[i]`` and leaving at ``scan_out[i]`` for its pad. The

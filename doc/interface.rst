@@ -83,7 +83,8 @@ pad, except ``spi_*``, whose registers sit in the SPI block.
      - in
      - 1
      - ``core_clk``
-     - scan shift enable
+     - scan shift enable, also the test input of every clock gate; the scan
+       flops shift only while ``test_mode`` is high as well
    * - ``scan_in[3:0]``
      - in
      - 4
@@ -131,6 +132,12 @@ the partition edge named in the last column.
      - 1
      - north
      - scan shift enable, also the test input of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - north
+     - scan test mode, static; the scan flops shift only while both it and
+       ``scan_en`` are high
    * - ``scan_in[3:0]``
      - in
      - 4

@@ -581,6 +581,10 @@ Scan
 Four chains, each a top segment and an ``rx_core`` segment, balanced in
 length, with lockup latches where a chain changes clock tree, and no chain
 ending on a synchronizer's first stage. ``rx_core`` has ``scan_in[3:0]`` and
-``scan_out[3:0]`` in its RTL. Clock gates are ``sg13g2_slgcp_1`` behind a
-wrapper with ``scan_en`` on the test input. In ``shift`` every domain runs on
-the core clock pad at 25 MHz.
+``scan_out[3:0]`` in its RTL, and a ``test_mode`` input. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper with ``scan_en`` on the test input. Every
+scan flop at both levels shifts on ``scan_en`` and ``test_mode`` together (one
+AND gate at each level, added with the scan flops), so that in function mode
+``scan_en`` only opens the clock gates and every register still loads its
+functional input, in the final netlist as in the RTL. In ``shift`` every
+domain runs on the core clock pad at 25 MHz.

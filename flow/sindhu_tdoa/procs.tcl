@@ -27,8 +27,12 @@ proc buffer_far_clock_sinks {prefix} {
         set y 0
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
-            # A buffer that an earlier call put at far sinks is no sink
-            if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} continue
+            # A buffer that an earlier call put at far sinks is no sink, nor
+            # is an antenna diode that routing put on the leaf's long wire
+            # (r37: the ECO's call gave two such diodes a buffer of their
+            # own, the leaf's tenth pin, against the fanout limit of 8)
+            set master [[[$term getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || $master eq [setting antenna_diode]} continue
             set location [pin_center $term]
             if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) < $far} continue
             lappend pins [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
