@@ -275,13 +275,13 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r35 (``make signoff`` on commit 3b6599f).
+run r37 (``make signoff`` on commit 4a21a1d).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (r35)
+     - Result (r37)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
@@ -292,14 +292,17 @@ run r35 (``make signoff`` on commit 3b6599f).
        or 97 bits
    * - ``flat-timing``
      - pass, setup met in both modes at every corner (0.000 ns at the
-       lockup latches), hold +0.020 ns (fast). On the r33 builds it failed
+       lockup latches), hold +0.044 ns (fast). On the r33 builds it failed
        by 0.073 ns on the tracker multiplier endpoint that the chip's ECO
-       now closes (record r35).
+       closed from r35 on.
    * - ``clock-tree``
-     - pass, insertion 2.635 to 3.056 ns, skew 0.421 ns; ADC pad registers
-       1.453 to 1.879 ns (not judged)
+     - **fail**, insertion 2.686 to 3.365 ns, skew 0.678 ns against 0.6 ns
+       (r35: 2.635 to 3.056 ns, 0.421 ns); the latest sinks are the report
+       queue's head registers, whose clock branch nets the router took
+       round a report SRAM (record r37). ADC pad registers 1.445 to 1.802 ns
+       (not judged)
    * - ``ir-drop``
-     - pass, chain 2.25% on VDD and 1.73% on VSS (chip 2.16% and 1.63%,
-       partition 0.09% and 0.11%)
+     - pass, chain 2.27% on VDD and 1.74% on VSS (chip 2.18% and 1.64%,
+       partition 0.10% and 0.10%)
    * - ``pad-map``
      - pass, 72 pins agree with the routed chip and the pad map

@@ -196,13 +196,13 @@ Covering runs and results
 -------------------------
 
 The results below come from the whole sign-off runs of both levels and the
-project checks of record r35 (``make signoff`` on commit 3b6599f), whose
+project checks of record r37 (``make signoff`` on commit 4a21a1d), whose
 RTL, testbench and cases are those of the RTL freeze with the lag array
-change of r33. Gate simulation of the final netlists fails on
-``test=chipreset`` alone, whose check with ``scan_en`` raised in function
-mode holds only before scan insertion. It stays in as a listed miss, so
-the bench rows below give the RTL and synthesized-netlist results and the
-final netlists' other ten runs.
+change of r33, the checks of r34 and r36, and the partition's ``test_mode``
+input of r37, which only the flow's scan enable gate reads. Both whole runs
+end SIGNOFF PASS: every bench run passes gate simulation of the
+synthesized and final netlists, ``test=chipreset`` included, since the scan
+flops shift only while ``test_mode`` is high as well.
 
 A bench result of pass means that the run passed in the RTL testbench at
 both levels (``bench``) and in gate simulation of the synthesized and final
@@ -218,7 +218,7 @@ new checks of r34 the partition's draw catches every mutant.
 
    * - Finding
      - Covering run or test
-     - Result (r35)
+     - Result (r37)
    * - DR-1
      - ``test=align`` and every other bench run. Strobe latency check on the
        final netlist with the slow corner's SDF, eight ``adc_clk`` phases and
@@ -256,8 +256,8 @@ new checks of r34 the partition's draw catches every mutant.
    * - DR-8
      - ``test=chipreset`` and ``test=rxreset`` (access right after each
        reset). Chip sign-off recovery and removal timing.
-     - Pass. ``spi_cs_n`` recovery +3.355 ns at the slow corner and removal
-       +0.393 ns at the fast corner.
+     - Pass. ``spi_cs_n`` recovery +3.853 ns at the slow corner and removal
+       +0.261 ns at the fast corner.
    * - DR-9
      - ``test=queuefull``: 268 frames, reads stopped after the first eight.
      - Pass. 268 reports drained in order.
@@ -265,8 +265,8 @@ new checks of r34 the partition's draw catches every mutant.
      - Chip sign-off electrical and output timing, with the three pads
        listed as board-facing pins.
      - Pass. Load 10 pF within the 30 pF tables at every corner, output
-       setup +1.443 ns (``irq``), +1.752 ns and +1.973 ns (strobes) at the
-       slow corner.
+       setup +1.637 ns (``irq``), +1.892 ns (``strobe_pd``) and +1.868 ns
+       (``strobe_sfd``) at the slow corner.
    * - DR-11
      - Floorplan check of the chip on its placed database (CI runs the
        partition's only, so we ran it for this table). Chip DRC with seal
@@ -303,14 +303,14 @@ The notes that needed no change have these results:
 
    * - Note
      - Covering run or check
-     - Result (r35)
+     - Result (r37)
    * - Frame cycles at L = 8
      - ``test=workload`` at the 12,000-cycle spacing
      - 8,251 cycles at most over its eight frames
    * - ADC capture hold
      - Chip sign-off hold on ``adc_data``. Clock tree check for the
        insertion at the ADC registers.
-     - Hold met, +2.199 ns at the fast corner. The insertion is 1.453 to 1.879 ns,
+     - Hold met, +2.178 ns at the fast corner. The insertion is 1.445 to 1.802 ns,
        not near 1.1 ns. The clock tree check reports it without judging it,
        since the port budgets judge the ADC inputs.
    * - FIFO fill of 6 of 8 entries

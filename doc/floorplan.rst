@@ -444,10 +444,12 @@ lockup latches in the chains absorb the skew between the trees.
   tree builder left more than 0.1 ns late, such as the lockup latches at
   the partition's ``scan_in`` pins, join the nearest register leaf, and
   sinks more than 300 um from their leaf buffer get a buffer of their own,
-  after the tree and again at the last ECO round. A capture register that
+  after the tree and again at the last ECO round (antenna diodes that
+  routing puts on a leaf's wire are not sinks). A capture register that
   still misses setup after the ECO, and whose own outputs have room, gets
   up to three buffers on its clock pin as useful skew (in r35 one, at a
-  group register of the tracker multiplier). The balance with the
+  group register of the tracker multiplier; in r37 one, at a remainder
+  register of the tracker divider). The balance with the
   partition is described below.
 * ``adc_clk`` enters at south 0. Its mux is fixed on the first row next to
   the pad, and the tree is built by the flow in three levels: a root

@@ -7,7 +7,7 @@ previous anchor board, so the board layout stays. This note is for the board
 and package team.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
-levels in record r35 (``make signoff`` on commit 3b6599f) unless a row says
+levels in record r37 (``make signoff`` on commit 4a21a1d) unless a row says
 otherwise.
 
 Package pinout
@@ -163,9 +163,9 @@ the kit's I/O Liberty at 1.08 V and 3.0 V (slow, 125 C), 1.2 V and 3.3 V
 
 Every supply pin must be connected. The static drop was analysed with the
 chip fed at all seven VDD and all seven VSS bond pads, and sign-off gives
-1.29% on VDD and 0.97% on VSS at the typical corner (limit 1.5%). Sign-off
-puts the chip's power at 92.38 mW at the typical corner on the bench's
-workload (the partition's own run gives 68.96 mW of it), with activity from a
+1.30% on VDD and 0.98% on VSS at the typical corner (limit 1.5%). Sign-off
+puts the chip's power at 93.09 mW at the typical corner on the bench's
+workload (the partition's own run gives 69.40 mW of it), with activity from a
 simulation without cell delays, so glitch power is left out. The pads' own
 current and the IOVDD and IOVSS rails were not analysed.
 
@@ -215,7 +215,7 @@ bring the chip up in this order:
 2. Start ``core_clk`` and keep ``rst_n`` low for at least 10 core cycles.
    This is the length that the reset check and the testbench use.
 3. Release ``rst_n``. Every output is at a known level from 4 core cycles
-   after the release (reset x-propagation check, r35).
+   after the release (reset x-propagation check, r37).
 4. Configure the registers over SPI and set ``RX_ENABLE`` once ``adc_clk``
    runs.
 
@@ -243,7 +243,7 @@ Timing at the pins
 Every input was timed as driven by a strong buffer (``sg13g2_buf_4``). Board
 edges much slower than that must be timed again. The slacks below are the
 worst over the bits of each port, setup at the slow corner and hold at the
-fast corner, in function mode, from the chip's whole sign-off run of r35.
+fast corner, in function mode, from the chip's whole sign-off run of r37.
 
 .. list-table::
    :header-rows: 1
@@ -258,53 +258,53 @@ fast corner, in function mode, from the chip's whole sign-off run of r35.
      - ``adc_clk`` rising
      - valid from 4.5 ns after one edge until 1.0 ns after the next
      -
-     - +0.023
-     - +2.199
+     - +0.024
+     - +2.178
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - valid from 20 ns after one rise until the next rise
      -
-     - +24.846
+     - +24.753
      -
    * - ``spi_cs_n``
      - ``spi_sck`` rising
      - falls at least 30 ns before the first rise of a frame, timed as the
        release of the frame logic (recovery and removal)
      -
-     - +24.917 at the shift registers, +3.355 at the MISO register, which
+     - +25.512 at the shift registers, +3.853 at the MISO register, which
        is clocked on the fall
-     - +0.393
+     - +0.261
    * - ``spi_miso``
      - ``spi_sck`` rising
      - changes on the fall, valid 12 ns before the next rise
      - 2 pF
-     - +5.117
-     - +27.156
+     - +5.288
+     - +27.087
    * - ``strobe_pd``, ``strobe_sfd``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.752
-     - +2.597
+     - +1.868
+     - +2.594
    * - ``irq``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.443
-     - +2.710
+     - +1.637
+     - +2.662
 
 Notes for the board:
 
-* The ADC bus has only 23 ps of setup slack. The 4.5 ns from the
+* The ADC bus has only 24 ps of setup slack. The 4.5 ns from the
   ``adc_clk`` edge to settled data at the pins is therefore a hard limit,
   which holds the transceiver's clock to output and the board skew between
   ``adc_clk`` and every data line. The hold side has 2.2 ns to spare.
 * A mode 0 host changes MOSI on the SCK fall, 25 ns after the rise at 20 MHz,
-  which is later than the 20 ns in the constraints. The 24.8 ns of setup
+  which is later than the 20 ns in the constraints. The 24.75 ns of setup
   slack covers it. MOSI may settle as late as 5.2 ns before the capturing
   rise at the slow corner.
-* The recovery slack of ``spi_cs_n`` leaves room down to 5.1 ns between its
-  fall and the first SCK rise at the slow corner (30 ns less 24.92 ns).
+* The recovery slack of ``spi_cs_n`` leaves room down to 4.5 ns between its
+  fall and the first SCK rise at the slow corner (30 ns less 25.51 ns).
 * ``spi_miso`` was timed into 2 pF, and the 16 mA pad's Liberty limit is
   2.10 pF. A longer trace or a heavier host input is outside what was signed
   off and needs a buffer or a new check.
@@ -325,7 +325,7 @@ A strobe must reach its pin within 18 core cycles (131 ns) of the deciding
 symbol's last sample at the ADC pins. The strobe latency check on the final
 netlist with the slow corner's SDF measured 12.76 to 14.72 core cycles
 (93.1 to 107.5 ns) over the five word positions of the SFD end and eight
-phases of ``adc_clk`` against ``core_clk`` (r35). A board timer will see a
+phases of ``adc_clk`` against ``core_clk`` (r37). A board timer will see a
 spread of about two core cycles from the ADC clock phase and the word
 position alone.
 
@@ -340,7 +340,10 @@ Scan and test mode
 ------------------
 
 In function mode ``test_mode`` (pin 52) and ``scan_en`` (pin 53) must be tied
-low, and sign-off times the chip with both at 0. ``scan_in[3:0]`` (pins 50,
+low, and sign-off times the chip with both at 0. The scan flops of both
+levels shift only while both are high: with ``test_mode`` low, a high
+``scan_en`` only opens every clock gate, so that gated registers load
+whatever their inputs hold, which the bench checks (``test=chipreset``). ``scan_in[3:0]`` (pins 50,
 49, 47, 46) should be tied low, and ``scan_out[3:0]`` (pins 43, 42, 40, 39)
 can be left open or brought to test points.
 
@@ -351,7 +354,7 @@ from ``rst_n``. The receive reset bit, the enable hold and the chip-select
 clear are blocked, so shifting does not clear the chains. The four chains run
 from ``scan_in[i]`` to ``scan_out[i]`` with 1,458, 1,458, 1,457 and 1,457
 stages, and the scan shift check on the final netlist shifts each one
-exactly (r35). The tester drives inputs within 10 ns after the ``core_clk``
+exactly (r37). The tester drives inputs within 10 ns after the ``core_clk``
 rise and reads outputs that are valid 10 ns before the next rise.
 
 Only shift is a constrained mode. Capture cycles (``test_mode`` high,
@@ -422,9 +425,13 @@ partition's layout. Each check must then fail.
 Open items
 ----------
 
-The design is not signed off: both whole runs of r35 end SIGNOFF OPEN. Every
-timing, electrical, layout and power check passes at both levels, so none
-of the items below changes the pin timing or the views.
+Both whole sign-off runs of r37 end SIGNOFF PASS, so every timing,
+electrical, layout and power check passes at both levels and the views
+carry no open item. The project's own clock check still fails its skew
+limit over both levels (0.678 ns against 0.6 ns, at the report queue's
+head registers), which is the closure's last open item; it does not change
+the pin timing above, since sign-off times the chip with its real clock
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -432,16 +439,9 @@ of the items below changes the pin timing or the views.
    * - Item
      - State
      - Effect on integration
-   * - Gate simulation
-     - ``test=chipreset`` fails on the final netlists of both levels. Its
-       check raises ``scan_en`` in function mode and expects the
-       configuration registers to load through the opened clock gates,
-       which holds before scan insertion only. It stays a listed miss.
-     - ``scan_en`` must be held low in function mode, as in every scan
-       design
-   * - Chip ``levels``
-     - open until ``rx_core`` signs off
-     -
+   * - Clock skew over both levels
+     - 0.678 ns against the plan's 0.6 ns (``runs/r37``)
+     - none at the pins; a fix in the clock tree stage changes the layout
    * - Previous pinout
      - not compared, see above
      - the board team compares the pin table with its netlist
@@ -449,7 +449,8 @@ of the items below changes the pin timing or the views.
      - not analysed
      - see the sections above
 
-The README also lists items that do not reach the pins: a surviving mutant
-(104 of the chip's control draw), the design being 16% above its planned
-cell count and 108 of the chip's 6,574 compare points in the RTL comparison
-of r35 resting on random cycles.
+The README also lists items that do not reach the pins: surviving mutants
+(104 of the chip's control draw among them) and the design being 16% above
+its planned cell count. Sign-off's RTL comparison of r37 passes, but 106 of
+the chip's 6,575 compare points and 20 of the partition's 14,194 rest on
+20,000 random cycles rather than a proof, as its notes say.

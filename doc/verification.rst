@@ -251,7 +251,9 @@ clock gate, and these registers load through clock gates from the bus word of
 the latest write, so while it is high each of them takes the ``CODE0`` word.
 All of them must then read that word under their own bit mask. The check
 rests on that register structure of ``rx_core`` and must be revised if the
-registers stop loading through gates. A chip reset follows.
+registers stop loading through gates. It holds for the final netlists too,
+because their scan flops shift only while ``test_mode`` is high as well
+(specification, section Scan). A chip reset follows.
 
 Formal checks
 -------------

@@ -371,3 +371,14 @@ that measures them has run.
      - 
      - 
      - r36_seed2_tests
+   * - shift enable qualified by ``test_mode`` at both levels (``rx_core`` gains ``test_mode``); far-sink buffering skips antenna diodes
+     - c450324, 4a21a1d
+     - both
+     - GDS of both levels, whole sign-off runs, project checks (``make signoff``)
+     - ``rx_core`` +0.192; chip +0.024 (registers), 0.000 (lockup latches); flat 0.000
+     - 0
+     - ``rx_core`` +0.047; chip +0.044; flat +0.044
+     - 0
+     - chip and ``rx_core`` drc pass
+     - cell area 335,887 um2 (chip top) and 559,839 um2 (``rx_core``), sign-off's figures
+     - r37_scan_enable_and_signoff

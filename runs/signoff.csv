@@ -1,28 +1,28 @@
 name,figure,value
 rx_core,bench_frame_cycles,8251
-rx_core,cell_area_um2,565133
+rx_core,cell_area_um2,559839
 rx_core,core_area_um2,1.76874e+06
 rx_core,die_area_um2,1.82469e+06
 rx_core,excepted_endpoints,0
-rx_core,exceptions,2
-rx_core,hold_slack_ns,0.020238
+rx_core,exceptions,4
+rx_core,hold_slack_ns,0.046656
 rx_core,period_ns,7.3
-rx_core,power_mw,68.9597
-rx_core,setup_slack_ns,0.197415
+rx_core,power_mw,69.4027
+rx_core,setup_slack_ns,0.191582
 rx_core,synth_cells,27731
 rx_core,timed_endpoints,24186
-rx_core,wire_length_um,2.18331e+06
+rx_core,wire_length_um,2.18862e+06
 sindhu_tdoa,bench_frame_cycles,8251
-sindhu_tdoa,cell_area_um2,333552
+sindhu_tdoa,cell_area_um2,335887
 sindhu_tdoa,core_area_um2,3.24484e+06
 sindhu_tdoa,die_area_um2,6.33319e+06
-sindhu_tdoa,excepted_endpoints,5556
+sindhu_tdoa,excepted_endpoints,5528
 sindhu_tdoa,exceptions,17
-sindhu_tdoa,hold_slack_ns,0.04353
+sindhu_tdoa,hold_slack_ns,0.044472
 sindhu_tdoa,max_delays_ns,47.3
 sindhu_tdoa,period_ns,7.3
-sindhu_tdoa,power_mw,92.3794
+sindhu_tdoa,power_mw,93.0926
 sindhu_tdoa,setup_slack_ns,0
 sindhu_tdoa,synth_cells,15830
-sindhu_tdoa,timed_endpoints,12452
-sindhu_tdoa,wire_length_um,1.27084e+06
+sindhu_tdoa,timed_endpoints,12438
+sindhu_tdoa,wire_length_um,1.25592e+06

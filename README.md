@@ -17,72 +17,81 @@ records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The latest builds are those of record
-`runs/r35`: one `make signoff` (with `SIGNOFF_RECORD=1`) from an empty
-build folder on commit 3b6599f, which rebuilt both levels from synthesis to
-their sealed and filled GDS, ran a whole `signoff run` at each level and
-every project check. Its summary (the only local change it names is the
-figures file that `--record` writes):
+Both levels are **signed off by the `signoff` command** (SIGNOFF PASS), but
+one project check, the clock tree over both levels, fails its 0.6 ns skew
+limit, so the closure is not complete and release 1.0 is not cut. The latest
+builds are those of record `runs/r37`: one `make signoff` (with
+`SIGNOFF_RECORD=1`) on commit 4a21a1d, which rebuilt the chip from its
+floorplan to its sealed and filled GDS on the partition built from
+synthesis on commit c450324 (its flow files did not change between the two),
+ran a whole `signoff run` at each level and every project check. Its
+summary (the only local changes it names are the figures file that
+`--record` writes and the record itself):
 
 | Level or check | Result |
 | --- | --- |
-| `rx_core` whole run | SIGNOFF OPEN: 27 checks pass, setup +0.197 ns and hold +0.020 ns among them; open: gatesim |
-| `sindhu_tdoa` whole run | SIGNOFF OPEN: 28 checks pass (slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.011 ns at the worst register, 0.000 ns at the lockup latches; hold +0.044 ns); open: gatesim, levels |
-| project checks | all seven pass: flat-timing (setup met, hold +0.020 ns), clock-tree (insertion 2.635 to 3.056 ns, skew 0.421 ns), ir-drop (2.25% VDD, 1.73% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
+| `rx_core` whole run | SIGNOFF PASS: 28 checks pass (gatesim 22 of 22, setup +0.192 ns, hold +0.047 ns among them) |
+| `sindhu_tdoa` whole run | SIGNOFF PASS: 30 checks pass (gatesim, levels, slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.024 ns at the worst register, an ADC pad register, +0.033 ns inside the core domain, 0.000 ns at the lockup latches; hold +0.044 ns) |
+| project checks | six of seven pass: flat-timing (setup met, hold +0.044 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns); **clock-tree fails**: insertion 2.686 to 3.365 ns, skew 0.678 ns against 0.6 ns |
 
-Closed in r34 to r36:
+Closed in r37:
 
-- `sindhu_tdoa:slack` and `flat-timing`: the chip's ECO now times its last
-  round with the routed extraction, which is the same file as sign-off's,
-  and gives a failing capture register useful skew on its clock pin. One
-  buffer at a tracker multiplier register closed the 0.073 ns miss.
-- The partition's mutant survivors 17, 24, 101 and 106: each is caught by
-  a new check in an existing case (`rxreset`, `long`, `chipreset`), and
-  the partition's draw now catches 30 of 30 and 20 of 20. Of its second
-  draw, 105 and 111 (`timelost`) and 28 (`chipreset`) are caught as well
-  (r36).
+- `rx_core:gatesim` and `sindhu_tdoa:gatesim` (and with them
+  `sindhu_tdoa:levels`): every scan flop now shifts on `scan_en` AND
+  `test_mode` (one gate at each level, added by the flow with the scan
+  flops; `rx_core` gained a `test_mode` input), so in function mode
+  `scan_en` only opens the clock gates, as in the RTL. The bench's check
+  that raises `scan_en` in function mode (`test=chipreset`) passes on the
+  final netlists of both levels, and `signoff/pending` is empty.
+- A fanout miss that the rebuild showed at a chip clock leaf: the ECO's
+  far-sink buffering took two antenna diodes for clock sinks; it now skips
+  them.
 
-Open (every row of `signoff/pending`):
+Open:
 
-- `rx_core:gatesim` and `sindhu_tdoa:gatesim`: the bench's check that
-  raises `scan_en` in function mode (`test=chipreset`) expects the
-  configuration registers to load through the opened clock gates. That
-  holds for the RTL and the synthesis netlist, but after scan insertion
-  `scan_en` also selects every flop's scan input, so the check is wrong for
-  the final netlist. It stays in as a listed miss.
-- `sindhu_tdoa:levels`: until `rx_core` signs off.
+- `check-clock-tree`: core clock insertion 2.686 to 3.365 ns over both
+  levels, skew 0.678 ns against 0.6 ns (r35: 0.421 ns). The registers in the channel between
+  the report SRAMs hang on two branch nets that the tree builder drove from
+  below the low SRAM; the channel opens only at its east end, and the
+  router took the nets round it (2,208 um of wire for a 393 um pin box), so
+  the leaf at the far end takes 0.6 ns. The fix
+  belongs in the clock tree stage and is not made yet (`runs/r37`). This
+  limit is the architecture's and only the project's check measures it;
+  sign-off's `clocks` check passes at both levels.
+- Mutant 104 of the chip's control draw (its unit-level proof passes, the
+  rule it rests on is unproved at `rx_core`, `make formal-m104`), survivors
+  27 and 108 of the chip's second draw and 0, 3, 7 and 104 of the
+  partition's second draw, whose bars pass (`runs/r34_mutant_tests.rst`,
+  `runs/r36_seed2_tests.rst`).
+- Sign-off's RTL comparison passes at both levels, but not as a full
+  proof: 106 of the chip's 6,575 compare points (tracker multiplier
+  groups) and 20 of the partition's 14,194 (detector sums) rest on 20,000
+  random cycles, as its notes say.
+- The cell count, 16% over the planned 33,000. The flow, sign-off and flat
+  timing read the flow platform's standard-cell Liberty (revision 0.1.3);
+  the kit also holds revision 0.1.4, which times the chip's tracker paths
+  about 1.5% slower (`runs/r32`).
+- Release 1.0 is not cut while the clock check fails; no `signoff run
+  --release` was run on the r37 builds. `make handoff` was last run on the
+  r35 builds.
 
-Still open from before: mutant 104 of the chip's control draw (its
-unit-level proof passes, the rule it rests on is unproved at `rx_core`,
-`make formal-m104`), survivors 27 and 108 of the chip's second draw and
-0, 3, 7 and 104 of the partition's second draw, whose bars pass
-(`runs/r34_mutant_tests.rst`, `runs/r36_seed2_tests.rst`), and the cell
-count, 16% over the planned 33,000. The flow, sign-off and flat timing read the flow
-platform's standard-cell Liberty (revision 0.1.3); the kit also holds
-revision 0.1.4, which times the chip's tracker paths about 1.5% slower
-(`runs/r32`). Release 1.0 is not cut, because gate simulation stays open;
-`signoff run --release` on commit 7d36a73 (with the new checks of r34)
-fails at both levels on gate simulation alone (`rx_core`: 28 pass, failed
-gatesim; chip: 29 pass, failed gatesim and levels), as `runs/r35` quotes.
-`make handoff` on the r35 builds passes its own checks (HANDOFF PASS).
-
-Figures below come from the whole runs and checks of r35 (commit 3b6599f),
+Figures below come from the whole runs and checks of r37 (commit 4a21a1d),
 except where the run column names an older record.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.197 ns; chip (partition by its views) +0.011 ns at the worst register; flat over both levels met | r35 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r35 |
-| Hold at fast corner | met | `rx_core` +0.020 ns; chip +0.044 ns, both modes at every corner; flat +0.020 ns | r35 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r35 |
-| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r35 |
-| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r35 |
-| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.2%, `rx_core` 75.5% (r33) | r33, r35 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.635 to 3.056 ns, skew 0.421 ns (own check); `clocks` passes at both levels | r35 |
-| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.25% VDD, 1.73% VSS | r35 |
-| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r35 |
-| Bench time | 40 s | 29.1 s at the chip, 29.2 s at `rx_core` (`rtl_simulation_s` of the release runs, with the checks of r34); the checks of r36 took the eleven runs from 31.6 s to 30.7 s run alone one after another, while the sign-off figure read 32 to 44 s on the loaded machine with old and new cases alike | r35, r36 |
-| Sign-off | SIGNOFF PASS at both levels | not reached: SIGNOFF OPEN at both levels, on gate simulation (see above) | r35 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.192 ns; chip (partition by its views) +0.024 ns at the worst register (an ADC pad register), +0.033 ns in the core domain, 0.000 ns at the lockup latches; flat over both levels met | r37 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r37 |
+| Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.044 ns, both modes at every corner; flat +0.044 ns | r37 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r37 |
+| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r37 |
+| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r37 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.1%, `rx_core` 75.2% (clock check of r37) | r33, r37 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | **missed**: 2.686 to 3.365 ns, skew 0.678 ns (own check; r35 had 2.635 to 3.056 ns, 0.421 ns); `clocks` passes at both levels | r37 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.27% VDD, 1.74% VSS | r37 |
+| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r37 |
+| Bench time | 40 s | 44.2 s at the chip and 44.2 s at `rx_core` in the r37 whole runs (`rtl_simulation_s`), while the chip's flow ran beside them; 29.1 s and 29.2 s in the release runs of r35 on a quieter machine. To be taken again on a quiet machine | r37, r35 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (`rx_core` 28 checks, chip 30) | r37 |
 
 ## Tools
 
