@@ -72,8 +72,8 @@ Open:
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
 - Release 1.0 is not cut while the clock check fails; no `signoff run
-  --release` was run on the r37 builds. `make handoff` was last run on the
-  r35 builds.
+  --release` was run on the r37 builds. `make handoff` on the r37 builds
+  (commit 9c1236a, clean tree) passes its own checks (HANDOFF PASS).
 
 Figures below come from the whole runs and checks of r37 (commit 4a21a1d),
 except where the run column names an older record.
