@@ -123,6 +123,25 @@ Metal5) with repeaters, balanced against the rest of the tree. Sign-off's
 own ``clocks`` check passes at both levels; the 0.6 ns over both levels is
 the architecture's limit, which only the project's check measures.
 
+Attempt 1 at the clock miss, not landed: after the tree, a tree net whose
+driver lies outside the channel and whose loads all lie inside it got a
+``sg13g2_buf_8`` at the channel's east mouth taking all its loads (two
+nets, ``clknet_6_53`` and ``clknet_6_62``; ``clknet_6_52`` has a load
+outside the channel and was left). Built from the chip's ``6_chains``
+database of the second build to its final database in a folder of its own
+and read with the project's clock check on the flow's slow SPEF::
+
+    core_clk insertion 2.724 to 3.432 ns, limit 3.5 ns
+        latest  u_host.head[90]$_DFFE_PN0P_/CLK
+    core_clk skew 0.708 ns, limit 0.6 ns
+
+Worse by 0.03 ns. On ``head[90]``'s clock path the far leaf fell from
+0.601 to 0.337 ns, but the mouth buffer still drives 0.268 pF along the
+channel and takes 0.265 ns itself, so the path is 0.07 ns later. The next
+attempt needs the channel's subtree to fork earlier, or repeaters along the
+channel, rather than one buffer at the mouth. The script change was not
+committed.
+
 Second build (commit 4a21a1d)
 -----------------------------
 

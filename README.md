@@ -54,8 +54,9 @@ Open:
   the report SRAMs hang on two branch nets that the tree builder drove from
   below the low SRAM; the channel opens only at its east end, and the
   router took the nets round it (2,208 um of wire for a 393 um pin box), so
-  the leaf at the far end takes 0.6 ns. The fix
-  belongs in the clock tree stage and is not made yet (`runs/r37`). This
+  the leaf at the far end takes 0.6 ns. One attempt, a repeater at the
+  channel's east mouth, read 0.708 ns and was not landed; the fix belongs
+  in the clock tree stage (`runs/r37`). This
   limit is the architecture's and only the project's check measures it;
   sign-off's `clocks` check passes at both levels.
 - Mutant 104 of the chip's control draw (its unit-level proof passes, the
