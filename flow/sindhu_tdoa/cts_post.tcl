@@ -10,13 +10,163 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length [setting shift_clock_repeat_um]
 detailed_placement
 
+# CLOCK INTO THE READ CHANNEL
+# The channel between the report SRAMs holds the head registers and the
+# high SRAM's clock pin. It opens only at its east end: the SRAMs sit
+# flush with the core's west and north edges, and nothing crosses an SRAM
+# upright. The tree builder clusters by distance as if the SRAMs were not
+# there. In r37 it drove the channel's western leaves from branch buffers
+# below the low SRAM; routed round the SRAM's east end (2,208 um of wire
+# for a pin box of 393 um), the far leaf took 0.601 ns and its registers
+# came 0.2 ns after every other core clock register, 0.678 ns of skew over
+# both levels. A repeater at the mouth in series with those nets was 0.03
+# ns worse (r37, attempt 1). Here the loads inside the channel of every
+# tree net whose driver lies outside it and west of its mouth go to new
+# branch buffers inside the channel, at most the cluster size each, which
+# take the driver's place in the tree: their input joins the tree net of
+# the driver's own input level whose driver lies nearest the mouth, so the
+# wire runs along the open channel and the depth in the tree stays.
+proc tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+
+# Buffers from a net's driver up to the first driver that is no tree
+# buffer, and that driver's net
+proc tree_depth {net} {
+    set depth 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} { return [list $depth $net] }
+        incr depth
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc channel_loads {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+set cluster [setting cts_cluster_size]
+set dbu [$block getDbUnitsPerMicron]
+lassign [report_srams] lower upper
+set channel_x0 [[$upper getBBox] xMin]
+set channel_x1 [[$upper getBBox] xMax]
+set channel_y0 [[$lower getBBox] yMax]
+set channel_y1 [[$upper getBBox] yMin]
+set mouth [list $channel_x1 [expr {($channel_y0 + $channel_y1) / 2}]]
+proc in_channel {point} {
+    lassign $point x y
+    return [expr {$x >= $::channel_x0 && $x <= $::channel_x1 && $y >= $::channel_y0 && $y <= $::channel_y1}]
+}
+
+# Stranded loads, by the depth and root of the net that drives them
+set stranded {}
+set stranded_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} continue
+    set origin [pin_center $driver]
+    if {[in_channel $origin] || [lindex $origin 0] > $channel_x1} continue
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set location [pin_center $term]
+        if {[in_channel $location]} { lappend loads [list $term {*}$location] }
+    }
+    if {![llength $loads]} continue
+    lassign [tree_depth $net] depth root
+    dict lappend stranded [list $depth [$root getName] [[$driver getInst] getMaster]] {*}$loads
+    lappend stranded_nets [$net getName]
+    puts [format "read channel: %s from %s at (%.0f, %.0f) um drives %d loads in the channel" [$net getName] \
+        [[$driver getInst] getName] {*}[lmap value $origin { expr {$value / double($dbu)} }] [llength $loads]]
+}
+
+set channel_buffers 0
+dict for {key loads} $stranded {
+    lassign $key depth root_name master
+    # Feeds: tree nets one level up on the same root, nearest the mouth first
+    set feeds {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} continue
+        lassign [tree_depth $net] feed_depth feed_root
+        if {$feed_depth != $depth - 1 || [$feed_root getName] ne $root_name} continue
+        set origin [pin_center $driver]
+        if {[lindex $origin 0] < $channel_x1 && ![in_channel $origin]} continue
+        lappend feeds [list $net [expr {abs([lindex $origin 0] - [lindex $mouth 0]) + abs([lindex $origin 1] - [lindex $mouth 1])}]]
+    }
+    if {![llength $feeds]} { error "read channel: no tree net at depth [expr {$depth - 1}] of $root_name reaches the mouth" }
+    set feeds [lsort -integer -index 1 $feeds]
+
+    # Groups of at most the cluster size, equal in count, cut along the channel
+    set loads [lsort -integer -index 1 $loads]
+    set count [expr {int(ceil([llength $loads] / double($cluster)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+        set group [lrange $loads $start [expr {$start + $size - 1}]]
+        set feed NULL
+        foreach item $feeds {
+            if {[channel_loads [lindex $item 0]] < $cluster} {
+                set feed [lindex $item 0]
+                break
+            }
+        }
+        if {$feed eq "NULL"} { error "read channel: no feed net with room under the cluster size" }
+        set x 0
+        set y 0
+        foreach load $group {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        set index [incr channel_buffers]
+        set buffer [odb::dbInst_create $block $master clkbuf_channel_$index]
+        set net [odb::dbNet_create $block clknet_channel_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        foreach load $group {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $net
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        puts "read channel: clkbuf_channel_$index takes [llength $group] loads from [$feed getName]"
+    }
+}
+
+# Drivers left with no load go, up to the first buffer that still has one
+foreach name $stranded_nets {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [channel_loads $net] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} break
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        puts "read channel: [[$driver getInst] getName] has no load left and goes"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+puts "read channel: $channel_buffers branch buffers added"
+detailed_placement
+
 # LATE CORE CLOCK SINKS
 # The lockup latches ahead of the partition's scan_in pins sit at the pins,
 # far from the top's registers, and the tree builder gave them a branch of
 # their own that arrives well after every register. Each core clock sink
 # that late joins the nearest leaf of the register tree with room under
-# the cluster size.
+# the cluster size. Where that leaf lies farther than far_sink_um, the sink
+# gets a copy of the nearest leaf's buffer at its pin, on the same input
+# net, instead: in r37 a lockup latch above the partition joined a leaf in
+# the read channel 1,500 um away, whose seven head registers then came
+# 0.05 ns after the channel's others (global route estimate).
 set cluster [setting cts_cluster_size]
+set far [expr {round([setting far_sink_um] * [$block getDbUnitsPerMicron])}]
 estimate_parasitics -placement
 set sinks {}
 foreach pin [get_pins -hierarchical -filter "is_register_clock"] {
@@ -50,21 +200,44 @@ proc load_count {net} {
 }
 
 set moved 0
+set late_copies 0
 foreach sink $sinks {
     lassign $sink term arrival
     if {$arrival <= $limit} continue
     set box [[$term getInst] getBBox]
     set best NULL
+    set nearest NULL
     foreach net $leaves {
-        if {[load_count $net] >= $cluster} continue
         set driver [[$net getFirstOutput] getInst]
         set distance [expr {abs([[$driver getBBox] xMin] - [$box xMin]) + abs([[$driver getBBox] yMin] - [$box yMin])}]
+        if {$nearest eq "NULL" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+        if {[load_count $net] >= $cluster} continue
         if {$best eq "NULL" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    if {$best eq "NULL"} continue
+    if {$best eq "NULL" && $nearest eq "NULL"} continue
+    if {$best eq "NULL" || $best_distance > $far} {
+        set driver [[$nearest getFirstOutput] getInst]
+        set input [[$driver findITerm A] getNet]
+        if {[load_count $input] < $cluster} {
+            set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_late_[incr late_copies]]
+            set best [odb::dbNet_create $block clknet_late_$late_copies]
+            $best setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $best
+            $copy setLocation [$box xMin] [$box yMin]
+            $copy setPlacementStatus PLACED
+            lappend leaves $best
+            puts "late core clock sink [[$term getInst] getName]: a copy of [$driver getName] at its pin"
+        } elseif {$best eq "NULL"} {
+            continue
+        }
+    }
     set net [$term getNet]
     $term disconnect
     $term connect $best
@@ -80,7 +253,7 @@ foreach sink $sinks {
         set net $upstream
     }
 }
-puts "late core clock sinks moved to register leaves: $moved"
+puts "late core clock sinks moved to register leaves: $moved, $late_copies of them on copies of the nearest leaf buffer"
 estimate_parasitics -placement
 buffer_far_clock_sinks far_sink_buffer
 detailed_placement
@@ -249,7 +422,8 @@ read_constraints func
 estimate_parasitics -placement
 
 # REPAIR AFTER THE BALANCE
-if {$added} {
+# The channel's new buffers moved clock arrivals too
+if {$added || $channel_buffers} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100
