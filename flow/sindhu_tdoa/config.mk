@@ -81,6 +81,8 @@ eco_repair = 1
 # u_host.request_data[19] (RSZ-0074, r29), so setup is repaired by sizing
 eco_setup_moves = sizeup,swap
 eco_repair_tns = 100
+# The kit's fanout limit, which a removed rebuffer chain must keep
+eco_max_fanout = 8
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
 eco_hold_margin = 0.05
