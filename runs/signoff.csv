@@ -13,16 +13,16 @@ rx_core,synth_cells,27731
 rx_core,timed_endpoints,24186
 rx_core,wire_length_um,2.18862e+06
 sindhu_tdoa,bench_frame_cycles,8251
-sindhu_tdoa,cell_area_um2,335887
+sindhu_tdoa,cell_area_um2,334713
 sindhu_tdoa,core_area_um2,3.24484e+06
 sindhu_tdoa,die_area_um2,6.33319e+06
-sindhu_tdoa,excepted_endpoints,5528
+sindhu_tdoa,excepted_endpoints,5518
 sindhu_tdoa,exceptions,17
-sindhu_tdoa,hold_slack_ns,0.044472
+sindhu_tdoa,hold_slack_ns,0.047874
 sindhu_tdoa,max_delays_ns,47.3
 sindhu_tdoa,period_ns,7.3
-sindhu_tdoa,power_mw,93.0926
+sindhu_tdoa,power_mw,92.867
 sindhu_tdoa,setup_slack_ns,0
 sindhu_tdoa,synth_cells,15830
-sindhu_tdoa,timed_endpoints,12438
-sindhu_tdoa,wire_length_um,1.25592e+06
+sindhu_tdoa,timed_endpoints,12433
+sindhu_tdoa,wire_length_um,1.24024e+06
