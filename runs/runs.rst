@@ -382,3 +382,14 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - cell area 335,887 um2 (chip top) and 559,839 um2 (``rx_core``), sign-off's figures
      - r37_scan_enable_and_signoff
+   * - chip clock tree: the read channel's leaves get branch buffers inside the channel, far late sinks get a leaf copy; ECO keeps a rebuffer chain's last cell where removal breaks fanout
+     - adcedd2, 28854ab
+     - chip (partition unchanged)
+     - GDS of both levels, whole sign-off runs, project checks (``make signoff``)
+     - ``rx_core`` +0.192; chip +0.031 (registers), 0.000 (lockup latches); flat 0.000
+     - 0
+     - ``rx_core`` +0.047; chip +0.048; flat +0.047
+     - 0
+     - chip and ``rx_core`` drc pass
+     - cell area 334,713 um2 (chip top) and 559,839 um2 (``rx_core``), sign-off's figures; clock skew 0.476 ns over both levels
+     - r38_read_channel_clock
