@@ -1,0 +1,60 @@
+Release 1.0
+===========
+
+Release 1.0 of Sindhu-TDOA is tagged ``v1.0``. Its design, flow and
+constraints are those of commit 28854ab; the figures below come from the
+runs named in each line.
+
+What was run
+------------
+
+* ``make signoff SIGNOFF_RECORD=1`` on commit 28854ab, clean tree (record
+  r38): the chip rebuilt to its sealed and filled GDS on the partition's
+  builds (inputs unchanged since commit c450324), a whole ``signoff run``
+  at each level with the lock compared, and every project check on the
+  final files. Every line of its summary says PASS: ``rx_core`` SIGNOFF
+  PASS (28 checks), ``sindhu_tdoa`` SIGNOFF PASS (30 checks), and the
+  project checks clock-tree, flat-timing, ir-drop, scan-shift,
+  reset-xprop, pad-map and strobe-latency. The figures file that
+  ``--record`` wrote was committed as f46742d.
+* ``signoff run --release`` at each level on commit f46742d, each with its
+  own ``--out``, both at once with three threads each:
+  ``SIGNOFF PASS rx_core: 29 passed`` and
+  ``SIGNOFF PASS sindhu_tdoa: 31 passed`` (bench, coverage, mutants,
+  gatesim 22 of 22, record and lock among them).
+
+Figures
+-------
+
+* Core clock 137 MHz at the slow corner: ``rx_core`` setup +0.192 ns; chip
+  +0.031 ns at its worst register (an ADC pad register), +0.041 ns in the
+  core domain, 0.000 ns at the lockup latches; flat timing over both
+  levels met. Hold at the fast corner: +0.047 ns (``rx_core``), +0.048 ns
+  (chip), +0.047 ns flat.
+* Core clock over both levels: insertion 2.690 to 3.167 ns, skew 0.476 ns
+  (limits 3.5 ns and 0.6 ns).
+* Strobe latency on the final netlist with the slow corner's SDF: worst
+  14.72 core cycles (107.5 ns) against 18.
+* Static IR drop from the pads to a cell: 2.27% VDD, 1.74% VSS (3% per
+  rail).
+* Power at the typical corner, bench workload: 92.87 mW chip, of which
+  69.40 mW is ``rx_core``.
+* Bench time: 31.96 s (chip) and 35.6 s (``rx_core``) in the release runs
+  (plan: 40 s).
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off views from the signed-off databases
+into ``build/handoff/`` (see the chip integration notes). It was not run
+on the release builds; the last run that passed was on the r37 builds.
+
+Known limits
+------------
+
+Nothing is on the pending list. These weaknesses fail no bar and are
+listed in the README: mutant 104 of the chip's control draw and the seed 2
+survivors; sign-off's RTL comparison resting some compare points on
+random cycles rather than a proof; the cell count 16% over the planned
+33,000; the Liberty revision note; and the bus plan tables, pictures and
+integration figures, which are those of r37.

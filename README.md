@@ -17,82 +17,73 @@ records in `runs/`.
 
 ## Status
 
-Both levels are **signed off by the `signoff` command** (SIGNOFF PASS), but
-one project check, the clock tree over both levels, fails its 0.6 ns skew
-limit, so the closure is not complete and release 1.0 is not cut. The latest
-builds are those of record `runs/r37`: one `make signoff` (with
-`SIGNOFF_RECORD=1`) on commit 4a21a1d, which rebuilt the chip from its
-floorplan to its sealed and filled GDS on the partition built from
-synthesis on commit c450324 (its flow files did not change between the two),
-ran a whole `signoff run` at each level and every project check. Its
-summary (the only local changes it names are the figures file that
-`--record` writes and the record itself):
+Both levels are **signed off by the `signoff` command** (SIGNOFF PASS) and
+every project check passes; release 1.0 is cut (tag `v1.0`, release note
+`doc/release_1.0.rst`). The builds are those of record `runs/r38`: one
+`make signoff` (with `SIGNOFF_RECORD=1`) on commit 28854ab, clean tree,
+which rebuilt the chip to its sealed and filled GDS on the partition built
+at commit c450324 (its inputs unchanged since), ran a whole `signoff run` at
+each level and every project check. Its summary (its only local change is
+the figures file that `--record` writes, committed in f46742d):
 
 | Level or check | Result |
 | --- | --- |
 | `rx_core` whole run | SIGNOFF PASS: 28 checks pass (gatesim 22 of 22, setup +0.192 ns, hold +0.047 ns among them) |
-| `sindhu_tdoa` whole run | SIGNOFF PASS: 30 checks pass (gatesim, levels, slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.024 ns at the worst register, an ADC pad register, +0.033 ns inside the core domain, 0.000 ns at the lockup latches; hold +0.044 ns) |
-| project checks | six of seven pass: flat-timing (setup met, hold +0.044 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns); **clock-tree fails**: insertion 2.686 to 3.365 ns, skew 0.678 ns against 0.6 ns |
+| `sindhu_tdoa` whole run | SIGNOFF PASS: 30 checks pass (gatesim, levels, slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.031 ns at the worst register, an ADC pad register, +0.041 ns inside the core domain, 0.000 ns at the lockup latches; hold +0.048 ns) |
+| project checks | all seven pass: clock-tree (insertion 2.690 to 3.167 ns, skew 0.476 ns), flat-timing (setup met, hold +0.047 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
+| release runs | `signoff run --release` on commit f46742d: `rx_core` SIGNOFF PASS (29 checks), `sindhu_tdoa` SIGNOFF PASS (31 checks) |
 
-Closed in r37:
+Closed in r38:
 
-- `rx_core:gatesim` and `sindhu_tdoa:gatesim` (and with them
-  `sindhu_tdoa:levels`): every scan flop now shifts on `scan_en` AND
-  `test_mode` (one gate at each level, added by the flow with the scan
-  flops; `rx_core` gained a `test_mode` input), so in function mode
-  `scan_en` only opens the clock gates, as in the RTL. The bench's check
-  that raises `scan_en` in function mode (`test=chipreset`) passes on the
-  final netlists of both levels, and `signoff/pending` is empty.
-- A fanout miss that the rebuild showed at a chip clock leaf: the ECO's
-  far-sink buffering took two antenna diodes for clock sinks; it now skips
-  them.
+- `check-clock-tree`: the channel between the report SRAMs opens only at
+  its east end, and the tree builder had driven its western leaves from
+  below the low SRAM (skew 0.678 ns in r37). The chip's clock tree stage
+  now gives the channel's leaves branch buffers inside the channel, fed
+  from the tree net beside its mouth, and gives a late sink far from every
+  leaf with room a copy of the nearest leaf; skew 0.476 ns.
+- A fanout miss that the rebuild showed: removing a rebuffer chain in the
+  ECO gave one buffer nine loads. A chain whose removal would break the
+  fanout limit now keeps its last cell.
 
-Open:
+`signoff/pending` is empty. Open (weaknesses that no bar fails):
 
-- `check-clock-tree`: core clock insertion 2.686 to 3.365 ns over both
-  levels, skew 0.678 ns against 0.6 ns (r35: 0.421 ns). The registers in the channel between
-  the report SRAMs hang on two branch nets that the tree builder drove from
-  below the low SRAM; the channel opens only at its east end, and the
-  router took the nets round it (2,208 um of wire for a 393 um pin box), so
-  the leaf at the far end takes 0.6 ns. One attempt, a repeater at the
-  channel's east mouth, read 0.708 ns and was not landed; the fix belongs
-  in the clock tree stage (`runs/r37`). This
-  limit is the architecture's and only the project's check measures it;
-  sign-off's `clocks` check passes at both levels.
 - Mutant 104 of the chip's control draw (its unit-level proof passes, the
   rule it rests on is unproved at `rx_core`, `make formal-m104`), survivors
   27 and 108 of the chip's second draw and 0, 3, 7 and 104 of the
   partition's second draw, whose bars pass (`runs/r34_mutant_tests.rst`,
   `runs/r36_seed2_tests.rst`).
 - Sign-off's RTL comparison passes at both levels, but not as a full
-  proof: 106 of the chip's 6,575 compare points (tracker multiplier
-  groups) and 20 of the partition's 14,194 (detector sums) rest on 20,000
+  proof: 113 of the chip's 6,575 compare points (tracker multiplier
+  groups, release run) and about 20 of the partition's rest on 20,000
   random cycles, as its notes say.
 - The cell count, 16% over the planned 33,000. The flow, sign-off and flat
   timing read the flow platform's standard-cell Liberty (revision 0.1.3);
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
-- Release 1.0 is not cut while the clock check fails; no `signoff run
-  --release` was run on the r37 builds. `make handoff` on the r37 builds
-  (commit 9c1236a, clean tree) passes its own checks (HANDOFF PASS).
+- `make handoff`, `make bus-plan` and `make images` were not run again on
+  the r38 builds; the bus plan tables, pictures and the integration notes'
+  pin figures are those of r37 (the chip's clock tree and ECO changed).
+- The bench's time against the plan's 40 s: 31.96 s (chip) and 35.6 s
+  (`rx_core`) in the release runs, 40.8 s and 37.2 s in the whole runs
+  with the chip's flow beside them; not taken on a quiet machine.
 
-Figures below come from the whole runs and checks of r37 (commit 4a21a1d),
+Figures below come from the whole runs and checks of r38 (commit 28854ab),
 except where the run column names an older record.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.192 ns; chip (partition by its views) +0.024 ns at the worst register (an ADC pad register), +0.033 ns in the core domain, 0.000 ns at the lockup latches; flat over both levels met | r37 |
-| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r37 |
-| Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.044 ns, both modes at every corner; flat +0.044 ns | r37 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r37 |
-| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r37 |
-| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r37 |
-| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.1%, `rx_core` 75.2% (clock check of r37) | r33, r37 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | **missed**: 2.686 to 3.365 ns, skew 0.678 ns (own check; r35 had 2.635 to 3.056 ns, 0.421 ns); `clocks` passes at both levels | r37 |
-| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.27% VDD, 1.74% VSS | r37 |
-| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r37 |
-| Bench time | 40 s | 44.2 s at the chip and 44.2 s at `rx_core` in the r37 whole runs (`rtl_simulation_s`), while the chip's flow ran beside them; 29.1 s and 29.2 s in the release runs of r35 on a quieter machine. To be taken again on a quiet machine | r37, r35 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (`rx_core` 28 checks, chip 30) | r37 |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.192 ns; chip (partition by its views) +0.031 ns at the worst register (an ADC pad register), +0.041 ns in the core domain, 0.000 ns at the lockup latches; flat over both levels met | r38 |
+| ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r38 |
+| Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.048 ns, both modes at every corner; flat +0.047 ns | r38 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r38 |
+| Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
+| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r38 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.0%, `rx_core` 75.2% (clock check of r38) | r33, r38 |
+| Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.690 to 3.167 ns, skew 0.476 ns (own check); `clocks` passes at both levels | r38 |
+| Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.27% VDD, 1.74% VSS | r38 |
+| Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r38 |
+| Bench time | 40 s | 31.96 s (chip) and 35.6 s (`rx_core`) in the release runs on f46742d; 40.8 s and 37.2 s in the r38 whole runs, with the chip's flow beside them | r38 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (`rx_core` 28 checks, chip 30); `--release` SIGNOFF PASS (29 and 31) | r38 |
 
 ## Tools
 
