@@ -60,9 +60,11 @@ Closed in r38:
   timing read the flow platform's standard-cell Liberty (revision 0.1.3);
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
-- `make handoff`, `make bus-plan` and `make images` were not run again on
-  the r38 builds; the bus plan tables, pictures and the integration notes'
-  pin figures are those of r37 (the chip's clock tree and ECO changed).
+- `make handoff` was not run again on the r38 builds, and the chip
+  integration notes' pin figures, the bus plan's prose, the checks status
+  table and the design review table still quote r37; the bus plan tables
+  (`make bus-plan`) and the routed pictures (`make images`) were generated
+  from the r38 builds.
 - The bench's time against the plan's 40 s: 31.96 s (chip) and 35.6 s
   (`rx_core`) in the release runs, 40.8 s and 37.2 s in the whole runs
   with the chip's flow beside them; not taken on a quiet machine.
