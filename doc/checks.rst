@@ -275,13 +275,13 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r37 (``make signoff`` on commit 4a21a1d).
+run r38 (``make signoff`` on commit 28854ab).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result (r37)
+     - Result (r38)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
    * - ``strobe-latency``
@@ -292,17 +292,18 @@ run r37 (``make signoff`` on commit 4a21a1d).
        or 97 bits
    * - ``flat-timing``
      - pass, setup met in both modes at every corner (0.000 ns at the
-       lockup latches), hold +0.044 ns (fast). On the r33 builds it failed
+       lockup latches), hold +0.047 ns (fast). On the r33 builds it failed
        by 0.073 ns on the tracker multiplier endpoint that the chip's ECO
        closed from r35 on.
    * - ``clock-tree``
-     - **fail**, insertion 2.686 to 3.365 ns, skew 0.678 ns against 0.6 ns
-       (r35: 2.635 to 3.056 ns, 0.421 ns); the latest sinks are the report
-       queue's head registers, whose clock branch nets the router took
-       round a report SRAM (record r37). ADC pad registers 1.445 to 1.802 ns
-       (not judged)
+     - pass, insertion 2.690 to 3.167 ns, skew 0.476 ns (r37: 2.686 to
+       3.365 ns, 0.678 ns, failed at the report queue's head registers,
+       whose clock the tree builder had driven round a report SRAM; the
+       chip's clock tree stage now gives the channel its own branch
+       buffers, record r38). ADC pad registers 1.446 to 1.804 ns (not
+       judged)
    * - ``ir-drop``
-     - pass, chain 2.27% on VDD and 1.74% on VSS (chip 2.18% and 1.64%,
+     - pass, chain 2.27% on VDD and 1.74% on VSS (chip 2.17% and 1.64%,
        partition 0.10% and 0.10%)
    * - ``pad-map``
      - pass, 72 pins agree with the routed chip and the pad map

@@ -56,6 +56,6 @@ Nothing is on the pending list. These weaknesses fail no bar and are
 listed in the README: mutant 104 of the chip's control draw and the seed 2
 survivors; sign-off's RTL comparison resting some compare points on
 random cycles rather than a proof; the cell count 16% over the planned
-33,000; the Liberty revision note; and the integration notes' pin figures, the
-checks status table and the design review table, which quote r37 (the bus
+33,000; the Liberty revision note; and the integration notes' pin figures and
+the design review table, which quote r37 (the bus
 plan tables and the routed pictures come from the release builds).

@@ -61,8 +61,8 @@ Closed in r38:
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
 - `make handoff` was not run again on the r38 builds, and the chip
-  integration notes' pin figures, the bus plan's prose, the checks status
-  table and the design review table still quote r37; the bus plan tables
+  integration notes' pin figures, the bus plan's prose and the design
+  review table still quote r37 (the checks status table quotes r38); the bus plan tables
   (`make bus-plan`) and the routed pictures (`make images`) were generated
   from the r38 builds.
 - The bench's time against the plan's 40 s: 31.96 s (chip) and 35.6 s
