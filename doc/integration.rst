@@ -425,13 +425,14 @@ partition's layout. Each check must then fail.
 Open items
 ----------
 
-Both whole sign-off runs of r37 end SIGNOFF PASS, so every timing,
-electrical, layout and power check passes at both levels and the views
-carry no open item. The project's own clock check still fails its skew
-limit over both levels (0.678 ns against 0.6 ns, at the report queue's
-head registers), which is the closure's last open item; it does not change
-the pin timing above, since sign-off times the chip with its real clock
-tree.
+Both whole sign-off runs of r37 end SIGNOFF PASS, and so do those of r38
+(``make signoff`` on commit 28854ab) and the release runs of release 1.0,
+so every timing, electrical, layout and power check passes at both levels
+and the views carry no open item. The project's clock check, which failed
+on the r37 builds (0.678 ns of skew at the report queue's head registers),
+passes on the r38 builds: skew 0.476 ns against 0.6 ns. The pin figures in
+this document are those of r37; the r38 chip differs in its clock tree and
+ECO, and its pin figures were not taken again here.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +440,10 @@ tree.
    * - Item
      - State
      - Effect on integration
-   * - Clock skew over both levels
-     - 0.678 ns against the plan's 0.6 ns (``runs/r37``)
-     - none at the pins; a fix in the clock tree stage changes the layout
+   * - Pin figures of this document
+     - from r37; the release builds are r38 (``runs/r38``)
+     - sign-off passes at the pins on both; take the figures from the
+       hand-off's own run
    * - Previous pinout
      - not compared, see above
      - the board team compares the pin table with its netlist
