@@ -196,10 +196,12 @@ Covering runs and results
 -------------------------
 
 The results below come from the whole sign-off runs of both levels and the
-project checks of record r37 (``make signoff`` on commit 4a21a1d), whose
-RTL, testbench and cases are those of the RTL freeze with the lag array
-change of r33, the checks of r34 and r36, and the partition's ``test_mode``
-input of r37, which only the flow's scan enable gate reads. Both whole runs
+project checks of record r38 (``make signoff`` on commit 28854ab, the build
+that release 1.0 signs off), whose RTL, testbench and cases are those of the
+RTL freeze with the lag array change of r33, the checks of r34 and r36, and
+the partition's ``test_mode`` input of r37, which only the flow's scan
+enable gate reads. The r38 changes are in the chip's clock tree and ECO
+stages only. Both whole runs
 end SIGNOFF PASS: every bench run passes gate simulation of the
 synthesized and final netlists, ``test=chipreset`` included, since the scan
 flops shift only while ``test_mode`` is high as well.
@@ -218,7 +220,7 @@ new checks of r34 the partition's draw catches every mutant.
 
    * - Finding
      - Covering run or test
-     - Result (r37)
+     - Result (r38)
    * - DR-1
      - ``test=align`` and every other bench run. Strobe latency check on the
        final netlist with the slow corner's SDF, eight ``adc_clk`` phases and
@@ -256,8 +258,8 @@ new checks of r34 the partition's draw catches every mutant.
    * - DR-8
      - ``test=chipreset`` and ``test=rxreset`` (access right after each
        reset). Chip sign-off recovery and removal timing.
-     - Pass. ``spi_cs_n`` recovery +3.853 ns at the slow corner and removal
-       +0.261 ns at the fast corner.
+     - Pass. ``spi_cs_n`` recovery +3.690 ns at the slow corner and removal
+       +0.335 ns at the fast corner.
    * - DR-9
      - ``test=queuefull``: 268 frames, reads stopped after the first eight.
      - Pass. 268 reports drained in order.
@@ -265,12 +267,12 @@ new checks of r34 the partition's draw catches every mutant.
      - Chip sign-off electrical and output timing, with the three pads
        listed as board-facing pins.
      - Pass. Load 10 pF within the 30 pF tables at every corner, output
-       setup +1.637 ns (``irq``), +1.892 ns (``strobe_pd``) and +1.868 ns
+       setup +0.652 ns (``irq``), +1.867 ns (``strobe_pd``) and +1.703 ns
        (``strobe_sfd``) at the slow corner.
    * - DR-11
      - Floorplan check of the chip on its placed database (CI runs the
-       partition's only, so we ran it for this table). Chip DRC with seal
-       ring and fill in sign-off.
+       partition's only, so it was run on the r38 database for this
+       table). Chip DRC with seal ring and fill in sign-off.
      - Margins 355.20 um (west, east) and 355.32 um (south, north) against
        355 um: pass. Chip DRC with seal ring and fill: pass (3 of 3 groups).
    * - R2-1
@@ -303,14 +305,14 @@ The notes that needed no change have these results:
 
    * - Note
      - Covering run or check
-     - Result (r37)
+     - Result (r38)
    * - Frame cycles at L = 8
      - ``test=workload`` at the 12,000-cycle spacing
      - 8,251 cycles at most over its eight frames
    * - ADC capture hold
      - Chip sign-off hold on ``adc_data``. Clock tree check for the
        insertion at the ADC registers.
-     - Hold met, +2.178 ns at the fast corner. The insertion is 1.445 to 1.802 ns,
+     - Hold met, +2.177 ns at the fast corner. The insertion is 1.446 to 1.804 ns,
        not near 1.1 ns. The clock tree check reports it without judging it,
        since the port budgets judge the ADC inputs.
    * - FIFO fill of 6 of 8 entries

@@ -449,7 +449,8 @@ lockup latches in the chains absorb the skew between the trees.
   still misses setup after the ECO, and whose own outputs have room, gets
   up to three buffers on its clock pin as useful skew (in r35 one, at a
   group register of the tracker multiplier; in r37 one, at a remainder
-  register of the tracker divider). The balance with the
+  register of the tracker divider; in r38 one, at group register 120 of
+  the tracker multiplier). The balance with the
   partition is described below.
 * ``adc_clk`` enters at south 0. Its mux is fixed on the first row next to
   the pad, and the tree is built by the flow in three levels: a root

@@ -7,8 +7,8 @@ previous anchor board, so the board layout stays. This note is for the board
 and package team.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
-levels in record r37 (``make signoff`` on commit 4a21a1d) unless a row says
-otherwise.
+levels in record r38 (``make signoff`` on commit 28854ab, the build that
+release 1.0 signs off) unless a row says otherwise.
 
 Package pinout
 --------------
@@ -164,7 +164,7 @@ the kit's I/O Liberty at 1.08 V and 3.0 V (slow, 125 C), 1.2 V and 3.3 V
 Every supply pin must be connected. The static drop was analysed with the
 chip fed at all seven VDD and all seven VSS bond pads, and sign-off gives
 1.30% on VDD and 0.98% on VSS at the typical corner (limit 1.5%). Sign-off
-puts the chip's power at 93.09 mW at the typical corner on the bench's
+puts the chip's power at 92.87 mW at the typical corner on the bench's
 workload (the partition's own run gives 69.40 mW of it), with activity from a
 simulation without cell delays, so glitch power is left out. The pads' own
 current and the IOVDD and IOVSS rails were not analysed.
@@ -215,7 +215,7 @@ bring the chip up in this order:
 2. Start ``core_clk`` and keep ``rst_n`` low for at least 10 core cycles.
    This is the length that the reset check and the testbench use.
 3. Release ``rst_n``. Every output is at a known level from 4 core cycles
-   after the release (reset x-propagation check, r37).
+   after the release (reset x-propagation check, r38).
 4. Configure the registers over SPI and set ``RX_ENABLE`` once ``adc_clk``
    runs.
 
@@ -243,7 +243,7 @@ Timing at the pins
 Every input was timed as driven by a strong buffer (``sg13g2_buf_4``). Board
 edges much slower than that must be timed again. The slacks below are the
 worst over the bits of each port, setup at the slow corner and hold at the
-fast corner, in function mode, from the chip's whole sign-off run of r37.
+fast corner, in function mode, from the chip's whole sign-off run of r38.
 
 .. list-table::
    :header-rows: 1
@@ -258,56 +258,63 @@ fast corner, in function mode, from the chip's whole sign-off run of r37.
      - ``adc_clk`` rising
      - valid from 4.5 ns after one edge until 1.0 ns after the next
      -
-     - +0.024
-     - +2.178
+     - +0.031
+     - +2.177
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - valid from 20 ns after one rise until the next rise
      -
-     - +24.753
+     - +24.572
      -
    * - ``spi_cs_n``
      - ``spi_sck`` rising
      - falls at least 30 ns before the first rise of a frame, timed as the
        release of the frame logic (recovery and removal)
      -
-     - +25.512 at the shift registers, +3.853 at the MISO register, which
+     - +25.296 at the shift registers, +3.690 at the MISO register, which
        is clocked on the fall
-     - +0.261
+     - +0.335
    * - ``spi_miso``
      - ``spi_sck`` rising
      - changes on the fall, valid 12 ns before the next rise
      - 2 pF
-     - +5.288
-     - +27.087
+     - +5.284
+     - +27.077
    * - ``strobe_pd``, ``strobe_sfd``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.868
-     - +2.594
+     - +1.703
+     - +2.623
    * - ``irq``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.637
-     - +2.662
+     - +0.652
+     - +2.812
 
 Notes for the board:
 
-* The ADC bus has only 24 ps of setup slack. The 4.5 ns from the
+* The ADC bus has only 31 ps of setup slack. The 4.5 ns from the
   ``adc_clk`` edge to settled data at the pins is therefore a hard limit,
   which holds the transceiver's clock to output and the board skew between
   ``adc_clk`` and every data line. The hold side has 2.2 ns to spare.
 * A mode 0 host changes MOSI on the SCK fall, 25 ns after the rise at 20 MHz,
-  which is later than the 20 ns in the constraints. The 24.75 ns of setup
-  slack covers it. MOSI may settle as late as 5.2 ns before the capturing
+  which is later than the 20 ns in the constraints. The 24.57 ns of setup
+  slack covers it. MOSI may settle as late as 5.4 ns before the capturing
   rise at the slow corner.
 * The recovery slack of ``spi_cs_n`` leaves room down to 4.5 ns between its
-  fall and the first SCK rise at the slow corner (30 ns less 25.51 ns).
+  fall and the first SCK rise at the slow corner (30 ns less 25.30 ns).
 * ``spi_miso`` was timed into 2 pF, and the 16 mA pad's Liberty limit is
   2.10 pF. A longer trace or a heavier host input is outside what was signed
   off and needs a buffer or a new check.
+* ``irq`` has the least margin of the three board outputs, 0.65 ns at
+  10 pF (1.64 ns in r37). Its register, ``irq_out``, is a size-1 scan flop
+  whose output also runs about 800 um east to the lockup latch at the end
+  of scan chain 3, so it drives 0.18 pF and gives a 1.16 ns slew into the
+  pad (path read with OpenSTA on the final netlists and sign-off's slow
+  parasitics). A load above 10 pF on ``irq`` must be timed again. Since
+  ``irq`` is a level, a host that samples it a cycle later loses nothing.
 * The strobe and interrupt pads were timed into 10 pF. Their Liberty limit
   is 2.63 pF, but their delay tables reach 30 pF, and sign-off judges their
   load against the tables.
@@ -325,7 +332,7 @@ A strobe must reach its pin within 18 core cycles (131 ns) of the deciding
 symbol's last sample at the ADC pins. The strobe latency check on the final
 netlist with the slow corner's SDF measured 12.76 to 14.72 core cycles
 (93.1 to 107.5 ns) over the five word positions of the SFD end and eight
-phases of ``adc_clk`` against ``core_clk`` (r37). A board timer will see a
+phases of ``adc_clk`` against ``core_clk`` (r38). A board timer will see a
 spread of about two core cycles from the ADC clock phase and the word
 position alone.
 
@@ -354,7 +361,7 @@ from ``rst_n``. The receive reset bit, the enable hold and the chip-select
 clear are blocked, so shifting does not clear the chains. The four chains run
 from ``scan_in[i]`` to ``scan_out[i]`` with 1,458, 1,458, 1,457 and 1,457
 stages, and the scan shift check on the final netlist shifts each one
-exactly (r37). The tester drives inputs within 10 ns after the ``core_clk``
+exactly (r38). The tester drives inputs within 10 ns after the ``core_clk``
 rise and reads outputs that are valid 10 ns before the next rise.
 
 Only shift is a constrained mode. Capture cycles (``test_mode`` high,
@@ -425,14 +432,15 @@ partition's layout. Each check must then fail.
 Open items
 ----------
 
-Both whole sign-off runs of r37 end SIGNOFF PASS, and so do those of r38
-(``make signoff`` on commit 28854ab) and the release runs of release 1.0,
-so every timing, electrical, layout and power check passes at both levels
-and the views carry no open item. The project's clock check, which failed
-on the r37 builds (0.678 ns of skew at the report queue's head registers),
-passes on the r38 builds: skew 0.476 ns against 0.6 ns. The pin figures in
-this document are those of r37; the r38 chip differs in its clock tree and
-ECO, and its pin figures were not taken again here.
+Both whole sign-off runs of r38 (``make signoff`` on commit 28854ab) end
+SIGNOFF PASS, and so do the release runs of release 1.0, so every timing,
+electrical, layout and power check passes at both levels and the views
+carry no open item. The project's clock check, which failed on the r37
+builds (0.678 ns of skew at the report queue's head registers), passes on
+the r38 builds: skew 0.476 ns against 0.6 ns. ``make handoff`` passed on the
+r38 builds (HANDOFF PASS, its manifest names commit 3467a26 with a clean
+tree), and ``make handoff-fails`` showed each of its checks failing on a
+broken copy.
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +448,18 @@ ECO, and its pin figures were not taken again here.
    * - Item
      - State
      - Effect on integration
-   * - Pin figures of this document
-     - from r37; the release builds are r38 (``runs/r38``)
-     - sign-off passes at the pins on both; take the figures from the
-       hand-off's own run
    * - Previous pinout
      - not compared, see above
      - the board team compares the pin table with its netlist
    * - Supply order, capture mode
      - not analysed
      - see the sections above
+   * - ``irq`` output margin
+     - 0.65 ns at 10 pF, see the notes for the board
+     - a heavier board load needs a new timing check
 
 The README also lists items that do not reach the pins: surviving mutants
 (104 of the chip's control draw among them) and the design being 16% above
-its planned cell count. Sign-off's RTL comparison of r37 passes, but 106 of
+its planned cell count. Sign-off's RTL comparison of r38 passes, but 113 of
 the chip's 6,575 compare points and 20 of the partition's 14,194 rest on
 20,000 random cycles rather than a proof, as its notes say.

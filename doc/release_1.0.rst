@@ -46,8 +46,9 @@ Hand-off
 --------
 
 ``make handoff`` builds the hand-off views from the signed-off databases
-into ``build/handoff/`` (see the chip integration notes). It was not run
-on the release builds; the last run that passed was on the r37 builds.
+into ``build/handoff/`` (see the chip integration notes). On the r38
+builds at commit 3467a26 (clean tree) it ended HANDOFF PASS, and
+``make handoff-fails`` showed each of its checks failing on a broken copy.
 
 Known limits
 ------------
@@ -56,6 +57,7 @@ Nothing is on the pending list. These weaknesses fail no bar and are
 listed in the README: mutant 104 of the chip's control draw and the seed 2
 survivors; sign-off's RTL comparison resting some compare points on
 random cycles rather than a proof; the cell count 16% over the planned
-33,000; the Liberty revision note; and the integration notes' pin figures and
-the design review table, which quote r37 (the bus
-plan tables and the routed pictures come from the release builds).
+33,000; the Liberty revision note; and the ``irq`` output's 0.65 ns of setup
+slack at 10 pF, whose register also drives a long scan wire. The
+integration notes, the design review table, the bus plan and the routed
+pictures quote the release builds (r38).

@@ -67,14 +67,17 @@ signoff-checks:
 	cat $(foreach check,$(SIGNOFF_CHECKS),build/checks/logs/$(check).verdict) > build/checks/summary.txt
 
 # SUMMARY
+# The summary names the commit and the state of the tree as the run starts,
+# before --record rewrites runs/signoff.csv.
 signoff:
 	rm -f $(SIGNOFF_SUMMARY) build/signoff/*.verdict
+	mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes') at the start" \
+	    > $(SIGNOFF_SUMMARY).head
 	$(MAKE) rx_core-final rx_core-abstract
 	$(MAKE) -j2 signoff-levels
 	$(MAKE) signoff-checks
-	mkdir -p $(dir $(SIGNOFF_SUMMARY))
-	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')" \
-	    > $(SIGNOFF_SUMMARY)
+	cp $(SIGNOFF_SUMMARY).head $(SIGNOFF_SUMMARY)
 	cat build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict build/checks/summary.txt >> $(SIGNOFF_SUMMARY)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! tail -n +2 $(SIGNOFF_SUMMARY) | grep -v -e '^[a-z_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null

@@ -32,6 +32,11 @@ the figures file that `--record` writes, committed in f46742d):
 | `sindhu_tdoa` whole run | SIGNOFF PASS: 30 checks pass (gatesim, levels, slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.031 ns at the worst register, an ADC pad register, +0.041 ns inside the core domain, 0.000 ns at the lockup latches; hold +0.048 ns) |
 | project checks | all seven pass: clock-tree (insertion 2.690 to 3.167 ns, skew 0.476 ns), flat-timing (setup met, hold +0.047 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
 | release runs | `signoff run --release` on commit f46742d: `rx_core` SIGNOFF PASS (29 checks), `sindhu_tdoa` SIGNOFF PASS (31 checks) |
+| hand-off | `make handoff` on the r38 builds at commit 3467a26, clean tree: HANDOFF PASS; `make handoff-fails` fails each check on its broken copy |
+
+The integration notes' pin figures, the design review table, the bus plan
+(tables and prose), the checks status table and the routed pictures all
+come from the r38 builds.
 
 Closed in r38:
 
@@ -60,11 +65,10 @@ Closed in r38:
   timing read the flow platform's standard-cell Liberty (revision 0.1.3);
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
-- `make handoff` was not run again on the r38 builds, and the chip
-  integration notes' pin figures, the bus plan's prose and the design
-  review table still quote r37 (the checks status table quotes r38); the bus plan tables
-  (`make bus-plan`) and the routed pictures (`make images`) were generated
-  from the r38 builds.
+- The `irq` output has 0.65 ns of setup slack at 10 pF in r38 (1.64 ns in
+  r37): its register, a size-1 scan flop, also drives about 800 um of scan
+  wire to the lockup latch at the end of chain 3 (`doc/integration.rst`,
+  timing at the pins).
 - The bench's time against the plan's 40 s: 31.96 s (chip) and 35.6 s
   (`rx_core`) in the release runs, 40.8 s and 37.2 s in the whole runs
   with the chip's flow beside them; not taken on a quiet machine.
