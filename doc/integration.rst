@@ -438,9 +438,9 @@ electrical, layout and power check passes at both levels and the views
 carry no open item. The project's clock check, which failed on the r37
 builds (0.678 ns of skew at the report queue's head registers), passes on
 the r38 builds: skew 0.476 ns against 0.6 ns. ``make handoff`` passed on the
-r38 builds (HANDOFF PASS, its manifest names commit 3467a26 with a clean
-tree), and ``make handoff-fails`` showed each of its checks failing on a
-broken copy.
+r38 builds at commits 3467a26 and 6bcf402 (HANDOFF PASS, clean tree
+both times), and ``make handoff-fails`` showed each of its checks failing
+on a broken copy.
 
 .. list-table::
    :header-rows: 1

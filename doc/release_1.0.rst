@@ -3,7 +3,11 @@ Release 1.0
 
 Release 1.0 of Sindhu-TDOA is tagged ``v1.0``. Its design, flow and
 constraints are those of commit 28854ab; the figures below come from the
-runs named in each line.
+runs named in each line. The tag was first set on commit 3467a26, when the
+hand-off and some documents still quoted r37; it now stands on the commit
+that adds record r39, whose runs repeat every sign-off step on commit
+6bcf402 with the documents complete. Commits after 28854ab change
+documents, records and the first line of ``make signoff``'s summary only.
 
 What was run
 ------------
@@ -22,6 +26,15 @@ What was run
   ``SIGNOFF PASS rx_core: 29 passed`` and
   ``SIGNOFF PASS sindhu_tdoa: 31 passed`` (bench, coverage, mutants,
   gatesim 22 of 22, record and lock among them).
+* Record r39, on commit 6bcf402 with the same builds (no stage ran again):
+  ``make signoff`` with every line PASS (``rx_core`` 29 checks, chip 31;
+  the ``record`` check found all 27 figures recorded by r38 equal);
+  ``make handoff`` HANDOFF PASS with ``make handoff-fails`` failing each
+  check on its broken copy; ``signoff run --release`` at each level, one
+  after the other with no other job on the machine:
+  ``SIGNOFF PASS sindhu_tdoa: 31 passed`` and
+  ``SIGNOFF PASS rx_core: 29 passed``; ``.ci/run`` on a clean clone with
+  an empty HOME, exit 0.
 
 Figures
 -------
@@ -39,16 +52,19 @@ Figures
   rail).
 * Power at the typical corner, bench workload: 92.87 mW chip, of which
   69.40 mW is ``rx_core``.
-* Bench time: 31.96 s (chip) and 35.6 s (``rx_core``) in the release runs
-  (plan: 40 s).
+* Bench time (plan: 40 s): 36.9 s (chip) and 37.0 s (``rx_core``) with
+  the runs one at a time on a quiet machine (r39). Sign-off sums the runs'
+  times, so side by side they read 31 to 47 s (32.7 s and 41.6 s in r39's
+  release runs).
 
 Hand-off
 --------
 
 ``make handoff`` builds the hand-off views from the signed-off databases
 into ``build/handoff/`` (see the chip integration notes). On the r38
-builds at commit 3467a26 (clean tree) it ended HANDOFF PASS, and
-``make handoff-fails`` showed each of its checks failing on a broken copy.
+builds it ended HANDOFF PASS at commit 3467a26 and again at 6bcf402 (clean
+tree both times), and ``make handoff-fails`` showed each of its checks
+failing on a broken copy.
 
 Known limits
 ------------

@@ -393,3 +393,14 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - cell area 334,713 um2 (chip top) and 559,839 um2 (``rx_core``), sign-off's figures; clock skew 0.476 ns over both levels
      - r38_read_channel_clock
+   * - release check: hand-off, ``make signoff`` and ``--release`` repeated on the commit that completes the documents (no stage rebuilt)
+     - 6bcf402
+     - both
+     - whole sign-off runs, project checks, hand-off, release runs
+     - ``rx_core`` +0.192; chip +0.031 (registers), 0.000 (lockup latches); flat 0.000
+     - 0
+     - ``rx_core`` +0.047; chip +0.048; flat +0.047
+     - 0
+     - chip and ``rx_core`` drc pass
+     - as r38 (all 27 recorded figures equal)
+     - r39_release_check

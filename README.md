@@ -31,8 +31,7 @@ the figures file that `--record` writes, committed in f46742d):
 | `rx_core` whole run | SIGNOFF PASS: 28 checks pass (gatesim 22 of 22, setup +0.192 ns, hold +0.047 ns among them) |
 | `sindhu_tdoa` whole run | SIGNOFF PASS: 30 checks pass (gatesim, levels, slack, electrical, drc, lvs, antenna, rtl, equiv, ir and goals among them; setup +0.031 ns at the worst register, an ADC pad register, +0.041 ns inside the core domain, 0.000 ns at the lockup latches; hold +0.048 ns) |
 | project checks | all seven pass: clock-tree (insertion 2.690 to 3.167 ns, skew 0.476 ns), flat-timing (setup met, hold +0.047 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
-| release runs | `signoff run --release` on commit f46742d: `rx_core` SIGNOFF PASS (29 checks), `sindhu_tdoa` SIGNOFF PASS (31 checks) |
-| hand-off | `make handoff` on the r38 builds at commit 3467a26, clean tree: HANDOFF PASS; `make handoff-fails` fails each check on its broken copy |
+| release check (`runs/r39_release_check.rst`) | on commit 6bcf402, clean tree, the same builds: `make signoff` every line PASS (`rx_core` 29 checks, chip 31, the `record` check finding all 27 recorded figures equal), `make handoff` HANDOFF PASS, `signoff run --release` SIGNOFF PASS at both levels (29 and 31 checks) |
 
 The integration notes' pin figures, the design review table, the bus plan
 (tables and prose), the checks status table and the routed pictures all
@@ -69,12 +68,13 @@ Closed in r38:
   r37): its register, a size-1 scan flop, also drives about 800 um of scan
   wire to the lockup latch at the end of chain 3 (`doc/integration.rst`,
   timing at the pins).
-- The bench's time against the plan's 40 s: 31.96 s (chip) and 35.6 s
-  (`rx_core`) in the release runs, 40.8 s and 37.2 s in the whole runs
-  with the chip's flow beside them; not taken on a quiet machine.
+- The bench's time against the plan's 40 s: 36.9 s at either level with
+  the runs one at a time on a quiet machine, but sign-off sums the runs'
+  times, and side by side they read 31 to 47 s (`runs/r39_release_check.rst`).
 
 Figures below come from the whole runs and checks of r38 (commit 28854ab),
-except where the run column names an older record.
+except where the run column names r39 (commit 6bcf402, the same builds).
+`runs/runs.rst` gives each record's commit.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -84,12 +84,12 @@ except where the run column names an older record.
 | Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r38 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
 | Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r38 |
-| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5); die 6,333,190 um2 (goal passes); routed chip with both levels 57.0%, `rx_core` 75.2% (clock check of r38) | r33, r38 |
+| Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5, run on the r38 placed database for r39); die 6,333,190 um2 (goal passes); routed chip with both levels 57.0%, `rx_core` 75.2% (clock check of r38) | r38, r39 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.690 to 3.167 ns, skew 0.476 ns (own check); `clocks` passes at both levels | r38 |
 | Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.27% VDD, 1.74% VSS | r38 |
 | Fill and density | the kit's DRC | chip DRC passes (3 of 3 groups); `rx_core` DRC passes | r38 |
-| Bench time | 40 s | 31.96 s (chip) and 35.6 s (`rx_core`) in the release runs on f46742d; 40.8 s and 37.2 s in the r38 whole runs, with the chip's flow beside them | r38 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (`rx_core` 28 checks, chip 30); `--release` SIGNOFF PASS (29 and 31) | r38 |
+| Bench time | 40 s | 36.9 s (chip) and 37.0 s (`rx_core`) with the runs one at a time on a quiet machine; 31 to 47 s with runs side by side (release runs 32.7 s and 41.6 s) | r39 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (`rx_core` 28 checks, chip 30, with `--record`); repeated on 6bcf402 (29 and 31, `record` passing); `--release` SIGNOFF PASS (29 and 31) | r38, r39 |
 
 ## Tools
 
