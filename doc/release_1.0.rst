@@ -35,6 +35,11 @@ What was run
   ``SIGNOFF PASS sindhu_tdoa: 31 passed`` and
   ``SIGNOFF PASS rx_core: 29 passed``; ``.ci/run`` on a clean clone with
   an empty HOME, exit 0.
+* A fresh clone of the tagged commit, with no build folder, rebuilt both
+  levels to the sealed and filled GDS and ended SIGNOFF PASS at both levels
+  (``rx_core`` 28 passed, chip 30 passed; the lock was not compared there).
+  Its netlists equal the signed-off ones; the ECO stage's routing differs
+  on a few nets (record r39).
 
 Figures
 -------

@@ -163,10 +163,54 @@ in ``rx_core_slow.lib``, ``_typ`` and ``_fast`` is 1.842, 1.235 and
 0.891 ns. The views are also written without a driving cell on the clock
 port. Nothing changed.
 
+Rebuild from an empty build folder
+----------------------------------
+
+A fresh clone of cc87095 (the commit that adds this record) with no build
+folder ran ``make rx_core-final rx_core-abstract`` and then
+``make build/sindhu_tdoa/12_gds.done``, with the flow's pinned thread
+counts and nothing else on the machine at the start: 1 h 50 min to the
+chip's sealed and filled GDS. Its files against the builds signed off
+above (md5 of each file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Equal
+     - Different
+   * - ``rx_core``
+     - synthesis, floorplan, scan, grid, placement, chains, clock tree,
+       ``9_route.odb``, ``final.v``, the abstract LEF
+     - ``10_eco.odb`` and what follows from it (``final.odb``, SPEF,
+       GDS, the three timing views, whose values differ in the fifth
+       digit, 0.01 ps)
+   * - ``sindhu_tdoa``
+     - synthesis, placement, clock tree, ``9_route.odb``, ``final.v``
+     - ``10_eco.odb`` and what follows from it
+
+The ECO stage is therefore not bit-exact: from the same routed database
+and the same 79 hold buffers in ``rx_core``, its incremental global route
+made 283,463 guides in one run and 283,462 in the other, and detailed
+routing then differs on a few nets (the net ``*244`` in the SPEF, for
+one). The netlists are the same. The flow's ECO summaries read
+``rx_core`` setup +0.190 ns, hold +0.052 ns (+0.192 and +0.047 in the
+signed-off build) and the chip's closing rounds read the same figures as
+the signed-off build's.
+
+Whole sign-off runs in the fresh clone, each with its own ``--out``:
+``SIGNOFF PASS rx_core: 28 passed`` (setup +0.190 ns, hold +0.052 ns,
+power 69.40 mW, gatesim 22 of 22; the record check passes within its
+tolerances) and ``SIGNOFF PASS sindhu_tdoa: 30 passed`` (setup 0.000 ns
+at the lockup latches as before, hold +0.048 ns, power 92.87 mW; gatesim
+22 of 22, drc 3 of 3, lvs, levels and record among them). In that clone ``lock`` reads N/A ("there is
+no lock, so nothing was compared"), because the locked limits are looked
+up beside the clone's own folder; the signed-off runs above compared
+them. The project checks and the hand-off were not run on the fresh
+builds.
+
 Not done here
 -------------
 
-No stage was rebuilt, so the run repeats r38's builds, not a rebuild from
-a clean checkout; r38 itself rebuilt the chip from its clock tree stage on
-the partition built at c450324, and CI rebuilds the partition through
-placement only.
+The runs of commit 6bcf402 above repeat r38's builds; the fresh rebuild
+went to GDS and whole sign-off runs only, not to the project checks.

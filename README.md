@@ -33,6 +33,11 @@ the figures file that `--record` writes, committed in f46742d):
 | project checks | all seven pass: clock-tree (insertion 2.690 to 3.167 ns, skew 0.476 ns), flat-timing (setup met, hold +0.047 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift, reset-xprop, pad-map and strobe-latency (worst 14.72 cycles, 107.5 ns) |
 | release check (`runs/r39_release_check.rst`) | on commit 6bcf402, clean tree, the same builds: `make signoff` every line PASS (`rx_core` 29 checks, chip 31, the `record` check finding all 27 recorded figures equal), `make handoff` HANDOFF PASS, `signoff run --release` SIGNOFF PASS at both levels (29 and 31 checks) |
 
+A fresh clone of cc87095 with no build folder rebuilt both levels to the
+sealed and filled GDS (1 h 50 min) and its whole runs ended SIGNOFF PASS at
+both levels (lock not compared there); its netlists equal the signed-off
+ones, but the ECO stage's routing is not bit-exact (`runs/r39_release_check.rst`).
+
 The integration notes' pin figures, the design review table, the bus plan
 (tables and prose), the checks status table and the routed pictures all
 come from the r38 builds.
