@@ -189,7 +189,10 @@ above (md5 of each file):
      - synthesis, placement, clock tree, ``9_route.odb``, ``final.v``
      - ``10_eco.odb`` and what follows from it
 
-The ECO stage is therefore not bit-exact: from the same routed database
+The global route database ``8_grt.odb`` also differs in its bytes at
+both levels, but its reports and the routed database made from it are
+identical, so that difference does not reach the design (its cause was not
+looked for). The ECO stage is not bit-exact: from the same routed database
 and the same 79 hold buffers in ``rx_core``, its incremental global route
 made 283,463 guides in one run and 283,462 in the other, and detailed
 routing then differs on a few nets (the net ``*244`` in the SPEF, for
