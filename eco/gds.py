@@ -1,0 +1,357 @@
+import os
+import re
+import sys
+
+import pya
+
+settings = {}
+for line in open(os.environ["CONFIG"]):
+    match = re.match(r"^\s*([a-z_]+)\s*=\s*(.*?)\s*$", line)
+    if match:
+        settings[match.group(1)] = match.group(2)
+
+released = pya.Layout()
+released.read(release)
+eco = pya.Layout()
+eco.read(streamed)
+dbu = eco.dbu
+if abs(released.dbu - dbu) > 1e-9:
+    sys.exit(f"database units differ: {released.dbu} and {dbu}")
+old_top = released.top_cell()
+top = eco.top_cell()
+if old_top.name != top.name:
+    sys.exit(f"top cells differ: {old_top.name} and {top.name}")
+
+
+def microns(value):
+    return int(round(value / dbu))
+
+
+# RELEASED SEAL RING AND FILL
+# Everything that the seal and fill steps added to the released top cell
+# is taken over, and the rest of that cell is the released stream.
+METAL_FILL = re.compile(r"^(Met\d_[MBS]_FILL_CELL|TM\d_FILL_CELL)$")
+ACTIV_FILL = f"{top.name}_activ_fill"
+die = old_top.bbox()
+seal = None
+fill = []
+design_instances = {}
+for instance in old_top.each_inst():
+    box = instance.bbox()
+    name = instance.cell.name
+    if box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9:
+        seal = instance
+    elif METAL_FILL.match(name) or name == ACTIV_FILL:
+        fill.append(instance)
+    else:
+        for trans in instance.cell_inst.each_trans():
+            design_instances[(name, str(trans))] = instance.cell.bbox().transformed(trans)
+if seal is None:
+    sys.exit("the released GDS has no seal ring")
+print(f"released GDS: seal ring {seal.cell.name}, {len(fill)} fill instances", flush=True)
+
+# EDIT ZONE
+# Instances that either stream has alone, and top-level shapes that differ
+# between them, mark what the ECO reached.
+zone = pya.Region()
+eco_instances = {}
+for instance in top.each_inst():
+    for trans in instance.cell_inst.each_trans():
+        eco_instances[(instance.cell.name, str(trans))] = instance.cell.bbox().transformed(trans)
+changed_instances = 0
+for key in set(design_instances) ^ set(eco_instances):
+    zone.insert(design_instances.get(key) or eco_instances[key])
+    changed_instances += 1
+changed_layers = []
+for info in eco.layer_infos():
+    old_index = released.find_layer(info)
+    old_shapes = pya.Region(old_top.shapes(old_index)) if old_index is not None else pya.Region()
+    difference = pya.Region(top.shapes(eco.layer(info))) ^ old_shapes
+    if not difference.is_empty():
+        changed_layers.append(f"{info.layer}/{info.datatype}")
+        zone += pya.Region([polygon.bbox() for polygon in difference.each()])
+for info in released.layer_infos():
+    if eco.find_layer(info) is None and not pya.Region(old_top.shapes(released.layer(info))).is_empty():
+        sys.exit(f"layer {info} is in the released top cell only")
+zone.merge()
+if zone.is_empty():
+    sys.exit("the ECO's stream equals the released one")
+bounds_zone = zone.bbox()
+print(f"edit zone: {changed_instances} instances, top-level shapes on {', '.join(changed_layers)}, "
+      f"{zone.count()} boxes within {bounds_zone.to_dtype(dbu)}", flush=True)
+if zone.area() * dbu * dbu > float(max_zone_um2):
+    sys.exit(f"edit zone of {zone.area() * dbu * dbu:.0f} um2 is larger than {max_zone_um2} um2")
+
+
+def copy_cell(cell):
+    target = eco.cell(cell.name)
+    if target is None:
+        target = eco.create_cell(cell.name)
+        target.copy_tree(cell)
+    return target.cell_index()
+
+
+eco_seal = copy_cell(seal.cell)
+top.insert(pya.CellInstArray(eco_seal, seal.trans))
+
+# SEAL RING BOUNDS
+# As in the chip's metal fill: fill reaches to 5 um inside the seal ring
+edge_seal = pya.Region(top.begin_shapes_rec_touching(eco.layer(39, 0), top.bbox()))
+inside = edge_seal.merged().holes().sized(-microns(5.0))
+bounds = inside.bbox()
+tile = microns(float(settings.get("metal_fill_tile", "200")))
+tile_origin = (bounds.left, bounds.bottom)
+
+# METAL FILL LAYERS
+# The chip's metal fill settings, as its fill step uses them
+LAYERS = [
+    ("Met1", 8, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
+    ("Met2", 10, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
+    ("Met3", 30, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
+    ("Met4", 50, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 1.2, 0.42, 0.42, 1.0),
+    ("Met5", 67, (1.0, 1.0), None, (4.0, 4.0), 2.0, 0.42, 0.42, 1.0),
+    ("TM1", 126, None, None, (5.0, 10.0), 3.05, 3.0, 3.0, 4.9),
+    ("TM2", 134, None, None, (5.0, 10.0), 3.05, 3.0, 3.0, 4.9),
+]
+
+
+def tile_box(column, row):
+    x = tile_origin[0] + column * tile
+    y = tile_origin[1] + row * tile
+    return pya.Box(x, y, min(x + tile, bounds.right), min(y + tile, bounds.top))
+
+
+def tiles_touching(region):
+    found = set()
+    for box in region.each():
+        box = box.bbox()
+        for column in range(max(0, (box.left - tile_origin[0]) // tile), (box.right - tile_origin[0]) // tile + 1):
+            for row in range(max(0, (box.bottom - tile_origin[1]) // tile), (box.top - tile_origin[1]) // tile + 1):
+                if not tile_box(column, row).empty() and tile_box(column, row).touches(box):
+                    found.add((column, row))
+    return found
+
+
+# LAYER ZONES
+# A layer's metal fill is redone in every tile within its reach of a shape
+# of that layer that differs, cell contents included. The Activ fill is
+# redone only where the cell outlines differ.
+window = zone.bbox().enlarged(microns(20), microns(20))
+fill_cells = [seal.cell_index] + list({instance.cell_index for instance in fill})
+
+
+def flat(layout, cell, info, skipped):
+    index = layout.find_layer(info)
+    if index is None:
+        return pya.Region()
+    shapes = cell.begin_shapes_rec_touching(index, window)
+    if skipped:
+        shapes.unselect_cells(skipped)
+    return pya.Region(shapes) & pya.Region(window)
+
+
+def changed(number, datatype):
+    info = pya.LayerInfo(number, datatype)
+    return flat(released, old_top, info, fill_cells) ^ flat(eco, top, info, [eco_seal])
+
+
+trans_changed = not changed(26, 0).is_empty()
+redo_tiles = {}
+for name, number, small, bar, large, spacing, space_rule, keep_metal, keep_trans in LAYERS:
+    difference = changed(number, 0) + changed(number, 2)
+    reach = max(microns(keep_metal), microns(keep_trans)) + microns(spacing)
+    if trans_changed:
+        difference += zone
+    redo_tiles[name] = tiles_touching(difference.sized(reach)) if not difference.is_empty() else set()
+    print(f"{name}: {difference.count()} changed shapes, {len(redo_tiles[name])} tiles to redo", flush=True)
+
+
+def outlines_near(layout, cell, skipped_names):
+    region = pya.Region()
+    for instance in cell.each_overlapping_inst(window):
+        name = instance.cell.name
+        if name in skipped_names or re.match(r"^(VIA_|Met\d_[MBS]_FILL_CELL$|TM\d_FILL_CELL$)", name):
+            continue
+        region.insert(instance.bbox())
+    return region.merged()
+
+
+activ_tile = microns(float(settings["fill_tile"]))
+outline_difference = outlines_near(released, old_top, {seal.cell.name, ACTIV_FILL}) ^ outlines_near(eco, top, {seal.cell.name})
+activ_zone = pya.Region()
+for box in outline_difference.sized(microns(float(settings["fill_keep_out"])) + activ_tile).each():
+    box = box.bbox()
+    activ_zone.insert(pya.Box(box.left // activ_tile * activ_tile, box.bottom // activ_tile * activ_tile,
+                              -(-box.right // activ_tile) * activ_tile, -(-box.top // activ_tile) * activ_tile))
+activ_zone.merge()
+print(f"cell outlines: {outline_difference.count()} changed shapes", flush=True)
+layer_of_fill = {f"{name}_{kind}_FILL_CELL": name for name, *_ in LAYERS for kind in ("M", "B", "S")}
+layer_of_fill.update({f"{name}_FILL_CELL": name for name, *_ in LAYERS})
+
+
+def tile_of(box):
+    return ((box.center().x - tile_origin[0]) // tile, (box.center().y - tile_origin[1]) // tile)
+
+
+kept = 0
+dropped = 0
+for instance in fill:
+    target = copy_cell(instance.cell)
+    name = instance.cell.name
+    cell_box = instance.cell.bbox()
+    for trans in instance.cell_inst.each_trans():
+        box = cell_box.transformed(trans)
+        if name == ACTIV_FILL:
+            redo = not pya.Region(box).inside(activ_zone).is_empty()
+        else:
+            redo = tile_of(box) in redo_tiles[layer_of_fill[name]]
+        if redo:
+            dropped += 1
+        else:
+            top.insert(pya.CellInstArray(target, trans))
+            kept += 1
+print(f"released fill: {kept} squares kept, {dropped} to be redone", flush=True)
+
+# METAL REFILL
+# The chip's metal fill, tile by tile, in the tiles to be redone. Fill of
+# the neighbouring tiles, kept or redone, is read as a keep-out.
+TRANS = eco.layer(26, 0)
+NO_METAL_FILL = eco.layer(160, 0)
+blocked_cells = set()
+blocked = pya.Region()
+for instance in top.each_inst():
+    box = instance.bbox()
+    if box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9:
+        continue
+    if box.width() >= microns(40) and box.height() >= microns(40):
+        blocked_cells.add(instance.cell_index)
+        blocked.insert(box)
+blocked.merge()
+
+
+def shapes_near(layer, box):
+    shapes = top.begin_shapes_rec_touching(layer, box)
+    shapes.unselect_cells(list(blocked_cells))
+    region = pya.Region(shapes)
+    region.merged_semantics = True
+    return region
+
+
+def spaced(squares, space):
+    kept = []
+    bins = {}
+    size = max(max(box.width(), box.height()) for box, _ in squares) + space
+    squares.sort(key=lambda square: -square[0].area())
+    for box, cell_index in squares:
+        column, row = box.left // size, box.bottom // size
+        crowded = False
+        for i in (column - 1, column, column + 1):
+            for j in (row - 1, row, row + 1):
+                for other in bins.get((i, j), ()):
+                    dx = max(0, other.left - box.right, box.left - other.right)
+                    dy = max(0, other.bottom - box.top, box.bottom - other.top)
+                    if dx * dx + dy * dy < space * space:
+                        crowded = True
+                        break
+                if crowded:
+                    break
+            if crowded:
+                break
+        if not crowded:
+            bins.setdefault((column, row), []).append(box)
+            kept.append((box, cell_index))
+    return kept
+
+
+def fill_cell(name, layer, size):
+    cell = eco.cell(name)
+    if cell is None:
+        cell = eco.create_cell(name)
+        cell.shapes(layer).insert(pya.Box(0, 0, microns(size[0]), microns(size[1])))
+    return cell, cell.bbox()
+
+
+scratch = eco.create_cell("eco_metal_fill_scratch")
+for name, number, small, bar, large, spacing, space_rule, keep_metal, keep_trans in LAYERS:
+    drawn = eco.layer(number, 0)
+    pins = eco.layer(number, 2)
+    filler = eco.layer(number, 22)
+    nofill = eco.layer(number, 23)
+    slit = eco.layer(number, 24)
+    patterns = []
+    if small:
+        patterns.append(fill_cell(f"{name}_M_FILL_CELL", filler, large))
+        if bar:
+            patterns.append(fill_cell(f"{name}_B_FILL_CELL", filler, bar))
+        patterns.append(fill_cell(f"{name}_S_FILL_CELL", filler, small))
+    else:
+        patterns.append(fill_cell(f"{name}_FILL_CELL", filler, large))
+    gap = microns(spacing)
+    space = microns(space_rule)
+    reach = max(microns(keep_metal), microns(keep_trans)) + gap
+    placed = 0
+    for column, row in sorted(redo_tiles[name]):
+        area = tile_box(column, row)
+        own = area.enlarged(-gap // 2, -gap // 2)
+        if own.empty():
+            continue
+        own = inside & pya.Region(own)
+        near = area.enlarged(reach, reach)
+        outlines = blocked & pya.Region(near)
+        if (own - outlines).is_empty():
+            continue
+        keep = outlines.sized(microns(keep_metal))
+        keep += shapes_near(drawn, near).sized(microns(keep_metal))
+        keep += shapes_near(pins, near).sized(microns(keep_metal))
+        keep += shapes_near(filler, near).sized(microns(keep_metal))
+        keep += shapes_near(TRANS, near).sized(microns(keep_trans))
+        keep += shapes_near(nofill, near) + shapes_near(slit, near)
+        keep += shapes_near(NO_METAL_FILL, near)
+        free = own - keep
+        if free.is_empty():
+            continue
+        for cell, box in patterns:
+            left = pya.Region()
+            step = pya.Vector(box.width() + gap, 0), pya.Vector(0, box.height() + gap)
+            scratch.fill_region(free, cell.cell_index(), box, step[0], step[1], None, left, pya.Vector(gap, gap), None)
+            free = left
+            if free.is_empty():
+                break
+        squares = []
+        for instance in scratch.each_inst():
+            cell_box = instance.cell.bbox()
+            for trans in instance.cell_inst.each_trans():
+                squares.append((cell_box.transformed(trans), instance.cell_index))
+        scratch.clear_insts()
+        if not squares:
+            continue
+        for box, cell_index in spaced(squares, space):
+            top.insert(pya.CellInstArray(cell_index, pya.Trans(box.left, box.bottom)))
+            placed += 1
+    print(f"{name} fill: {placed} squares in {len(redo_tiles[name])} tiles redone", flush=True)
+eco.delete_cell(scratch.cell_index())
+
+# ACTIV AND GATPOLY REFILL
+# The chip's Activ fill on the same lattice, inside the snapped zone
+margin = microns(float(settings["seal_margin"]))
+die_region = pya.Region(die.enlarged(-margin, -margin))
+outlines = pya.Region()
+for instance in top.each_inst():
+    box = instance.bbox()
+    if re.match(r"^(VIA_|Met\d_[MBS]_FILL_CELL$|TM\d_FILL_CELL$)", instance.cell.name) or instance.cell.name == ACTIV_FILL \
+            or (box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9):
+        continue
+    outlines.insert(box)
+free = (die_region - outlines.merged().sized(microns(float(settings["fill_keep_out"])))) & activ_zone
+activ_cell = eco.cell(ACTIV_FILL)
+if activ_cell is None:
+    sys.exit(f"the released GDS has no {ACTIV_FILL} cell")
+before = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == activ_cell.cell_index())
+top.fill_region(free, activ_cell.cell_index(), pya.Box(0, 0, activ_tile, activ_tile), pya.Point(0, 0))
+after = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == activ_cell.cell_index())
+print(f"Activ and GatPoly fill: {after - before} squares redone in {activ_zone.area() * dbu * dbu:.0f} um2", flush=True)
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+eco.write(output, options)
+print(f"wrote {output}")
