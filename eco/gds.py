@@ -353,5 +353,6 @@ print(f"Activ and GatPoly fill: {after - before} squares redone in {activ_zone.a
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 eco.write(output, options)
 print(f"wrote {output}")

@@ -2,9 +2,9 @@
 # RELEASE 1.1 ECO
 # ==========================================================================
 # The ECO runs on a copy of the 1.0 chip's final database and writes its
-# own database, netlist, parasitics and sealed, filled GDS. Its stages are
-# stamped on content like the flow's, with the released database and GDS
-# among the inputs.
+# own database, netlist, parasitics and sealed, filled GDS. Each of its
+# stages is stamped on the content of its inputs, as the flow's are, with
+# the released database and GDS among them.
 ECO := build/sindhu_tdoa_eco1
 ECO_THREADS ?= 8
 ECO_PORTS := irq,strobe_pd,strobe_sfd
@@ -12,11 +12,11 @@ ECO_SETTINGS := PORTS=$(ECO_PORTS) LONG_BRANCH_UM=300 LONG_BUFFER=sg13g2_buf_2 S
 ECO_RUN = mkdir -p $(ECO)/logs && LEVEL=sindhu_tdoa CONFIG=flow/sindhu_tdoa/config.mk ECO_BUILD=$(ECO) $(1) \
     $(OPENROAD) $(2) 2>&1 | tee $(ECO)/logs/$(3).log
 
+# EDIT AND ROUTE
 $(ECO)/edit.stamp: FORCE $(CHIP)/12_gds.done
 	@flow/stamp.sh $@ eco/scan_branches.tcl $(FLOW_COMMON) flow/sindhu_tdoa/config.mk $(CHIP)/final.odb \
 	    -- "$(TOOLS)" "$(ECO_SETTINGS)" "$(ECO_THREADS)"
 
-# EDIT AND ROUTE
 $(ECO)/final.odb: $(ECO)/edit.stamp
 	mkdir -p $(ECO)/reports
 	cp $(CHIP)/final.odb $(ECO)/start.odb
@@ -24,27 +24,34 @@ $(ECO)/final.odb: $(ECO)/edit.stamp
 
 # PARASITICS AND PATHS
 # Each database is extracted in a session of its own, before and after
-$(ECO)/%/parasitics/slow.spef: $(ECO)/final.odb eco/extract.tcl
-	$(call ECO_RUN,STAGE=$* THREADS=4,eco/extract.tcl,2_extract_$*)
+# the edit, and its board output and scan hop paths are reported
+$(ECO)/timing.stamp: FORCE $(ECO)/final.odb
+	@flow/stamp.sh $@ eco/extract.tcl eco/paths.tcl $(FLOW_COMMON) flow/sindhu_tdoa/config.mk \
+	    constraints/sindhu_tdoa/func.sdc constraints/sindhu_tdoa/shift.sdc $(ECO)/final.odb $(CHIP)/final.odb \
+	    -- "$(TOOLS)" "$(ECO_PORTS)"
 
-$(ECO)/%/func_paths.txt: $(ECO)/%/parasitics/slow.spef eco/paths.tcl
-	$(call ECO_RUN,STAGE=$* MODE=func PORTS=$(ECO_PORTS) THREADS=2,eco/paths.tcl,3_paths_$*_func)
-
-$(ECO)/%/shift_paths.txt: $(ECO)/%/parasitics/slow.spef eco/paths.tcl
-	$(call ECO_RUN,STAGE=$* MODE=shift PORTS=$(ECO_PORTS) THREADS=2,eco/paths.tcl,3_paths_$*_shift)
-
-ECO_PATHS := $(foreach stage,start final,$(foreach mode,func shift,$(ECO)/$(stage)/$(mode)_paths.txt))
+ECO_STAGES := start final
+$(ECO)/timing.done: $(ECO)/timing.stamp
+	$(foreach stage,$(ECO_STAGES),$(call ECO_RUN,STAGE=$(stage) THREADS=4,eco/extract.tcl,2_extract_$(stage)) &&) true
+	$(foreach stage,$(ECO_STAGES),$(foreach mode,func shift, \
+	    $(call ECO_RUN,STAGE=$(stage) MODE=$(mode) PORTS=$(ECO_PORTS) THREADS=4,eco/paths.tcl,3_paths_$(stage)_$(mode)) &&)) true
+	cp $< $@
 
 # GDS
 # The ECO's stream takes the released seal ring and fill, and redoes the
-# fill only in the tiles that the edit reaches.
-$(ECO)/final.gds: $(ECO)/final.odb $(CHIP)/12_gds.done build/rx_core/12_gds.done eco/gds.py flow/stream.py
+# fill only in the tiles that the edit reaches
+$(ECO)/gds.stamp: FORCE $(ECO)/final.odb $(CHIP)/12_gds.done build/rx_core/12_gds.done
+	@flow/stamp.sh $@ eco/gds.py flow/stream.py flow/sindhu_tdoa/config.mk $(ECO)/final.def \
+	    $(CHIP)/final.gds build/rx_core/final.gds -- "$(TOOLS)"
+
+$(ECO)/final.gds: $(ECO)/gds.stamp
 	mkdir -p $(ECO)/gds $(ECO)/logs
+	rm -f $@
 	klayout -zz -rd level=sindhu_tdoa_eco1 -r flow/stream.py 2>&1 | tee $(ECO)/logs/4_stream.log
-	mv $(ECO)/final.gds $(ECO)/gds/streamed.gds
+	mv $@ $(ECO)/gds/streamed.gds
 	CONFIG=flow/sindhu_tdoa/config.mk klayout -zz -rd release=$(CHIP)/final.gds -rd streamed=$(ECO)/gds/streamed.gds \
 	    -rd max_zone_um2=50000 -rd output=$(ECO)/gds/filled.gds -r eco/gds.py 2>&1 | tee $(ECO)/logs/5_gds.log
 	mv $(ECO)/gds/filled.gds $@
 
 .PHONY: eco
-eco: $(ECO)/final.gds $(ECO_PATHS)
+eco: $(ECO)/final.gds $(ECO)/timing.done
