@@ -145,6 +145,13 @@ foreach {layer adjustment} [setting grt_adjustments] {
 }
 global_route -start_incremental
 
+# SCAN NET SPACING
+# In the first build the irq branch ran 182 um on the Metal3 track next to
+# the core clock trunk (net13659), added 20 fF to it and made the register
+# tree 21 ps later. The new scan nets keep scan_net_spacing from every
+# other wire on the routing layers instead.
+create_ndr -name scan_branch -spacing [list [setting min_routing_layer]:[setting max_routing_layer] $::env(SCAN_NET_SPACING_UM)]
+
 # EDITS
 # A branch longer than long_branch_um gets the stronger buffer
 set long_branch [expr {round($::env(LONG_BRANCH_UM) * $dbu)}]
@@ -187,6 +194,7 @@ foreach port [split $::env(PORTS) ,] {
     # Scan loads move to the buffer's output
     set scan_net [odb::dbNet_create $block [$data getName]_scan]
     $scan_net setSigType SIGNAL
+    assign_ndr -ndr scan_branch -net [$scan_net getName]
     foreach term $loads {
         $term disconnect
         $term connect $scan_net

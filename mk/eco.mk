@@ -8,7 +8,7 @@
 ECO := build/sindhu_tdoa_eco1
 ECO_THREADS ?= 8
 ECO_PORTS := irq,strobe_pd,strobe_sfd
-ECO_SETTINGS := PORTS=$(ECO_PORTS) LONG_BRANCH_UM=300 LONG_BUFFER=sg13g2_buf_2 SHORT_BUFFER=sg13g2_buf_1 GAP_REACH_UM=20
+ECO_SETTINGS := PORTS=$(ECO_PORTS) LONG_BRANCH_UM=300 LONG_BUFFER=sg13g2_buf_2 SHORT_BUFFER=sg13g2_buf_1 GAP_REACH_UM=20 SCAN_NET_SPACING_UM=1.0
 ECO_RUN = mkdir -p $(ECO)/logs && LEVEL=sindhu_tdoa CONFIG=flow/sindhu_tdoa/config.mk ECO_BUILD=$(ECO) $(1) \
     $(OPENROAD) $(2) 2>&1 | tee $(ECO)/logs/$(3).log
 
@@ -55,3 +55,13 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 
 .PHONY: eco
 eco: $(ECO)/final.gds $(ECO)/timing.done
+
+# PICTURES
+# The edited row before and after, with the pad pins above it
+ECO_IMAGE_AREA := 1300 1895 1600 1970
+.PHONY: eco-images
+eco-images: $(ECO)/final.odb
+	DATABASE=$(ECO)/start.odb AREA="$(ECO_IMAGE_AREA)" IMAGE=runs/sindhu_tdoa_eco1_before.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl
+	DATABASE=$(ECO)/final.odb AREA="$(ECO_IMAGE_AREA)" IMAGE=runs/sindhu_tdoa_eco1_after.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl
