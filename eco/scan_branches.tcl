@@ -148,7 +148,7 @@ global_route -start_incremental
 # SCAN NET SPACING
 # In the first build the irq branch ran 182 um on the Metal3 track next to
 # the core clock trunk (net13659), added 20 fF to it and made the register
-# tree 21 ps later. The new scan nets keep scan_net_spacing from every
+# tree 21 ps later. The new scan nets keep SCAN_NET_SPACING_UM from every
 # other wire on the routing layers instead.
 create_ndr -name scan_branch -spacing [list [setting min_routing_layer]:[setting max_routing_layer] $::env(SCAN_NET_SPACING_UM)]
 
