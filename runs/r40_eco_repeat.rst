@@ -22,6 +22,8 @@ What was run
   list of dirty nets, a dump of all guides and the route of lines
   133 to 135. A DEF is written after the macro-net route (line 41) and
   after that second route.
+* Four more probe runs, C to F, side by side with one thread each
+  (section "One thread").
 * Offline, on each run's ``10_eco.odb``: the guides of each net,
   ``write_def`` (placement, pins, special nets and each net's routing
   compared by name) and the preferred access points of all instance pins.
@@ -119,22 +121,107 @@ repair. The macro-net route at line 41, which runs on the database as
 read, gave the same DEF in A and B and equal log figures in all five
 runs.
 
+One thread
+----------
+
+We ran the probe four more times (C, D, E and F), side by side and each
+with one thread. Every run had a separate build folder holding a copy, not
+a link, of ``9_route.odb`` (same md5 as above) and ran the script of A and
+B with ``THREADS=1``, which ``flow/setup.tcl`` hands to
+``set_thread_count``. Neither the hook nor any other file the probe reads
+sets the thread count again. ``OMP_NUM_THREADS`` was also set to 1, and
+``taskset`` bound each run to a different core, so the four runs used four
+cores between them. Other jobs ran on the remaining cores of the machine
+meanwhile. Each log starts with ``Using 1 thread(s)``, and each run took
+43 to 44 min wall time at 99% CPU with a peak of 2.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Dirty nets
+     - Guides after line 131
+     - md5 of guide dump
+     - md5 of DEF after line 41
+     - md5 of DEF after line 135
+     - Log against A
+   * - A
+     - 8
+     - 131
+     - 283,462
+     - ``64659edc0c55752f5b915ceba06d06a1``
+     - ``a3195d3871d5b3d4b3a7378d536c2abf``
+     - ``382f3a20e2f7583f0baddcc873a409d2``
+     - reference
+   * - B
+     - 8
+     - 131, same order
+     - 283,462
+     - same as A
+     - same as A
+     - same as A
+     - identical
+   * - C, D, E, F
+     - 1
+     - 131, same order
+     - 283,462
+     - same as A
+     - same as A
+     - same as A
+     - identical
+
+Logs were compared with times and memory figures removed and without the
+thread-count line. The SPEF written at the first extraction is also the
+same in all six runs, apart from its date line. Every run ends the route
+of line 135 with the same figures::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 2188987 um.
+    Total number of vias = 243532.
+
+The four one-thread runs therefore agree with each other and with A and B
+at every point dumped. The routers reach the same result with one thread
+and with eight, and that result is the one r38 reached.
+
+This does not show that the stage repeats at one thread. At 8 threads, two
+of five runs departed. If one-thread runs departed just as often and
+independently, all four would still reach the common result with
+probability (3/5)^4 = 0.13, and the other three would agree with C with
+probability (3/5)^3 = 0.22. About one time in five, four agreeing runs come
+from luck alone. Note also that both departures were in runs of the
+unmodified stage (r39 and r40), while none of the six probe runs departed
+at either thread count. At the same rate, six agreeing runs have a
+probability of (3/5)^6 = 0.05. Either departures are rarer than two in
+five, or something the probe adds (the first DEF, the router's debug list
+and the guide dump) hides them. These runs cannot tell the two apart, nor
+whether the thread count changes how often runs depart.
+
+The one-thread runs stopped after line 135. The antenna rounds, the second
+extraction, the last route of the hook and the saved ``10_eco.odb`` were
+not run with one thread.
+
 Still open
 ----------
 
 * The code path inside the tools was not traced.
-* We did not run the stage at one thread, so we do not know whether the
-  routers repeat with one thread.
+* The unmodified stage was not run at one thread. A probe took 44 min
+  with one thread, and the stage adds the antenna rounds and the last
+  route, so we expect well over an hour per run.
 * r39's intermediate databases were not kept, so we could not check
   whether its route at line 131 started from the same state as the
   others.
-* Two departures in five runs give no useful rate.
-* The SPEF files were not compared. The parasitics folders of r38 and r39
-  now hold the later stages' files.
+* Two departures in five stage runs and none in six probe runs give no
+  useful rate, and we do not know whether the probe's extra writes change
+  it.
+* The SPEF files of r38, r39 and r40 were not compared. The parasitics
+  folders of r38 and r39 now hold the later stages' files.
 
 Until this is settled, a rebuild can be checked by md5 only through
 ``9_route.odb``. From ``10_eco.odb`` on it is checked against the
 sign-off figures, as r39 did. For a later flow version we would first run
-the ECO at one thread, and try routing the ECO's nets in a fresh session
-from a database saved after the repair, since a route on a database read
-from disk repeated here. The 1.0 flow stays as it is.
+the unmodified ECO stage at one thread at least six times, because fewer
+agreeing runs are too likely to come from luck (section "One thread"). We
+would also try routing the ECO's nets in a fresh session from a database
+saved after the repair, since a route on a database read from disk
+repeated here. The 1.0 flow stays as it is.
