@@ -459,7 +459,7 @@ on a broken copy.
      - a heavier board load needs a new timing check
 
 The README also lists items that do not reach the pins: surviving mutants
-(104 of the chip's control draw among them) and the design being 16% above
-its planned cell count. Sign-off's RTL comparison of r38 passes, but 113 of
+(104 of the chip's control draw among them) and the design's 43,561
+synthesized cells in r38, 32% above the plan's 33,000. Sign-off's RTL comparison of r38 passes, but 113 of
 the chip's 6,575 compare points and 20 of the partition's 14,194 rest on
 20,000 random cycles rather than a proof, as its notes say.

@@ -77,8 +77,9 @@ Known limits
 Nothing is on the pending list. These weaknesses fail no bar and are
 listed in the README: mutant 104 of the chip's control draw and the seed 2
 survivors; sign-off's RTL comparison resting some compare points on
-random cycles rather than a proof; the cell count 16% over the planned
-33,000; the Liberty revision note; and the ``irq`` output's 0.65 ns of setup
+random cycles rather than a proof; the cell count, 43,561 synthesized
+cells in r38, 32% over the planned 33,000 (this note first gave r01's 16%,
+a count without buffers and ties); the Liberty revision note; and the ``irq`` output's 0.65 ns of setup
 slack at 10 pF, whose register also drives a long scan wire. The
 integration notes, the design review table, the bus plan and the routed
 pictures quote the release builds (r38).

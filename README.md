@@ -65,7 +65,11 @@ Closed in r38:
   proof: 113 of the chip's 6,575 compare points (tracker multiplier
   groups, release run) and about 20 of the partition's rest on 20,000
   random cycles, as its notes say.
-- The cell count, 16% over the planned 33,000. The flow, sign-off and flat
+- The cell count: 43,561 synthesized cells in r38 (27,731 in `rx_core`,
+  15,830 at the chip top, buffers and ties included), 32% over the plan's
+  33,000. The 16% quoted before release 1.1 was r01's count without
+  buffers and ties. Sign-off's size bars (34,000 and 32,000 a level) pass.
+  The flow, sign-off and flat
   timing read the flow platform's standard-cell Liberty (revision 0.1.3);
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
@@ -88,7 +92,7 @@ except where the run column names r39 (commit 6bcf402, the same builds).
 | Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.048 ns, both modes at every corner; flat +0.047 ns | r38 |
 | Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r38 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
-| Cells | about 33,000 | 27,731 (`rx_core`) and 15,830 (chip top) synthesized, 16% over | r38 |
+| Cells | about 33,000 | 43,561 synthesized: 27,731 (`rx_core`) and 15,830 (chip top), buffers and ties included, 32% over | r38 |
 | Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5, run on the r38 placed database for r39); die 6,333,190 um2 (goal passes); routed chip with both levels 57.0%, `rx_core` 75.2% (clock check of r38) | r38, r39 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns over both levels | 2.690 to 3.167 ns, skew 0.476 ns (own check); `clocks` passes at both levels | r38 |
 | Static IR drop | 3% per rail, shared between the levels | sign-off `ir` passes at both levels; pads to a cell 2.27% VDD, 1.74% VSS | r38 |
