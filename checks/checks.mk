@@ -11,11 +11,19 @@
 CHECK_STAGE ?= final
 CHECK_PARASITICS ?= spef
 CHECK_JOBS ?= 3
-CHECK_SDF ?= $(if $(filter final,$(CHECK_STAGE)),build/checks/sdf/sindhu_tdoa_func_slow.sdf)
+
+# The chip's build folder, the sign-off run whose parasitics and reports go
+# with it, and the folder for what the checks write. The partition is read
+# from build/rx_core and build/signoff/rx_core in every case.
+CHECK_CHIP ?= build/sindhu_tdoa
+CHECK_CHIP_SIGNOFF ?= build/signoff/sindhu_tdoa
+CHECK_OUT ?= build/checks
+
+CHECK_SDF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_OUT)/sdf/sindhu_tdoa_func_slow.sdf)
 
 CHECK_PYTHON := python3
-CHECK_STAGE_ARG := --stage $(CHECK_STAGE)
-CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics)
+CHECK_STAGE_ARG := --stage $(CHECK_STAGE) --chip $(CHECK_CHIP) --out $(CHECK_OUT)
+CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics,--spef-chip $(CHECK_CHIP_SIGNOFF)/parasitics)
 
 CHECKS := reset-xprop strobe-latency scan-shift flat-timing clock-tree ir-drop
 
@@ -25,10 +33,10 @@ checks: $(addprefix check-,$(CHECKS))
 checks-fail: $(addsuffix -fails,$(addprefix check-,$(CHECKS)))
 
 # Runs the check with the given arguments and inverts its verdict
-expect_failure = mkdir -p build/checks && if $(1) > build/checks/$(2)-fails.log 2>&1; then \
-	    tail -5 build/checks/$(2)-fails.log; echo "check-$(2) passed on its broken input"; exit 1; \
+expect_failure = mkdir -p $(CHECK_OUT) && if $(1) > $(CHECK_OUT)/$(2)-fails.log 2>&1; then \
+	    tail -5 $(CHECK_OUT)/$(2)-fails.log; echo "check-$(2) passed on its broken input"; exit 1; \
 	else \
-	    tail -3 build/checks/$(2)-fails.log; echo "check-$(2) failed on its broken input, as it must"; \
+	    tail -3 $(CHECK_OUT)/$(2)-fails.log; echo "check-$(2) failed on its broken input, as it must"; \
 	fi
 
 # RESET X-PROPAGATION
@@ -42,7 +50,7 @@ check-reset-xprop-fails:
 # STROBE LATENCY
 # The final netlist runs with the SDF of the flat slow session, and earlier
 # netlists with zero delay plus the strobe pad's delay from its Liberty.
-build/checks/sdf/sindhu_tdoa_func_slow.sdf: FORCE
+$(CHECK_OUT)/sdf/sindhu_tdoa_func_slow.sdf: FORCE
 	mkdir -p $(@D)
 	$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) --jobs $(CHECK_JOBS) --sdf $(abspath $@) > $(@D)/flat_timing.log 2>&1 || tail -3 $(@D)/flat_timing.log
 	test -s $@
@@ -70,8 +78,8 @@ check-flat-timing-fails:
 	    --jobs $(CHECK_JOBS) --margin 5.0,flat-timing)
 
 # CLOCK TREE AND UTILIZATION
-# CHECK_SPEF_CHIP names the parasitics folder of a sign-off run of the chip
-# other than build/signoff/sindhu_tdoa
+# CHECK_SPEF_CHIP names a parasitics folder of the chip other than that of
+# CHECK_CHIP_SIGNOFF
 CLOCK_SPEF_ARG := $(if $(CHECK_SPEF_CHIP),--spef-chip $(CHECK_SPEF_CHIP))
 
 check-clock-tree:
@@ -83,9 +91,10 @@ check-clock-tree-fails:
 
 # IR DROP
 # CHECK_IR_RUNS names LEVEL=FOLDER pairs of sign-off runs whose parasitics
-# replace those of build/signoff/LEVEL
+# replace those of build/signoff/rx_core and CHECK_CHIP_SIGNOFF
 CHECK_IR_RUNS ?=
-CHECK_IR_ARGS := $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(addprefix --signoff-run ,$(CHECK_IR_RUNS))
+CHECK_IR_ARGS := $(CHECK_STAGE_ARG) $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics) \
+    $(addprefix --signoff-run ,sindhu_tdoa=$(CHECK_CHIP_SIGNOFF) $(CHECK_IR_RUNS))
 
 check-ir-drop:
 	$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_IR_ARGS)

@@ -5,19 +5,20 @@ import sys
 
 import flat_timing
 import simulation
-from simulation import BUILD, ROOT, CheckError
+from simulation import ROOT, CheckError
 
 UTILIZATION = ROOT / "checks" / "utilization.tcl"
 ADC_WORD_BITS = 30
 
 
-def utilization(stage):
+def utilization(arguments):
     figures = {}
+    folders = simulation.level_folders(arguments)
     for level in simulation.LEVELS:
-        database = ROOT / "build" / level / f"{stage}.odb"
+        database = folders[level] / f"{arguments.stage}.odb"
         if not database.exists():
             raise CheckError(f"{database} is missing")
-        result = BUILD / "clock_tree" / f"utilization_{level}.txt"
+        result = arguments.out / arguments.area / f"utilization_{level}.txt"
         result.unlink(missing_ok=True)
         simulation.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(UTILIZATION)],
                        result.with_suffix(".log"), 600,
@@ -43,7 +44,7 @@ def main():
     arguments = parser.parse_args()
 
     def body():
-        netlists = flat_timing.timing_netlists(arguments.stage, BUILD / arguments.area)
+        netlists = flat_timing.timing_netlists(arguments, arguments.out / arguments.area)
         values = flat_timing.session(arguments, netlists, "func", "slow", {"CLOCKS": "1"})
         for key in ("core_registers", "core_insertion_min", "core_insertion_max",
                     "adc_registers", "adc_insertion_min", "adc_insertion_max"):
@@ -57,7 +58,7 @@ def main():
             raise CheckError("no register takes core_clk")
         if adc_registers != ADC_WORD_BITS:
             raise CheckError(f"{adc_registers} registers take adc_data from the pads, {ADC_WORD_BITS} expected")
-        partition, chip = utilization(arguments.stage)
+        partition, chip = utilization(arguments)
         skew = high - low
 
         lines = [f"stage {arguments.stage}, func mode, slow corner, "
@@ -70,7 +71,7 @@ def main():
                  f"core_clk skew {skew:.3f} ns, limit {arguments.skew_limit} ns",
                  f"adc_clk insertion at the {adc_registers} ADC pad registers {adc_low:.3f} to {adc_high:.3f} ns, "
                  f"not judged (planning figure near 1.1 ns; sign-off holds adc_data to its 1.0 to 4.5 ns budget)"]
-        (BUILD / arguments.area / "summary.txt").write_text("\n".join(lines) + "\n")
+        (arguments.out / arguments.area / "summary.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         return high <= arguments.insertion_limit and skew <= arguments.skew_limit
 

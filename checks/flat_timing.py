@@ -8,7 +8,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import simulation
-from simulation import BUILD, ROOT, CheckError
+from simulation import ROOT, CheckError
 
 SCRIPT = ROOT / "checks" / "flat_timing.tcl"
 MODES = ("func", "shift")
@@ -21,9 +21,10 @@ SLACK_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 # NETLISTS FOR STA
 # Bond pads and fill have no Liberty view. Their instances are dropped from
 # a copy of each netlist so that every other cell must resolve.
-def timing_netlists(stage, folder):
+def timing_netlists(arguments, folder):
     copies = []
-    for netlist in simulation.netlists(stage):
+    stage = arguments.stage
+    for netlist in simulation.netlists(stage, simulation.level_folders(arguments), arguments.out):
         text = re.sub(r"^\s*(\w+)\s+\\?\S+\s*\([^;]*\);\s*$",
                       lambda match: "" if simulation.PHYSICAL.match(match.group(1)) else match.group(0),
                       netlist.read_text(), flags=re.MULTILINE)
@@ -50,7 +51,7 @@ def parasitics(arguments, corner):
 # Each mode and corner has a session of its own, as sign-off times them, so
 # no generated latency or derate is shared between corners.
 def session(arguments, netlists, mode, corner, extra=None):
-    folder = BUILD / arguments.area / f"{mode}_{corner}"
+    folder = arguments.out / arguments.area / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     spef_rx, spef_chip = parasitics(arguments, corner)
     environment = dict(os.environ, MODE=mode, CORNER=corner, NETLIST_RX=str(netlists[0]),
@@ -84,8 +85,11 @@ def slack(values, key, where):
 
 def common_arguments(parser):
     parser.add_argument("--stage", default="final")
-    parser.add_argument("--spef-rx", default=str(ROOT / "build" / "signoff" / "rx_core" / "parasitics"))
-    parser.add_argument("--spef-chip", default=str(ROOT / "build" / "signoff" / "sindhu_tdoa" / "parasitics"))
+    simulation.folder_arguments(parser)
+    parser.add_argument("--spef-rx", type=simulation.in_project,
+                        default=str(ROOT / "build" / "signoff" / "rx_core" / "parasitics"))
+    parser.add_argument("--spef-chip", type=simulation.in_project,
+                        default=str(ROOT / "build" / "signoff" / "sindhu_tdoa" / "parasitics"))
     parser.add_argument("--no-parasitics", action="store_true", help="time without wires, for netlists before routing")
     parser.add_argument("--seconds", type=int, default=3600, help="time-out of one session")
 
@@ -100,7 +104,7 @@ def main():
     arguments = parser.parse_args()
 
     def body():
-        netlists = timing_netlists(arguments.stage, BUILD / arguments.area)
+        netlists = timing_netlists(arguments, arguments.out / arguments.area)
         jobs = {}
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             for mode in MODES:
@@ -121,7 +125,7 @@ def main():
                     passed = False
             lines.append(f"{mode:6s} {corner:6s} {numbers['setup_wns']:10.3f} {numbers['setup_tns']:11.3f} "
                          f"{numbers['hold_wns']:10.3f} {numbers['hold_tns']:10.3f}  {', '.join(JUDGED[corner])}")
-        (BUILD / arguments.area / "summary.txt").write_text("\n".join(lines) + "\n")
+        (arguments.out / arguments.area / "summary.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         return passed
 

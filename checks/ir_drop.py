@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 import simulation
-from simulation import BUILD, ROOT, CheckError
+from simulation import ROOT, CheckError
 
 SCRIPT = ROOT / "checks" / "ir_drop.tcl"
 SUPPLY = 1.2
@@ -60,11 +60,11 @@ def voltages(path):
 
 
 def analyse(arguments, level, extra):
-    folder = BUILD / "ir_drop" / level
+    folder = arguments.out / "ir_drop" / level
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*"):
         old.unlink()
-    database = ROOT / "build" / level / f"{arguments.stage}.odb"
+    database = simulation.level_folders(arguments)[level] / f"{arguments.stage}.odb"
     if not database.exists():
         raise CheckError(f"{database} is missing")
     spef = ""
@@ -101,6 +101,7 @@ def analyse(arguments, level, extra):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="final")
+    simulation.folder_arguments(parser)
     parser.add_argument("--spef-root", default=str(ROOT / "build" / "signoff"))
     parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="sign-off output folder whose parasitics the level uses")
@@ -117,7 +118,7 @@ def main():
     def body():
         arguments.resistances = kit_resistances()
         partition, partition_power = analyse(arguments, "rx_core", {})
-        lib = ROOT / "build" / "rx_core" / "views" / "rx_core_typ.lib"
+        lib = simulation.level_folders(arguments)["rx_core"] / "views" / "rx_core_typ.lib"
         chip, chip_power = analyse(arguments, "sindhu_tdoa",
                                    {"PARTITION_LIB": str(lib), "PARTITION_POWER": str(partition_power)})
         for net in NETS:
@@ -147,7 +148,7 @@ def main():
                          f"{chain:8.2f}%   {chip[net]['worst'][1]}")
         lines.append(f"limit {arguments.chain_limit}% on the chain from the pads to a cell of either level; "
                      "the level columns are for information, sign-off judges each level")
-        (BUILD / "ir_drop" / "summary.txt").write_text("\n".join(lines) + "\n")
+        (arguments.out / "ir_drop" / "summary.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         return passed
 

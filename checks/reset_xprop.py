@@ -4,7 +4,7 @@ import re
 import sys
 
 import simulation
-from simulation import BUILD, CheckError
+from simulation import CheckError
 
 BENCH = simulation.ROOT / "checks" / "reset_xprop_tb.sv"
 
@@ -13,8 +13,8 @@ BENCH = simulation.ROOT / "checks" / "reset_xprop_tb.sv"
 LOST_RESET = ("rx_detector.sv", "      pd_count_q <= 2'd0;\n", "")
 
 
-def simulate(name, files, seconds):
-    folder = BUILD / "reset_xprop" / name
+def simulate(name, files, area, seconds):
+    folder = area / name
     compiled = folder / "bench.vvp"
     simulation.compile_icarus([*files, BENCH], "reset_xprop_tb", compiled, folder / "compile.log")
     text = simulation.run_icarus(compiled, [], folder / "run.log", seconds)
@@ -30,19 +30,22 @@ def simulate(name, files, seconds):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="1_synth", help="netlist stage, or 'none' for the RTL alone")
+    simulation.folder_arguments(parser)
     parser.add_argument("--netlist-seconds", type=int, default=60)
     parser.add_argument("--broken", action="store_true", help="simulate RTL whose strobe counter lost its reset")
     arguments = parser.parse_args()
 
     def body():
+        folder = arguments.out / "reset_xprop"
         # SRAMs start unknown here, so that no output can lean on their contents
-        models = simulation.kit_models(BUILD / "reset_xprop" / "models", random_sram=False)
+        models = simulation.kit_models(folder / "models", random_sram=False)
         change = LOST_RESET if arguments.broken else None
-        rtl = simulation.rtl_copy(BUILD / "reset_xprop" / "rtl", change)
-        passed = simulate("rtl", [*models, *rtl], 120)
+        rtl = simulation.rtl_copy(folder / "rtl", change)
+        passed = simulate("rtl", [*models, *rtl], folder, 120)
         if arguments.stage != "none" and not arguments.broken:
-            netlist = simulation.netlist_sources(arguments.stage, models, BUILD / "reset_xprop")
-            passed = simulate(f"netlist_{arguments.stage}", [*models, *netlist],
+            netlist = simulation.netlist_sources(arguments.stage, simulation.level_folders(arguments), arguments.out,
+                                                 models, folder)
+            passed = simulate(f"netlist_{arguments.stage}", [*models, *netlist], folder,
                               arguments.netlist_seconds) and passed
         return passed
 

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 import simulation
-from simulation import BUILD, ROOT, CheckError
+from simulation import ROOT, CheckError
 
 BENCH = ROOT / "checks" / "scan_shift_tb.sv"
 CHAINS = 4
@@ -112,17 +112,19 @@ def swap_inputs(netlists, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="final")
+    simulation.folder_arguments(parser)
     parser.add_argument("--reports", nargs=2, metavar=("RX_CORE", "SINDHU_TDOA"),
-                        default=[str(ROOT / "build" / level / "reports" / "scan_chains.txt")
-                                 for level in simulation.LEVELS])
+                        help="chain reports, by default each level's reports/scan_chains.txt")
     parser.add_argument("--seconds", type=int, default=900)
     parser.add_argument("--broken", action="store_true", help="swap the nets of scan_in[0] and scan_in[1]")
     arguments = parser.parse_args()
 
     def body():
-        folder = BUILD / "scan_shift"
-        lengths, listed = chain_lengths(*[Path(path) for path in arguments.reports])
-        netlists = simulation.netlists(arguments.stage)
+        folder = arguments.out / "scan_shift"
+        levels = simulation.level_folders(arguments)
+        reports = arguments.reports or [levels[level] / "reports" / "scan_chains.txt" for level in simulation.LEVELS]
+        lengths, listed = chain_lengths(*[Path(path) for path in reports])
+        netlists = simulation.netlists(arguments.stage, levels, arguments.out)
         flops = sum(scan_flops(netlist) for netlist in netlists)
         print(f"chain stages {lengths}, {listed} flops in the reports, {flops} scan flops in the netlists")
         if flops != listed:

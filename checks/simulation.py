@@ -14,6 +14,24 @@ class CheckError(Exception):
     pass
 
 
+# FOLDERS
+# The partition is always read from build/rx_core. --chip names the chip's
+# build folder and --out takes every file the check writes, so that a run
+# on another database of the chip leaves these outputs alone.
+def in_project(path):
+    return ROOT / path
+
+
+def folder_arguments(parser):
+    parser.add_argument("--chip", type=in_project, default=ROOT / "build" / "sindhu_tdoa",
+                        help="the chip's build folder")
+    parser.add_argument("--out", type=in_project, default=BUILD, help="folder for what the check writes")
+
+
+def level_folders(arguments):
+    return {"rx_core": ROOT / "build" / "rx_core", "sindhu_tdoa": arguments.chip}
+
+
 def kit_folder():
     root = os.environ.get("PDK_ROOT")
     if not root:
@@ -121,14 +139,14 @@ def expand_inside(match):
 # NETLISTS
 # A stage is a file name without its extension: final, 1_synth, 5_place.
 # Where a level has only the database of a stage, its netlist is written
-# from the database into build/checks.
-def netlists(stage):
+# from the database into the output folder.
+def netlists(stage, folders, out):
     files = []
     for level in LEVELS:
-        netlist = ROOT / "build" / level / f"{stage}.v"
-        database = ROOT / "build" / level / f"{stage}.odb"
+        netlist = folders[level] / f"{stage}.v"
+        database = folders[level] / f"{stage}.odb"
         if not netlist.exists() and database.exists():
-            netlist = BUILD / "netlists" / level / f"{stage}.v"
+            netlist = out / "netlists" / level / f"{stage}.v"
             if not netlist.exists() or netlist.stat().st_mtime < database.stat().st_mtime:
                 write_netlist(database, netlist)
         if not netlist.exists():
@@ -160,8 +178,8 @@ def physical_stubs(netlist_files, model_files, out):
     return out
 
 
-def netlist_sources(stage, models, folder):
-    files = netlists(stage)
+def netlist_sources(stage, folders, out, models, folder):
+    files = netlists(stage, folders, out)
     return [*files, physical_stubs(files, models, folder / "physical_cells.v")]
 
 

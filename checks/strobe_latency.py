@@ -7,7 +7,7 @@ from pathlib import Path
 
 import simulation
 import strobe_case
-from simulation import BUILD, CheckError
+from simulation import CheckError
 
 BENCH = simulation.ROOT / "checks" / "strobe_latency_tb.sv"
 CORE_PERIOD_PS = 7300
@@ -55,7 +55,7 @@ def interpolate(slews, loads, rows, slew, load):
 def run_phase(compiled, case, phase, phases, pad_ns, seconds):
     # Odd picoseconds keep ADC edges off core edges, which fall on even ones.
     offset_ps = phase * (CORE_PERIOD_PS // phases) + 1
-    log = BUILD / "strobe_latency" / f"phase_{phase}.log"
+    log = compiled.parent / f"phase_{phase}.log"
     text = simulation.run_icarus(compiled, [f"+case={case}", f"+offset_ns={offset_ps / 1000:.3f}",
                                             f"+pad_ns={pad_ns:.3f}"], log, seconds)
     rows = []
@@ -78,6 +78,7 @@ def run_phase(compiled, case, phase, phases, pad_ns, seconds):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="final")
+    simulation.folder_arguments(parser)
     parser.add_argument("--sdf", default="", help="SDF of the flat netlist; the pad delay then comes from it")
     parser.add_argument("--phases", type=int, default=8)
     parser.add_argument("--limit", type=float, default=18.0, help="core cycles")
@@ -89,7 +90,7 @@ def main():
     arguments = parser.parse_args()
 
     def body():
-        folder = BUILD / "strobe_latency"
+        folder = arguments.out / "strobe_latency"
         case = folder / "case"
         words, strobes = strobe_case.build(case)
         print(f"case: {words} ADC words, {len(strobes)} strobes")
@@ -99,7 +100,9 @@ def main():
             raise CheckError(f"{sdf} is missing")
         pad_ns = 0.0 if sdf else pad_delay(arguments.pad_slew)
         models = simulation.kit_models(folder / "models", q_delay=sdf is None)
-        files = [*models, *simulation.netlist_sources(arguments.stage, models, folder), BENCH]
+        netlists = simulation.netlist_sources(arguments.stage, simulation.level_folders(arguments), arguments.out,
+                                              models, folder)
+        files = [*models, *netlists, BENCH]
         compiled = folder / "bench.vvp"
         defines = [f'SDF="{sdf.resolve()}"'] if sdf else []
         simulation.compile_icarus(files, "strobe_latency_tb", compiled, folder / "compile.log",

@@ -7,7 +7,7 @@ of our own cover what it does not measure: the flat timing of the chip with
 the pads through the partition pins, the scan shift, a four-state reset
 simulation and the strobe latency of the netlist. Each is a script under
 ``checks/`` with a make target, and each writes only under
-``build/checks/``. ``make check-pad-map`` (in ``mk/handoff.mk``) holds the
+``build/checks/`` (``CHECK_OUT``). ``make check-pad-map`` (in ``mk/handoff.mk``) holds the
 pads of the routed chip to the pin table of the integration notes and to
 the pad map. ``make signoff`` runs all seven after the whole sign-off runs.
 
@@ -45,6 +45,33 @@ netlist is written from the database into ``build/checks/netlists/``.
 ``CHECK_PARASITICS=none`` times and analyses without wires, which only
 serves stages before routing. ``CHECK_JOBS`` (3) limits the sessions that
 run at once, and every tool runs with one thread.
+
+Three variables point the checks at another database of the chip, such as
+an ECO's. The partition is always read from ``build/rx_core`` and
+``build/signoff/rx_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Names
+   * - ``CHECK_CHIP``
+     - ``build/sindhu_tdoa``
+     - the chip's build folder, with ``final.v``, ``final.odb`` and
+       ``reports/scan_chains.txt``
+   * - ``CHECK_CHIP_SIGNOFF``
+     - ``build/signoff/sindhu_tdoa``
+     - the chip's sign-off run, for its parasitics and its timing table
+   * - ``CHECK_OUT``
+     - ``build/checks``
+     - the folder that takes every file the checks write, the SDF and the
+       logs of the ``-fails`` targets included
+
+For example, ``make check-flat-timing CHECK_CHIP=build/sindhu_tdoa_eco1
+CHECK_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco1
+CHECK_OUT=build/checks/sindhu_tdoa_eco1`` times the ECO's chip and leaves
+the outputs of ``build/sindhu_tdoa`` in place.
 
 Checks
 ------
@@ -244,9 +271,10 @@ With the same resistances the VDD figures differ by a factor of 1.67, close
 to the ratio of the power in the grid (1.71), so the current accounts for
 the rest.
 
-The parasitics of a level come from ``build/signoff/<level>``.
-``CHECK_IR_RUNS`` takes them from another sign-off run's folder instead
-(for example ``CHECK_IR_RUNS=sindhu_tdoa=build/signoff/chip_ir``).
+The parasitics come from ``build/signoff/rx_core`` and
+``CHECK_CHIP_SIGNOFF``. ``CHECK_IR_RUNS`` takes them from another sign-off
+run's folder instead (for example
+``CHECK_IR_RUNS=sindhu_tdoa=build/signoff/chip_ir``).
 
 Broken inputs
 -------------

@@ -74,11 +74,12 @@ handoff-fails:
 # The pads of the routed chip against the pin table of the integration note
 # and the pad map note
 PAD_MAP_CHECK := $(PYROAD) checks/pad_map.py
-PAD_MAP_BROKEN := build/checks/pad_map
+PAD_MAP_ODB := $(CHECK_CHIP)/final.odb
+PAD_MAP_BROKEN := $(CHECK_OUT)/pad_map
 
 .PHONY: check-pad-map check-pad-map-fails
 check-pad-map:
-	$(PAD_MAP_CHECK) --odb build/sindhu_tdoa/final.odb --table doc/integration.rst --pad-map doc/pad_map.rst
+	$(PAD_MAP_CHECK) --odb $(PAD_MAP_ODB) --table doc/integration.rst --pad-map doc/pad_map.rst
 
 # Three broken inputs: scan_in[0] and scan_in[1] swapped in the pin table,
 # a pin row that does not parse, and a missing database
@@ -89,12 +90,12 @@ check-pad-map-fails:
 	! cmp -s doc/integration.rst $(PAD_MAP_BROKEN)/swapped.rst
 	sed -e 's/^19 /l9 /' doc/integration.rst > $(PAD_MAP_BROKEN)/unparsed.rst
 	! cmp -s doc/integration.rst $(PAD_MAP_BROKEN)/unparsed.rst
-	$(call expect_failure,$(PAD_MAP_CHECK) --table $(PAD_MAP_BROKEN)/swapped.rst,pad-map-swapped)
-	grep -q "^FAIL  pin [0-9]*: g_pad_scan_in\[[01]\].u_pad stated" build/checks/pad-map-swapped-fails.log
-	$(call expect_failure,$(PAD_MAP_CHECK) --table $(PAD_MAP_BROKEN)/unparsed.rst,pad-map-unparsed)
-	grep -q "^FAIL  .*:[0-9]* parses as a pin row" build/checks/pad-map-unparsed-fails.log
+	$(call expect_failure,$(PAD_MAP_CHECK) --odb $(PAD_MAP_ODB) --table $(PAD_MAP_BROKEN)/swapped.rst,pad-map-swapped)
+	grep -q "^FAIL  pin [0-9]*: g_pad_scan_in\[[01]\].u_pad stated" $(CHECK_OUT)/pad-map-swapped-fails.log
+	$(call expect_failure,$(PAD_MAP_CHECK) --odb $(PAD_MAP_ODB) --table $(PAD_MAP_BROKEN)/unparsed.rst,pad-map-unparsed)
+	grep -q "^FAIL  .*:[0-9]* parses as a pin row" $(CHECK_OUT)/pad-map-unparsed-fails.log
 	$(call expect_failure,$(PAD_MAP_CHECK) --odb $(PAD_MAP_BROKEN)/missing.odb,pad-map-missing)
-	grep -q "^FAIL  .*missing.odb exists" build/checks/pad-map-missing-fails.log
+	grep -q "^FAIL  .*missing.odb exists" $(CHECK_OUT)/pad-map-missing-fails.log
 
 # The pad map check runs with the project checks in make signoff
 EXTRA_CHECKS += pad-map
