@@ -101,3 +101,42 @@ check-ir-drop:
 
 check-ir-drop-fails:
 	$(call expect_failure,$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_IR_ARGS) --broken,ir-drop)
+
+# PORT SLACK
+# Worst output setup slack at the board outputs, from the timing table of
+# the chip's sign-off run (func, slow corner). The floors are release 1.1's:
+# irq gets back the margin that its register's scan branch took, and the
+# strobes keep their 1.0 figures of record r38. The check is not among
+# CHECKS, since 1.0's irq has 0.652 ns.
+PORT_SLACK_TABLE := timing/func/slow_1p08V_125C/sta.tsv
+PORT_SLACK_FLOORS := irq=1.5 strobe_pd=1.867 strobe_sfd=1.703
+PORT_SLACK_CHECK := $(CHECK_PYTHON) checks/port_slack.py $(addprefix --floor ,$(PORT_SLACK_FLOORS)) --table
+PORT_SLACK_BROKEN := $(CHECK_OUT)/port_slack
+
+.PHONY: check-port-slack check-port-slack-fails
+check-port-slack:
+	$(PORT_SLACK_CHECK) $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE)
+
+# Five broken inputs: the 1.0 run, whose irq misses its floor, and copies of
+# the checked run's table without the strobe_pd row, with a slack that does
+# not parse, without its closing record, and missing
+check-port-slack-fails:
+	mkdir -p $(PORT_SLACK_BROKEN)
+	$(call expect_failure,$(PORT_SLACK_CHECK) build/signoff/sindhu_tdoa/$(PORT_SLACK_TABLE),port-slack-release)
+	grep -q "^FAIL  irq has .* below its floor" $(CHECK_OUT)/port-slack-release-fails.log
+	grep -v -P '^slack\tmax\toutput setup\t\d+\t[^\t]*\tstrobe_pd\t' \
+	    $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) > $(PORT_SLACK_BROKEN)/no_row.tsv
+	! cmp -s $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) $(PORT_SLACK_BROKEN)/no_row.tsv
+	sed -e 's/^\(slack\tmax\toutput setup\t[0-9]*\t\)[^\t]*\(\tstrobe_sfd\t\)/\1n.a.\2/' \
+	    $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) > $(PORT_SLACK_BROKEN)/unparsed.tsv
+	! cmp -s $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) $(PORT_SLACK_BROKEN)/unparsed.tsv
+	sed -e '$$d' $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) > $(PORT_SLACK_BROKEN)/cut.tsv
+	! cmp -s $(CHECK_CHIP_SIGNOFF)/$(PORT_SLACK_TABLE) $(PORT_SLACK_BROKEN)/cut.tsv
+	$(call expect_failure,$(PORT_SLACK_CHECK) $(PORT_SLACK_BROKEN)/no_row.tsv,port-slack-row)
+	grep -q "^FAIL  no output setup slack record for strobe_pd" $(CHECK_OUT)/port-slack-row-fails.log
+	$(call expect_failure,$(PORT_SLACK_CHECK) $(PORT_SLACK_BROKEN)/unparsed.tsv,port-slack-unparsed)
+	grep -q "^FAIL  .*:[0-9]*: cannot read the slack record" $(CHECK_OUT)/port-slack-unparsed-fails.log
+	$(call expect_failure,$(PORT_SLACK_CHECK) $(PORT_SLACK_BROKEN)/cut.tsv,port-slack-cut)
+	grep -q "^FAIL  .* does not end with 'end'" $(CHECK_OUT)/port-slack-cut-fails.log
+	$(call expect_failure,$(PORT_SLACK_CHECK) $(PORT_SLACK_BROKEN)/missing.tsv,port-slack-missing)
+	grep -q "^FAIL  .*missing.tsv is missing" $(CHECK_OUT)/port-slack-missing-fails.log

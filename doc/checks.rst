@@ -149,6 +149,40 @@ Checks
      - the chain from the pads to a cell of either level drops more than 3%
        of the supply on either rail
 
+Output port slack
+-----------------
+
+``make check-port-slack`` holds the worst output setup slack at each board
+output to a floor. It reads the timing table that ``signoff`` writes for the
+chip's ``func`` mode at the slow corner,
+``timing/func/slow_1p08V_125C/sta.tsv`` in ``CHECK_CHIP_SIGNOFF``, where
+each output port has a ``slack max output setup`` record named after it.
+The floors are release 1.1's and are given in ``checks/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Floor
+     - Origin
+   * - ``irq``
+     - 1.5 ns
+     - release 1.1 (the 1.0 chip has 0.652 ns)
+   * - ``strobe_pd``
+     - 1.867 ns
+     - the 1.0 figure of record r38
+   * - ``strobe_sfd``
+     - 1.703 ns
+     - the 1.0 figure of record r38
+
+Slack is compared in whole picoseconds, the resolution of the floors, so
+the 1.0 run's ``strobe_sfd`` slack of 1.702959 ns meets its own figure. A
+missing table, a port without its record, a slack record that does not
+parse, a line that does not open with a record kind, or a table without its
+closing ``end`` record fails the check. It is not among the checks of
+``make checks`` and ``make signoff``, because the 1.0 chip does not meet
+the ``irq`` floor.
+
 Notes on the simulations
 ------------------------
 
@@ -298,6 +332,10 @@ Broken inputs
      - skew limit tightened to 0
    * - ``check-ir-drop-fails``
      - each chip rail fed from its first supply pad only (``--broken``)
+   * - ``check-port-slack-fails``
+     - the 1.0 sign-off run (``irq`` 0.652 ns), and copies of the checked
+       run's table without the ``strobe_pd`` record, with a slack that does
+       not parse and without the closing record, and a missing table
 
 Status
 ------
