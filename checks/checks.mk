@@ -22,7 +22,8 @@ CHECK_OUT ?= build/checks
 CHECK_SDF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_OUT)/sdf/sindhu_tdoa_func_slow.sdf)
 
 CHECK_PYTHON := python3
-CHECK_STAGE_ARG := --stage $(CHECK_STAGE) --chip $(CHECK_CHIP) --out $(CHECK_OUT)
+CHECK_FOLDER_ARGS := --chip $(CHECK_CHIP) --out $(CHECK_OUT)
+CHECK_STAGE_ARG := --stage $(CHECK_STAGE) $(CHECK_FOLDER_ARGS)
 CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics,--spef-chip $(CHECK_CHIP_SIGNOFF)/parasitics)
 
 CHECKS := reset-xprop strobe-latency scan-shift flat-timing clock-tree ir-drop
@@ -45,7 +46,7 @@ check-reset-xprop:
 	$(CHECK_PYTHON) checks/reset_xprop.py $(CHECK_STAGE_ARG)
 
 check-reset-xprop-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/reset_xprop.py --broken,reset-xprop)
+	$(call expect_failure,$(CHECK_PYTHON) checks/reset_xprop.py $(CHECK_FOLDER_ARGS) --broken,reset-xprop)
 
 # STROBE LATENCY
 # The final netlist runs with the SDF of the flat slow session, and earlier
