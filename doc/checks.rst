@@ -7,9 +7,10 @@ of our own cover what it does not measure: the flat timing of the chip with
 the pads through the partition pins, the scan shift, a four-state reset
 simulation and the strobe latency of the netlist. Each is a script under
 ``checks/`` with a make target, and each writes only under
-``build/checks/`` (``CHECK_OUT``). ``make check-pad-map`` (in ``mk/handoff.mk``) holds the
-pads of the routed chip to the pin table of the integration notes and to
-the pad map. ``make signoff`` runs all seven after the whole sign-off runs.
+``build/checks/`` (``CHECK_OUT``). ``make check-pad-map`` (in
+``mk/handoff.mk``) holds the pads of the routed chip to the pin table of the
+integration notes and to the pad map. ``make signoff`` runs all seven after
+the whole sign-off runs.
 
 A check passes only when it has measured what it judges. A missing tool,
 file, report column or parasitics file, an unparsed line, a crash, a
@@ -181,7 +182,7 @@ missing table, a port without its record, a slack record that does not
 parse, a line that does not open with a record kind, or a table without its
 closing ``end`` record fails the check. It is not among the checks of
 ``make checks`` and ``make signoff``, because the 1.0 chip does not meet
-the ``irq`` floor.
+the ``irq`` floor. ``make eco-signoff`` runs it with the others.
 
 Notes on the simulations
 ------------------------
@@ -336,6 +337,30 @@ Broken inputs
      - the 1.0 sign-off run (``irq`` 0.652 ns), and copies of the checked
        run's table without the ``strobe_pd`` record, with a slack that does
        not parse and without the closing record, and a missing table
+
+Sign-off of the ECO
+-------------------
+
+Release 1.1 is an ECO on the 1.0 chip's final database, which ``make eco``
+writes into ``build/sindhu_tdoa_eco1`` with the file names of the chip's
+folder. ``make eco-signoff`` (in ``mk/eco_signoff.mk``) judges it as ``make
+signoff`` judges 1.0:
+
+#. The partition is unchanged, so its last whole run in
+   ``build/signoff/rx_core`` stands. That run is made only when its
+   ``report.json`` is missing, because the chip's ``levels`` check reads it.
+#. A whole ``signoff run`` of ``signoff/sindhu_tdoa_eco1.toml`` into
+   ``build/signoff/sindhu_tdoa_eco1``, never with ``--record``, so that
+   ``runs/signoff.csv`` keeps the figures of 1.0.
+#. Every check of ``make signoff`` and ``check-port-slack``, with
+   ``CHECK_CHIP``, ``CHECK_CHIP_SIGNOFF`` and ``CHECK_OUT`` pointing at the
+   ECO's folders, so that the outputs of 1.0 in ``build/checks`` are kept.
+
+``build/signoff/eco1_summary.txt`` then names the commit as the run started
+and gives one line for the partition's run, one for the ECO's run and one
+for each check. The target fails unless every line says PASS. Its steps can
+be run on their own as ``eco-signoff-partition``, ``eco-signoff-run``,
+``eco-signoff-checks`` and ``eco-signoff-summary``.
 
 Status
 ------

@@ -42,29 +42,30 @@ signoff-levels: build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict
 
 # PROJECT CHECKS
 # Each check runs on its own, so that one failure leaves the rest to run,
-# and up to SIGNOFF_CHECK_PARALLEL of them run side by side
+# and up to SIGNOFF_CHECK_PARALLEL of them run side by side. Verdicts, logs
+# and the summary go to CHECK_OUT, with the checks' own files.
 SIGNOFF_CHECK_PARALLEL ?= 3
 
 # signoff_check NAME
 define signoff_check
-build/checks/logs/$(1).verdict: FORCE
-	mkdir -p build/checks/logs
+$(CHECK_OUT)/logs/$(1).verdict: FORCE
+	mkdir -p $(CHECK_OUT)/logs
 	if $$(MAKE) --no-print-directory check-$(1) CHECK_JOBS=$(SIGNOFF_CHECK_JOBS) \
-	        > build/checks/logs/$(1).log 2>&1; then \
+	        > $(CHECK_OUT)/logs/$(1).log 2>&1; then \
 	    verdict=PASS; \
 	else \
 	    verdict=FAIL; \
 	fi; \
-	echo "check-$(1) $$$$verdict: $$$$(grep -v -e '^make' -e '^CHECK ' build/checks/logs/$(1).log | tail -1 | cut -c1-160)" > $$@
+	echo "check-$(1) $$$$verdict: $$$$(grep -v -e '^make' -e '^CHECK ' $(CHECK_OUT)/logs/$(1).log | tail -1 | cut -c1-160)" > $$@
 	cat $$@
 endef
 
 $(foreach check,$(SIGNOFF_CHECKS),$(eval $(call signoff_check,$(check))))
 
 signoff-checks:
-	rm -f build/checks/summary.txt
-	$(MAKE) -j$(SIGNOFF_CHECK_PARALLEL) $(foreach check,$(SIGNOFF_CHECKS),build/checks/logs/$(check).verdict)
-	cat $(foreach check,$(SIGNOFF_CHECKS),build/checks/logs/$(check).verdict) > build/checks/summary.txt
+	rm -f $(CHECK_OUT)/summary.txt
+	$(MAKE) -j$(SIGNOFF_CHECK_PARALLEL) $(foreach check,$(SIGNOFF_CHECKS),$(CHECK_OUT)/logs/$(check).verdict)
+	cat $(foreach check,$(SIGNOFF_CHECKS),$(CHECK_OUT)/logs/$(check).verdict) > $(CHECK_OUT)/summary.txt
 
 # SUMMARY
 # The summary names the commit and the state of the tree as the run starts,
@@ -78,10 +79,10 @@ signoff:
 	$(MAKE) -j2 signoff-levels
 	$(MAKE) signoff-checks
 	cp $(SIGNOFF_SUMMARY).head $(SIGNOFF_SUMMARY)
-	cat build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict build/checks/summary.txt >> $(SIGNOFF_SUMMARY)
+	cat build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict $(CHECK_OUT)/summary.txt >> $(SIGNOFF_SUMMARY)
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@! tail -n +2 $(SIGNOFF_SUMMARY) | grep -v -e '^[a-z_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null
 
 # The strobe check writes its SDF from a flat timing run of its own, in the
 # same folders as the flat timing check, so the two never run together
-build/checks/logs/strobe-latency.verdict: | build/checks/logs/flat-timing.verdict
+$(CHECK_OUT)/logs/strobe-latency.verdict: | $(CHECK_OUT)/logs/flat-timing.verdict

@@ -113,6 +113,7 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | --- | --- |
 | `make ci` | the test command: model self-test (and its injected faults), `signoff run --only lock,design,bench,coverage` and mutants at both levels, the `rx_core` flow through placement with the CI checks and the floorplan check (with its failing inputs), `signoff run --early` at both levels |
 | `make signoff` | both levels to their sealed and filled GDS, a whole `signoff run` at each level with the lock compared (`SIGNOFF_RECORD=1` adds `--record`), every project check on the final files, and one line per level and per check in `build/signoff/summary.txt`; it fails unless every line says PASS |
+| `make eco-signoff` | release 1.1: after `make eco`, a whole `signoff run` of the ECO's chip (never recorded, the partition's last run reused unless its report is missing), every project check and `check-port-slack` on its files, and one line per run and per check in `build/signoff/eco1_summary.txt`; it fails unless every line says PASS |
 | `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
 | `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
 | `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy |
