@@ -429,6 +429,20 @@ because nothing is routed over a finished die.
 chip's abstract, VSS cut from a powered netlist) and gives the GDS check the
 partition's layout. Each check must then fail.
 
+The chip's files come from ``build/sindhu_tdoa`` and
+``build/signoff/sindhu_tdoa`` unless ``HANDOFF_CHIP`` and
+``HANDOFF_CHIP_SIGNOFF`` name another build and whole run of the chip, and
+``HANDOFF`` names the output folder (``build/handoff``). The hand-off of
+release 1.1 is made from the ECO's database and sign-off run, kept apart
+from that of 1.0::
+
+    make handoff HANDOFF_CHIP=build/sindhu_tdoa_eco1 \
+        HANDOFF_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco1 HANDOFF=build/handoff_eco1
+
+The ECO's run must have hashed the ECO's own ``final.odb`` and
+``final.gds``. ``make handoff-fails`` with the same variables breaks a copy
+of that hand-off.
+
 Open items
 ----------
 

@@ -61,8 +61,8 @@ def difference(expected, found):
 # SIGN-OFF RUNS
 # The hand-off is made only from the databases that the last whole runs
 # judged, so every file those runs hashed must still be the same.
-def signoff_report(level, sources):
-    path = f"build/signoff/{level}/report.json"
+def signoff_report(level, run, sources):
+    path = f"{run}/report.json"
     if not check(os.path.isfile(path), f"{path} exists"):
         return None
     report = json.load(open(path))
@@ -212,20 +212,25 @@ def write_manifest(folder, reports, sources):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--chip", default="build/sindhu_tdoa", help="the chip's build folder")
+    parser.add_argument("--chip-signoff", default="build/signoff/sindhu_tdoa", help="the chip's whole sign-off run")
     args = parser.parse_args()
     out = args.out
+    args.chip, args.chip_signoff = os.path.normpath(args.chip), os.path.normpath(args.chip_signoff)
+    builds = {"rx_core": "build/rx_core", "sindhu_tdoa": args.chip}
+    runs = {"rx_core": "build/signoff/rx_core", "sindhu_tdoa": args.chip_signoff}
 
-    chip_sources = ["build/sindhu_tdoa/final.odb", "build/sindhu_tdoa/final.gds", "build/rx_core/views/rx_core.lef"] \
+    chip_sources = [f"{args.chip}/final.odb", f"{args.chip}/final.gds", "build/rx_core/views/rx_core.lef"] \
         + [f"build/rx_core/views/rx_core_{corner}.lib" for corner in CORNERS] \
         + [f"constraints/sindhu_tdoa/{mode}.sdc" for mode in MODES]
     partition_sources = ["build/rx_core/final.odb", "build/rx_core/final.gds"] \
         + [f"constraints/rx_core/{mode}.sdc" for mode in MODES]
-    reports = {"rx_core": signoff_report("rx_core", partition_sources),
-               "sindhu_tdoa": signoff_report("sindhu_tdoa", chip_sources)}
-    blocks = {level: open_block(f"build/{level}/final.odb") for level in LEVELS}
+    reports = {"rx_core": signoff_report("rx_core", runs["rx_core"], partition_sources),
+               "sindhu_tdoa": signoff_report("sindhu_tdoa", runs["sindhu_tdoa"], chip_sources)}
+    blocks = {level: open_block(f"{builds[level]}/final.odb") for level in LEVELS}
 
     check(os.path.isfile(f"{out}/gds/sindhu_tdoa.gds")
-          and sha256(f"{out}/gds/sindhu_tdoa.gds") == sha256("build/sindhu_tdoa/final.gds"),
+          and sha256(f"{out}/gds/sindhu_tdoa.gds") == sha256(f"{args.chip}/final.gds"),
           f"{out}/gds/sindhu_tdoa.gds is the sealed and filled final.gds")
 
     check_chip_lef(f"{out}/lef/sindhu_tdoa.lef", blocks["sindhu_tdoa"])
@@ -236,7 +241,7 @@ def main():
     for level in LEVELS:
         check_netlists(f"{out}/verilog", blocks[level], level)
         for corner, name in CORNERS.items():
-            check_spef(f"{out}/spef/{level}_{corner}.spef", f"build/signoff/{level}/parasitics/{name}.spef", level)
+            check_spef(f"{out}/spef/{level}_{corner}.spef", f"{runs[level]}/parasitics/{name}.spef", level)
         for mode in MODES:
             clocks = ["core_clk"]
             if level == "sindhu_tdoa" and mode == "func":

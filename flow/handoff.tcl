@@ -1,6 +1,6 @@
 set level $::env(LEVEL)
 set out $::env(OUT)
-read_db build/$level/final.odb
+read_db $::env(DATABASE)
 
 # NETLISTS
 # The plain netlist leaves out the core fill cells, as the flow's final.v

@@ -4,14 +4,25 @@
 # Built from the final databases and the outputs of the last whole sign-off
 # runs. None of them is a prerequisite, because make would then redo the
 # flow to renew them. A missing file stops the target instead.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff.partial
+# HANDOFF_CHIP and HANDOFF_CHIP_SIGNOFF name another build and sign-off run
+# of the chip, such as the ECO's, and HANDOFF another folder for its output.
+HANDOFF ?= build/handoff
+HANDOFF_WORK := $(HANDOFF).partial
+HANDOFF_LOGS := $(HANDOFF)_logs
+HANDOFF_CHIP ?= build/sindhu_tdoa
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/sindhu_tdoa
 HANDOFF_LEVELS := rx_core sindhu_tdoa
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.odb build/$(level)/final.gds \
-    build/signoff/$(level)/report.json \
-    $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)) \
+HANDOFF_CHECK_ARGS := --chip $(HANDOFF_CHIP) --chip-signoff $(HANDOFF_CHIP_SIGNOFF)
+
+# Build and sign-off folders of a level
+handoff_build = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP),build/$(1))
+handoff_signoff = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP_SIGNOFF),build/signoff/$(1))
+
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/final.odb \
+    $(call handoff_build,$(level))/final.gds $(call handoff_signoff,$(level))/report.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(word 2,$(subst :, ,$(corner))).spef)) \
     build/rx_core/views/rx_core.lef $(foreach corner,slow typ fast,build/rx_core/views/rx_core_$(corner).lib)
 
 .PHONY: handoff
@@ -20,32 +31,33 @@ handoff:
 	    test -s $$file || { echo "handoff: $$file is missing; the hand-off needs the final files and a whole sign-off run of both levels"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(addprefix $(HANDOFF_WORK)/,gds lef lib verilog spef sdc) build/handoff_logs
+	mkdir -p $(addprefix $(HANDOFF_WORK)/,gds lef lib verilog spef sdc) $(HANDOFF_LOGS)
 
 # COPIES
-	cp build/sindhu_tdoa/final.gds $(HANDOFF_WORK)/gds/sindhu_tdoa.gds
+	cp $(HANDOFF_CHIP)/final.gds $(HANDOFF_WORK)/gds/sindhu_tdoa.gds
 	cp build/rx_core/views/rx_core.lef $(HANDOFF_WORK)/lef/rx_core.lef
 	cp $(foreach corner,slow typ fast,build/rx_core/views/rx_core_$(corner).lib) $(HANDOFF_WORK)/lib/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-	    cp build/signoff/$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
+	    cp $(call handoff_signoff,$(level))/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
 	        $(HANDOFF_WORK)/spef/$(level)_$(word 1,$(subst :, ,$(corner))).spef &&)) true
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
 	    cp constraints/$(level)/$(mode).sdc $(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc &&)) true
 
 # NETLISTS AND CHIP ABSTRACT
 	$(foreach level,$(HANDOFF_LEVELS), \
-	    LEVEL=$(level) OUT=$(HANDOFF_WORK) $(OPENROAD) flow/handoff.tcl 2>&1 | tee build/handoff_logs/$(level).log &&) true
+	    LEVEL=$(level) DATABASE=$(call handoff_build,$(level))/final.odb OUT=$(HANDOFF_WORK) $(OPENROAD) flow/handoff.tcl \
+	        2>&1 | tee $(HANDOFF_LOGS)/$(level).log &&) true
 
 # CHECKS AND MANIFEST
 	klayout -zz -rd input=$(HANDOFF_WORK)/gds/sindhu_tdoa.gds -rd lef=$(HANDOFF_WORK)/lef/sindhu_tdoa.lef \
-	    -r flow/handoff_gds.py 2>&1 | tee build/handoff_logs/gds.log
-	$(PYROAD) flow/handoff.py --out $(HANDOFF_WORK) 2>&1 | tee build/handoff_logs/check.log
+	    -r flow/handoff_gds.py 2>&1 | tee $(HANDOFF_LOGS)/gds.log
+	$(PYROAD) flow/handoff.py --out $(HANDOFF_WORK) $(HANDOFF_CHECK_ARGS) 2>&1 | tee $(HANDOFF_LOGS)/check.log
 	mv $(HANDOFF_WORK) $(HANDOFF)
 
 # The checks above on a copy of the hand-off with the irq pin cut from the
 # chip's abstract and VSS cut from the partition's powered netlist, and the
 # GDS check on the partition's layout in place of the chip's. Each must fail.
-HANDOFF_BROKEN := build/handoff_broken
+HANDOFF_BROKEN := $(HANDOFF)_broken
 
 .PHONY: handoff-fails
 handoff-fails:
@@ -53,17 +65,17 @@ handoff-fails:
 	rm -rf $(HANDOFF_BROKEN) && cp -rl $(HANDOFF) $(HANDOFF_BROKEN) && rm $(HANDOFF_BROKEN)/MANIFEST
 	sed -i '/^  PIN irq$$/,/^  END irq$$/d' $(HANDOFF_BROKEN)/lef/sindhu_tdoa.lef
 	sed -i 's/\.VSS(VSS)/.VSS(VDD)/g' $(HANDOFF_BROKEN)/verilog/rx_core.pg.v
-	if $(PYROAD) flow/handoff.py --out $(HANDOFF_BROKEN) > build/handoff_logs/broken.log 2>&1; then \
+	if $(PYROAD) flow/handoff.py --out $(HANDOFF_BROKEN) $(HANDOFF_CHECK_ARGS) > $(HANDOFF_LOGS)/broken.log 2>&1; then \
 	    echo "the hand-off check passed on a broken hand-off"; exit 1; \
 	fi
-	grep "^FAIL" build/handoff_logs/broken.log
-	grep -q "^FAIL .*sindhu_tdoa.lef pins are the ports" build/handoff_logs/broken.log
-	grep -q "^FAIL .*rx_core.pg.v connects VSS" build/handoff_logs/broken.log
+	grep "^FAIL" $(HANDOFF_LOGS)/broken.log
+	grep -q "^FAIL .*sindhu_tdoa.lef pins are the ports" $(HANDOFF_LOGS)/broken.log
+	grep -q "^FAIL .*rx_core.pg.v connects VSS" $(HANDOFF_LOGS)/broken.log
 	if klayout -zz -rd input=build/rx_core/final.gds -rd lef=$(HANDOFF)/lef/sindhu_tdoa.lef \
-	        -r flow/handoff_gds.py > build/handoff_logs/broken_gds.log 2>&1; then \
+	        -r flow/handoff_gds.py > $(HANDOFF_LOGS)/broken_gds.log 2>&1; then \
 	    echo "the GDS check passed on the partition's layout"; exit 1; \
 	fi
-	grep "^FAIL" build/handoff_logs/broken_gds.log
+	grep "^FAIL" $(HANDOFF_LOGS)/broken_gds.log
 	test ! -e $(HANDOFF_BROKEN)/MANIFEST
 	rm -rf $(HANDOFF_BROKEN)
 	@echo "the hand-off checks failed on every broken input, as they must"

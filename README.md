@@ -116,7 +116,7 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | `make eco-signoff` | release 1.1: after `make eco`, a whole `signoff run` of the ECO's chip (never recorded, the partition's last run reused unless its report is missing), every project check and `check-port-slack` on its files, and one line per run and per check in `build/signoff/eco1_summary.txt`; it fails unless every line says PASS |
 | `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
 | `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
-| `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy |
+| `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy. `HANDOFF_CHIP`, `HANDOFF_CHIP_SIGNOFF` and `HANDOFF` take the chip from another build and run, such as the ECO's, into another folder |
 | `make check-pad-map` | the routed chip's pads against the pin table of `doc/integration.rst` and `doc/pad_map.rst`; `make check-pad-map-fails` feeds it broken inputs |
 | `make bus-plan` | regenerates `doc/bus_plan_tables.rst` from the routed databases and the sign-off runs; `make bus-plan-fails` shows it failing on a bad input |
 | `make formal-m104` | the formal run on mutant 104 of the first-path unit (`formal/`) |
