@@ -105,10 +105,10 @@ check-ir-drop-fails:
 
 # PORT SLACK
 # Worst output setup slack at the board outputs, from the timing table of
-# the chip's sign-off run (func, slow corner). The floors are release 1.1's:
-# irq gets back the margin that its register's scan branch took, and the
-# strobes keep their 1.0 figures of record r38. The check is not among
-# CHECKS, since 1.0's irq has 0.652 ns.
+# the chip's sign-off run (func, slow corner). The floors are release 1.1's.
+# The strobes keep their 1.0 figures of record r38. irq, whose register
+# also drives the scan wire to the end of chain 3, had 0.652 ns in 1.0, so
+# the check is not among CHECKS.
 PORT_SLACK_TABLE := timing/func/slow_1p08V_125C/sta.tsv
 PORT_SLACK_FLOORS := irq=1.5 strobe_pd=1.867 strobe_sfd=1.703
 PORT_SLACK_CHECK := $(CHECK_PYTHON) checks/port_slack.py $(addprefix --floor ,$(PORT_SLACK_FLOORS)) --table
