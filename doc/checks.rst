@@ -347,8 +347,8 @@ folder. ``make eco-signoff`` (in ``mk/eco_signoff.mk``) judges it as ``make
 signoff`` judges 1.0:
 
 #. The partition is unchanged, so its last whole run in
-   ``build/signoff/rx_core`` stands. That run is made only when its
-   ``report.json`` is missing, because the chip's ``levels`` check reads it.
+   ``build/signoff/rx_core`` stands, and the chip's ``levels`` check reads
+   it. The run is made only when its ``report.json`` is missing.
 #. A whole ``signoff run`` of ``signoff/sindhu_tdoa_eco1.toml`` into
    ``build/signoff/sindhu_tdoa_eco1``, never with ``--record``, so that
    ``runs/signoff.csv`` keeps the figures of 1.0.
