@@ -7,11 +7,11 @@
 # one line per run and per check in build/signoff/eco1_summary.txt. It fails
 # unless every line says PASS. The ECO's run is never recorded, so
 # runs/signoff.csv keeps the figures of 1.0.
-ECO_CHIP := build/sindhu_tdoa_eco1
-ECO_SIGNOFF := build/signoff/sindhu_tdoa_eco1
-ECO_CHECK_OUT := build/checks/sindhu_tdoa_eco1
-ECO_SUMMARY := build/signoff/eco1_summary.txt
-ECO_PARTITION_VERDICT := build/signoff/eco1_rx_core.verdict
+ECO1_CHIP := build/sindhu_tdoa_eco1
+ECO1_SIGNOFF := build/signoff/sindhu_tdoa_eco1
+ECO1_CHECK_OUT := build/checks/sindhu_tdoa_eco1
+ECO1_SUMMARY := build/signoff/eco1_summary.txt
+ECO1_PARTITION_VERDICT := build/signoff/eco1_rx_core.verdict
 
 .PHONY: eco-signoff eco-signoff-partition eco-signoff-run eco-signoff-checks eco-signoff-summary
 
@@ -24,41 +24,41 @@ build/signoff/rx_core/report.json:
 
 eco-signoff-partition: build/signoff/rx_core/report.json
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $< 2>/dev/null); \
-	echo "rx_core $${verdict:+SIGNOFF }$${verdict:-no verdict in $<}" > $(ECO_PARTITION_VERDICT)
-	cat $(ECO_PARTITION_VERDICT)
+	echo "rx_core $${verdict:+SIGNOFF }$${verdict:-no verdict in $<}" > $(ECO1_PARTITION_VERDICT)
+	cat $(ECO1_PARTITION_VERDICT)
 
 # WHOLE RUN OF THE ECO
 # The verdict file holds the run's last line, or the exit code of a run
 # that ends without a verdict line
-$(ECO_SIGNOFF).verdict: FORCE build/signoff/rx_core/report.json
+$(ECO1_SIGNOFF).verdict: FORCE build/signoff/rx_core/report.json
 	mkdir -p build/signoff/logs
 	rm -f $@
-	$(SIGNOFF) signoff/sindhu_tdoa_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF) \
+	$(SIGNOFF) signoff/sindhu_tdoa_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_SIGNOFF) \
 	    > build/signoff/logs/sindhu_tdoa_eco1.log 2>&1; status=$$?; \
 	verdict=$$(tail -1 build/signoff/logs/sindhu_tdoa_eco1.log | grep -o 'SIGNOFF [A-Z]*'); \
 	echo "sindhu_tdoa_eco1 $${verdict:-no verdict, exit $$status}" > $@
 	cat $@
 
-eco-signoff-run: $(ECO_SIGNOFF).verdict
+eco-signoff-run: $(ECO1_SIGNOFF).verdict
 
 # PROJECT CHECKS
 # make signoff's check rules, pointed at the ECO's folders
 eco-signoff-checks:
-	$(MAKE) signoff-checks CHECK_CHIP=$(ECO_CHIP) CHECK_CHIP_SIGNOFF=$(ECO_SIGNOFF) CHECK_OUT=$(ECO_CHECK_OUT) \
+	$(MAKE) signoff-checks CHECK_CHIP=$(ECO1_CHIP) CHECK_CHIP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_OUT=$(ECO1_CHECK_OUT) \
 	    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) port-slack"
 
 # SUMMARY
 eco-signoff-summary:
-	cp $(ECO_SUMMARY).head $(ECO_SUMMARY)
-	cat $(ECO_PARTITION_VERDICT) $(ECO_SIGNOFF).verdict $(ECO_CHECK_OUT)/summary.txt >> $(ECO_SUMMARY)
-	@echo; cat $(ECO_SUMMARY)
-	@! tail -n +2 $(ECO_SUMMARY) | grep -v -e '^[a-z0-9_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null
+	cp $(ECO1_SUMMARY).head $(ECO1_SUMMARY)
+	cat $(ECO1_PARTITION_VERDICT) $(ECO1_SIGNOFF).verdict $(ECO1_CHECK_OUT)/summary.txt >> $(ECO1_SUMMARY)
+	@echo; cat $(ECO1_SUMMARY)
+	@! tail -n +2 $(ECO1_SUMMARY) | grep -v -e '^[a-z0-9_]* SIGNOFF PASS$$' -e '^check-[a-z-]* PASS: ' > /dev/null
 
 eco-signoff: eco
-	rm -f $(ECO_SUMMARY) $(ECO_PARTITION_VERDICT) $(ECO_SIGNOFF).verdict $(ECO_CHECK_OUT)/summary.txt
-	mkdir -p $(dir $(ECO_SUMMARY))
+	rm -f $(ECO1_SUMMARY) $(ECO1_PARTITION_VERDICT) $(ECO1_SIGNOFF).verdict $(ECO1_CHECK_OUT)/summary.txt
+	mkdir -p $(dir $(ECO1_SUMMARY))
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes') at the start" \
-	    > $(ECO_SUMMARY).head
+	    > $(ECO1_SUMMARY).head
 	$(MAKE) eco-signoff-partition
 	$(MAKE) eco-signoff-run
 	$(MAKE) eco-signoff-checks
