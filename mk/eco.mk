@@ -22,6 +22,14 @@ $(ECO)/final.odb: $(ECO)/edit.stamp
 	cp $(CHIP)/final.odb $(ECO)/start.odb
 	$(call ECO_RUN,THREADS=$(ECO_THREADS) $(ECO_SETTINGS),eco/scan_branches.tcl,1_edit)
 
+# SCAN CHAIN REPORT
+# The ECO adds no scan stage and changes no chain's order, so its chains
+# are 1.0's and their report is carried over. The scan shift check then
+# shifts them through the new buffers.
+$(ECO)/reports/scan_chains.txt: $(CHIP)/12_gds.done
+	mkdir -p $(@D)
+	cp $(CHIP)/reports/scan_chains.txt $@
+
 # PARASITICS AND PATHS
 # Each database is extracted in a session of its own, before and after
 # the edit, and its board output and scan hop paths are reported
@@ -54,7 +62,7 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 	mv $(ECO)/gds/filled.gds $@
 
 .PHONY: eco
-eco: $(ECO)/final.gds $(ECO)/timing.done
+eco: $(ECO)/final.gds $(ECO)/timing.done $(ECO)/reports/scan_chains.txt
 
 # PICTURES
 # The edited row before and after, with the pad pins above it
