@@ -6,9 +6,17 @@ between the corner cells. It goes into the 72-pin QFN footprint of the
 previous anchor board, so the board layout stays. This note is for the board
 and package team.
 
+Two releases of the die exist. Release 1.0 (tag ``v1.0``) was signed off by
+``make signoff`` on commit 28854ab (record r38). Release 1.1 (tag ``v1.1``)
+is the same die with the scan branches of the three board output registers
+buffered, made as an ECO on 1.0's final database and signed off by
+``make eco-signoff`` on commit b01a2d8 (record r41). Pins, pads, supplies,
+clocks and scan chains are the same in both, and a board built for one
+takes the other. The board team should build from release 1.1.
+
 Figures of timing, power and drop come from the whole sign-off runs of both
-levels in record r38 (``make signoff`` on commit 28854ab, the build that
-release 1.0 signs off) unless a row says otherwise.
+levels in record r38 unless a row says otherwise. Release 1.1 changes only
+the board outputs' timing among them (power 92.87 mW in both).
 
 Package pinout
 --------------
@@ -244,6 +252,9 @@ Every input was timed as driven by a strong buffer (``sg13g2_buf_4``). Board
 edges much slower than that must be timed again. The slacks below are the
 worst over the bits of each port, setup at the slow corner and hold at the
 fast corner, in function mode, from the chip's whole sign-off run of r38.
+Where the board outputs give two figures, the second is release 1.1's, from
+the ECO's whole sign-off run of r41. Every other figure is the same in both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +295,14 @@ fast corner, in function mode, from the chip's whole sign-off run of r38.
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.703
-     - +2.623
+     - +1.703 (1.0), +1.867 (1.1)
+     - +2.623 (1.0), +2.598 (1.1)
    * - ``irq``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +0.652
-     - +2.812
+     - +0.652 (1.0), +1.861 (1.1)
+     - +2.812 (1.0), +2.654 (1.1)
 
 Notes for the board:
 
@@ -308,13 +319,14 @@ Notes for the board:
 * ``spi_miso`` was timed into 2 pF, and the 16 mA pad's Liberty limit is
   2.10 pF. A longer trace or a heavier host input is outside what was signed
   off and needs a buffer or a new check.
-* ``irq`` has the least margin of the three board outputs, 0.65 ns at
-  10 pF (1.64 ns in r37). Its register, ``irq_out``, is a size-1 scan flop
-  whose output also runs about 800 um east to the lockup latch at the end
-  of scan chain 3, so it drives 0.18 pF and gives a 1.16 ns slew into the
-  pad (path read with OpenSTA on the final netlists and sign-off's slow
-  parasitics). A load above 10 pF on ``irq`` must be timed again. Since
-  ``irq`` is a level, a host that samples it a cycle later loses nothing.
+* In release 1.0, ``irq`` has the least margin of the three board
+  outputs, 0.65 ns at 10 pF (1.64 ns in r37). Its register, ``irq_out``, is
+  a size-1 scan flop whose output also runs 808 um east to the lockup latch
+  at the end of scan chain 3, so it drives 0.18 pF and gives a 1.16 ns edge
+  into the pad. Release 1.1 gives that scan branch a buffer of its own
+  beside the register, and ``irq`` then has 1.86 ns. A load above 10 pF on
+  ``irq`` must be timed again in either release. Since ``irq`` is a level,
+  a host that samples it a cycle later loses nothing.
 * The strobe and interrupt pads were timed into 10 pF. Their Liberty limit
   is 2.63 pF, but their delay tables reach 30 pF, and sign-off judges their
   load against the tables.
@@ -469,7 +481,8 @@ on a broken copy.
      - not analysed
      - see the sections above
    * - ``irq`` output margin
-     - 0.65 ns at 10 pF, see the notes for the board
+     - 0.65 ns at 10 pF in release 1.0, 1.86 ns in release 1.1, see the
+       notes for the board
      - a heavier board load needs a new timing check
 
 The README also lists items that do not reach the pins: surviving mutants

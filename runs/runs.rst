@@ -404,3 +404,25 @@ that measures them has run.
      - chip and ``rx_core`` drc pass
      - as r38 (all 27 recorded figures equal)
      - r39_release_check
+   * - partition ECO stage repeated from the signed-off routed database (three full runs compared, six probes to the first route after repair)
+     - 2cf2af5
+     - ``rx_core``
+     - ECO stage
+     - +0.192 (r38, r40), +0.190 (r39)
+     - 0
+     - +0.047, +0.052, +0.046
+     - 0
+     - not run
+     - as r38
+     - r40_eco_repeat
+   * - release 1.1 ECO: scan branches of the board output registers buffered on 1.0's final chip database
+     - b01a2d8
+     - chip
+     - ECO, sealed and filled GDS, whole sign-off, project checks
+     - 0.000 (lockup latches); ``irq`` output +1.861
+     - 0
+     - +0.048
+     - 0
+     - chip drc passes
+     - 3 cells added, 6 nets rerouted; cell area 334,737 um2
+     - r41_eco1

@@ -17,9 +17,45 @@ records in `runs/`.
 
 ## Status
 
-Both levels are **signed off by the `signoff` command** (SIGNOFF PASS) and
-every project check passes; release 1.0 is cut (tag `v1.0`, release note
-`doc/release_1.0.rst`). The builds are those of record `runs/r38`: one
+Two releases are cut. Both are **signed off by the `signoff` command**
+(SIGNOFF PASS) with every project check passing.
+
+| Release | Tag | What it is | Signed off by | Record |
+| --- | --- | --- | --- | --- |
+| 1.1 (current) | `v1.1` | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`eco/`, `doc/release_1.1.rst`) | `make eco-signoff` on commit b01a2d8: SIGNOFF PASS (32 checks, `frozen` and `record` among them), every project check and `check-port-slack` PASS; `irq` setup +1.861 ns at 10 pF | `runs/r41_eco1.rst` |
+| 1.0 | `v1.0` | the design as built by `make signoff` (`doc/release_1.0.rst`) | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
+
+A board team builds from release 1.1. The ECO leaves 1.0's RTL,
+constraints and flow as they are: `make signoff` still rebuilds and signs
+off 1.0, and `make eco` then builds 1.1 from 1.0's final chip database in
+`build/sindhu_tdoa_eco1/`.
+
+### Release 1.1
+
+Release 1.1 is record `runs/r41_eco1.rst`: `make eco-signoff` on commit
+b01a2d8, clean tree at the start, on 1.0's builds. The ECO puts a buffer on
+the scan branch of each board output register, in filler sites beside it,
+and routes only the six changed nets again; the released seal ring, grid,
+partition and fill are kept, and fill is redone only in the tiles that the
+new wires reach. Its summary:
+
+| Run or check | Result |
+| --- | --- |
+| `rx_core` | SIGNOFF PASS (the r39 run, on the same partition) |
+| ECO whole run | SIGNOFF PASS: 32 checks pass (`frozen`: 3 cells added, none moved or removed, 6 nets rerouted; `equiv` against 1.0's synthesized netlist; `record` within tolerance of 1.0's figures; drc, lvs, slack and gatesim among them) |
+| project checks on the ECO's files | all pass: port-slack (`irq` +1.861 ns against 1.5, `strobe_pd` +2.022, `strobe_sfd` +1.867), clock-tree (2.690 to 3.166 ns, skew 0.476 ns), flat-timing (hold +0.047 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns) |
+
+`make handoff` with the ECO's folders (`doc/integration.rst`, hand-off)
+passed, and `make handoff-fails` failed each check on its broken copy.
+`signoff run --release` on the ECO's configuration ended SIGNOFF PASS (32
+checks). `make signoff` on release 1.0, repeated in a clone of this
+commit's predecessor with a copy of the 1.0 builds, ended SIGNOFF PASS at
+both levels (29 and 31 checks, lock and record compared), and its project
+checks all passed when run again with eight jobs (r41).
+
+### Release 1.0
+
+Release 1.0's builds are those of record `runs/r38`: one
 `make signoff` (with `SIGNOFF_RECORD=1`) on commit 28854ab, clean tree,
 which rebuilt the chip to its sealed and filled GDS on the partition built
 at commit c450324 (its inputs unchanged since), ran a whole `signoff run` at
@@ -73,10 +109,15 @@ Closed in r38:
   timing read the flow platform's standard-cell Liberty (revision 0.1.3);
   the kit also holds revision 0.1.4, which times the chip's tracker paths
   about 1.5% slower (`runs/r32`).
-- The `irq` output has 0.65 ns of setup slack at 10 pF in r38 (1.64 ns in
-  r37): its register, a size-1 scan flop, also drives about 800 um of scan
-  wire to the lockup latch at the end of chain 3 (`doc/integration.rst`,
-  timing at the pins).
+- Release 1.0 only: the `irq` output has 0.65 ns of setup slack at 10 pF
+  in r38 (1.64 ns in r37), because its register, a size-1 scan flop, also
+  drives 808 um of scan wire to the lockup latch at the end of chain 3.
+  Release 1.1 buffers that branch (+1.861 ns, `runs/r41_eco1.rst`).
+- The partition's ECO stage of the 1.0 flow is not bit-exact between
+  rebuilds: its runs part inside the global or detailed router after the
+  hold repair, not in the project's scripts (`runs/r40_eco_repeat.rst`).
+  Four one-thread probes agreed, which does not yet show that one thread
+  repeats. The 1.0 flow is left as it is.
 - The bench's time against the plan's 40 s: 36.9 s at either level with
   the runs one at a time on a quiet machine, but sign-off sums the runs'
   times, and side by side they read 31 to 47 s (`runs/r39_release_check.rst`).
@@ -91,6 +132,7 @@ except where the run column names r39 (commit 6bcf402, the same builds).
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r38 |
 | Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.048 ns, both modes at every corner; flat +0.047 ns | r38 |
 | Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r38 |
+| Board outputs at 10 pF | at the pin within 10 ns of the launching edge; release 1.1 also asks `irq` for 1.5 ns of setup slack and the strobes for their 1.0 slack | 1.0: `irq` +0.652 ns, `strobe_pd` +1.867 ns, `strobe_sfd` +1.703 ns; 1.1: +1.861, +2.022 and +1.867 ns (`check-port-slack` on its sign-off run) | r38, r41 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
 | Cells | about 33,000 | 43,561 synthesized: 27,731 (`rx_core`) and 15,830 (chip top), buffers and ties included, 32% over | r38 |
 | Die and starting utilization | 52%, die at most 6,333,200 um2 | 52.4% at the start (floorplan check, target 52% within 5, run on the r38 placed database for r39); die 6,333,190 um2 (goal passes); routed chip with both levels 57.0%, `rx_core` 75.2% (clock check of r38) | r38, r39 |
@@ -114,6 +156,7 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | the test command: model self-test (and its injected faults), `signoff run --only lock,design,bench,coverage` and mutants at both levels, the `rx_core` flow through placement with the CI checks and the floorplan check (with its failing inputs), `signoff run --early` at both levels |
 | `make signoff` | both levels to their sealed and filled GDS, a whole `signoff run` at each level with the lock compared (`SIGNOFF_RECORD=1` adds `--record`), every project check on the final files, and one line per level and per check in `build/signoff/summary.txt`; it fails unless every line says PASS |
 | `make eco-signoff` | release 1.1: after `make eco`, a whole `signoff run` of the ECO's chip (never recorded, the partition's last run reused unless its report is missing), every project check and `check-port-slack` on its files, and one line per run and per check in `build/signoff/eco1_summary.txt`; it fails unless every line says PASS |
+| `make eco` | release 1.1: the ECO on a copy of 1.0's final chip database, its extraction and path reports before and after, and its sealed, filled GDS, in `build/sindhu_tdoa_eco1/`; `make eco-images` redraws the edited row's pictures in `runs/` |
 | `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
 | `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
 | `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy. `HANDOFF_CHIP`, `HANDOFF_CHIP_SIGNOFF` and `HANDOFF` take the chip from another build and run, such as the ECO's, into another folder |
