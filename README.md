@@ -48,8 +48,8 @@ new wires reach. Its summary:
 `make handoff` with the ECO's folders (`doc/integration.rst`, hand-off)
 passed, and `make handoff-fails` failed each check on its broken copy.
 `signoff run --release` on the ECO's configuration ended SIGNOFF PASS (32
-checks). `make signoff` on release 1.0, repeated in a clone of this
-commit's predecessor with a copy of the 1.0 builds, ended SIGNOFF PASS at
+checks). `make signoff` on release 1.0, repeated in a clone of commit 0586fc8
+with a copy of the 1.0 builds, ended SIGNOFF PASS at
 both levels (29 and 31 checks, lock and record compared), and its project
 checks all passed when run again with eight jobs (r41).
 
