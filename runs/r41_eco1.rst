@@ -147,7 +147,10 @@ ECO's chains are 1.0's, so ``make eco`` now carries that report over
 ``HANDOFF_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco1`` and
 ``HANDOFF=build/handoff_eco1`` ended HANDOFF PASS, and ``make
 handoff-fails`` with the same variables failed each check on its broken
-copy. ``.ci/run`` on a clean clone of b01a2d8 with an empty HOME passed
+copy. Both hand-offs passed again on commit 0976029 with a clean tree,
+the ECO's with those variables and 1.0's with the defaults (HANDOFF PASS,
+and ``make handoff-fails`` failing as it must). ``.ci/run`` on a clean
+clone of b01a2d8 with an empty HOME passed
 (exit 0, 13 min 32 s).
 
 Release 1.0 after the change
