@@ -1,8 +1,16 @@
+import ast
 import os
 import re
 import sys
 
 import pya
+
+# klayout ends a script that calls sys.exit with a message with exit code
+# 0 and drops the message, so every stop goes through fail()
+def fail(message):
+    print(f"ERROR: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
 
 settings = {}
 for line in open(os.environ["CONFIG"]):
@@ -16,11 +24,11 @@ eco = pya.Layout()
 eco.read(streamed)
 dbu = eco.dbu
 if abs(released.dbu - dbu) > 1e-9:
-    sys.exit(f"database units differ: {released.dbu} and {dbu}")
+    fail(f"database units differ: {released.dbu} and {dbu}")
 old_top = released.top_cell()
 top = eco.top_cell()
 if old_top.name != top.name:
-    sys.exit(f"top cells differ: {old_top.name} and {top.name}")
+    fail(f"top cells differ: {old_top.name} and {top.name}")
 
 
 def microns(value):
@@ -47,7 +55,7 @@ for instance in old_top.each_inst():
         for trans in instance.cell_inst.each_trans():
             design_instances[(name, str(trans))] = instance.cell.bbox().transformed(trans)
 if seal is None:
-    sys.exit("the released GDS has no seal ring")
+    fail("the released GDS has no seal ring")
 print(f"released GDS: seal ring {seal.cell.name}, {len(fill)} fill instances", flush=True)
 
 # EDIT ZONE
@@ -72,15 +80,15 @@ for info in eco.layer_infos():
         zone += pya.Region([polygon.bbox() for polygon in difference.each()])
 for info in released.layer_infos():
     if eco.find_layer(info) is None and not pya.Region(old_top.shapes(released.layer(info))).is_empty():
-        sys.exit(f"layer {info} is in the released top cell only")
+        fail(f"layer {info} is in the released top cell only")
 zone.merge()
 if zone.is_empty():
-    sys.exit("the ECO's stream equals the released one")
+    fail("the ECO's stream equals the released one")
 bounds_zone = zone.bbox()
 print(f"edit zone: {changed_instances} instances, top-level shapes on {', '.join(changed_layers)}, "
       f"{zone.count()} boxes within {bounds_zone.to_dtype(dbu)}", flush=True)
 if zone.area() * dbu * dbu > float(max_zone_um2):
-    sys.exit(f"edit zone of {zone.area() * dbu * dbu:.0f} um2 is larger than {max_zone_um2} um2")
+    fail(f"edit zone of {zone.area() * dbu * dbu:.0f} um2 is larger than {max_zone_um2} um2")
 
 
 def copy_cell(cell):
@@ -103,16 +111,51 @@ tile = microns(float(settings.get("metal_fill_tile", "200")))
 tile_origin = (bounds.left, bounds.bottom)
 
 # METAL FILL LAYERS
-# The chip's metal fill settings, as its fill step uses them
-LAYERS = [
-    ("Met1", 8, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
-    ("Met2", 10, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
-    ("Met3", 30, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
-    ("Met4", 50, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 1.2, 0.42, 0.42, 1.0),
-    ("Met5", 67, (1.0, 1.0), None, (4.0, 4.0), 2.0, 0.42, 0.42, 1.0),
-    ("TM1", 126, None, None, (5.0, 10.0), 3.05, 3.0, 3.0, 4.9),
-    ("TM2", 134, None, None, (5.0, 10.0), 3.05, 3.0, 3.0, 4.9),
-]
+# The chip's metal fill rules and spacing filter are read from the flow's
+# metal fill step (FILL_RULES, default flow/sindhu_tdoa/metal_fill.py), so
+# that the ECO holds no copy of them. Each fill cell of the released GDS
+# must have the size that those rules give it, so a rule that differs from
+# the one the released fill was made with stops the ECO.
+rules_path = os.environ.get("FILL_RULES", "flow/sindhu_tdoa/metal_fill.py")
+rules_tree = ast.parse(open(rules_path).read(), rules_path)
+LAYERS = None
+spaced_source = None
+for node in rules_tree.body:
+    if isinstance(node, ast.Assign) and [getattr(target, "id", None) for target in node.targets] == ["LAYERS"]:
+        LAYERS = ast.literal_eval(node.value)
+    elif isinstance(node, ast.FunctionDef) and node.name == "spaced":
+        spaced_source = ast.get_source_segment(open(rules_path).read(), node)
+if LAYERS is None or spaced_source is None:
+    fail(f"{rules_path} holds no LAYERS table or no spaced() filter")
+exec(spaced_source)
+print(f"metal fill rules read from {rules_path}: {', '.join(entry[0] for entry in LAYERS)}", flush=True)
+
+released_sizes = {}
+for instance in fill:
+    if instance.cell.name != ACTIV_FILL:
+        box = instance.cell.bbox()
+        released_sizes[instance.cell.name] = (round(box.width() * dbu, 3), round(box.height() * dbu, 3))
+expected_sizes = {}
+for name, number, small, bar, large, *_ in LAYERS:
+    if small:
+        expected_sizes[f"{name}_M_FILL_CELL"] = large
+        if bar:
+            expected_sizes[f"{name}_B_FILL_CELL"] = bar
+        expected_sizes[f"{name}_S_FILL_CELL"] = small
+    else:
+        expected_sizes[f"{name}_FILL_CELL"] = large
+differences = []
+for cell_name, size in sorted(released_sizes.items()):
+    if cell_name not in expected_sizes:
+        differences.append(f"{cell_name} is in the released fill but has no rule")
+    elif (round(expected_sizes[cell_name][0], 3), round(expected_sizes[cell_name][1], 3)) != size:
+        differences.append(f"{cell_name} is {size[0]} x {size[1]} um in the released fill, "
+                           f"{expected_sizes[cell_name][0]} x {expected_sizes[cell_name][1]} um by the rules")
+for cell_name in sorted(set(expected_sizes) - set(released_sizes)):
+    differences.append(f"{cell_name} has a rule but is not in the released fill")
+if differences:
+    fail("metal fill rules differ from the released fill:\n  " + "\n  ".join(differences))
+print(f"metal fill rules agree with the released fill's {len(released_sizes)} fill cells", flush=True)
 
 
 def tile_box(column, row):
@@ -237,32 +280,6 @@ def shapes_near(layer, box):
     return region
 
 
-def spaced(squares, space):
-    kept = []
-    bins = {}
-    size = max(max(box.width(), box.height()) for box, _ in squares) + space
-    squares.sort(key=lambda square: -square[0].area())
-    for box, cell_index in squares:
-        column, row = box.left // size, box.bottom // size
-        crowded = False
-        for i in (column - 1, column, column + 1):
-            for j in (row - 1, row, row + 1):
-                for other in bins.get((i, j), ()):
-                    dx = max(0, other.left - box.right, box.left - other.right)
-                    dy = max(0, other.bottom - box.top, box.bottom - other.top)
-                    if dx * dx + dy * dy < space * space:
-                        crowded = True
-                        break
-                if crowded:
-                    break
-            if crowded:
-                break
-        if not crowded:
-            bins.setdefault((column, row), []).append(box)
-            kept.append((box, cell_index))
-    return kept
-
-
 def fill_cell(name, layer, size):
     cell = eco.cell(name)
     if cell is None:
@@ -345,7 +362,7 @@ for instance in top.each_inst():
 free = (die_region - outlines.merged().sized(microns(float(settings["fill_keep_out"])))) & activ_zone
 activ_cell = eco.cell(ACTIV_FILL)
 if activ_cell is None:
-    sys.exit(f"the released GDS has no {ACTIV_FILL} cell")
+    fail(f"the released GDS has no {ACTIV_FILL} cell")
 before = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == activ_cell.cell_index())
 top.fill_region(free, activ_cell.cell_index(), pya.Box(0, 0, activ_tile, activ_tile), pya.Point(0, 0))
 after = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == activ_cell.cell_index())

@@ -73,3 +73,25 @@ eco-images: $(ECO)/final.odb
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl
 	DATABASE=$(ECO)/final.odb AREA="$(ECO_IMAGE_AREA)" IMAGE=runs/sindhu_tdoa_eco1_after.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl
+
+# FILL RULE CHECK
+# eco/gds.py reads the metal fill rules from the flow's fill step and
+# stops when they differ from those of the released fill. Here it is run
+# with a copy of the rules whose Metal3 large square is changed, and must
+# stop on that difference before it writes anything.
+ECO_BAD_RULES := $(ECO)/fill_rules_changed.py
+.PHONY: eco-fill-rules-fail
+eco-fill-rules-fail: $(ECO)/final.gds
+	sed 's/("Met3", 30, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4)/("Met3", 30, (1.0, 1.0), (4.0, 1.0), (2.2, 2.2)/' \
+	    flow/sindhu_tdoa/metal_fill.py > $(ECO_BAD_RULES)
+	! cmp -s flow/sindhu_tdoa/metal_fill.py $(ECO_BAD_RULES)
+	rm -f $(ECO)/gds/rules_test.gds
+	if CONFIG=flow/sindhu_tdoa/config.mk FILL_RULES=$(ECO_BAD_RULES) klayout -zz -rd release=$(CHIP)/final.gds \
+	        -rd streamed=$(ECO)/gds/streamed.gds -rd max_zone_um2=50000 -rd output=$(ECO)/gds/rules_test.gds \
+	        -r eco/gds.py > $(ECO)/logs/fill_rules_fail.log 2>&1; then \
+	    echo "eco/gds.py passed with a changed fill rule"; exit 1; \
+	fi
+	grep -A2 "metal fill rules differ" $(ECO)/logs/fill_rules_fail.log
+	grep -q "Met3_M_FILL_CELL is 2.4 x 2.4 um in the released fill, 2.2 x 2.2 um by the rules" $(ECO)/logs/fill_rules_fail.log
+	test ! -e $(ECO)/gds/rules_test.gds
+	echo "eco-fill-rules-fail: eco/gds.py stopped on the changed Metal3 rule"
