@@ -35,10 +35,31 @@ def microns(value):
     return int(round(value / dbu))
 
 
+# LEVEL SETTINGS
+# The chip is sealed, and its fill settings are those of config.mk. A
+# partition (seal=0) passes those of its own fill step on the command line,
+# as flow/rx_core/level.mk gives them to the flow's fill scripts: the fill
+# margin, the metal fill tile, layers, open layers and cell prefix, and the
+# Activ tile and keep-out.
+sealed = globals().get("seal", "1") == "1"
+prefix = globals().get("prefix", "")
+open_layers = set((globals().get("open_layers") or "").split(","))
+
+
+def level_setting(name, key):
+    value = globals().get(name)
+    if value is None:
+        if sealed:
+            return float(settings[key])
+        fail(f"a partition needs -rd {name}")
+    return float(value)
+
+
 # RELEASED SEAL RING AND FILL
 # Everything that the seal and fill steps added to the released top cell
 # is taken over, and the rest of that cell is the released stream.
-METAL_FILL = re.compile(r"^(Met\d_[MBS]_FILL_CELL|TM\d_FILL_CELL)$")
+METAL_FILL = re.compile(r"^" + re.escape(prefix) + r"(Met\d_[MBS]_FILL_CELL|TM\d_FILL_CELL)$")
+METAL_ONLY = re.compile(r"^(VIA_|" + re.escape(prefix) + r"Met\d_[MBS]_FILL_CELL$|" + re.escape(prefix) + r"TM\d_FILL_CELL$)")
 ACTIV_FILL = f"{top.name}_activ_fill"
 die = old_top.bbox()
 seal = None
@@ -47,16 +68,18 @@ design_instances = {}
 for instance in old_top.each_inst():
     box = instance.bbox()
     name = instance.cell.name
-    if box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9:
+    if sealed and box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9:
         seal = instance
     elif METAL_FILL.match(name) or name == ACTIV_FILL:
         fill.append(instance)
     else:
         for trans in instance.cell_inst.each_trans():
             design_instances[(name, str(trans))] = instance.cell.bbox().transformed(trans)
-if seal is None:
+if sealed and seal is None:
     fail("the released GDS has no seal ring")
-print(f"released GDS: seal ring {seal.cell.name}, {len(fill)} fill instances", flush=True)
+if not fill:
+    fail("the released GDS has no fill")
+print(f"released GDS: seal ring {seal.cell.name if seal else 'none'}, {len(fill)} fill instances", flush=True)
 
 # EDIT ZONE
 # Instances that either stream has alone, and top-level shapes that differ
@@ -99,15 +122,21 @@ def copy_cell(cell):
     return target.cell_index()
 
 
-eco_seal = copy_cell(seal.cell)
-top.insert(pya.CellInstArray(eco_seal, seal.trans))
-
 # SEAL RING BOUNDS
-# As in the chip's metal fill: fill reaches to 5 um inside the seal ring
-edge_seal = pya.Region(top.begin_shapes_rec_touching(eco.layer(39, 0), top.bbox()))
-inside = edge_seal.merged().holes().sized(-microns(5.0))
+# As in the chip's metal fill: fill reaches to 5 um inside the seal ring.
+# A partition's fill keeps its margin from the die's edge.
+if sealed:
+    eco_seal = copy_cell(seal.cell)
+    top.insert(pya.CellInstArray(eco_seal, seal.trans))
+    edge_seal = pya.Region(top.begin_shapes_rec_touching(eco.layer(39, 0), top.bbox()))
+    inside = edge_seal.merged().holes().sized(-microns(5.0))
+    tile = microns(float(settings.get("metal_fill_tile", "200")))
+else:
+    eco_seal = None
+    edge = microns(level_setting("margin", "seal_margin"))
+    inside = pya.Region(die.enlarged(-edge, -edge))
+    tile = microns(level_setting("tile", "metal_fill_tile"))
 bounds = inside.bbox()
-tile = microns(float(settings.get("metal_fill_tile", "200")))
 tile_origin = (bounds.left, bounds.bottom)
 
 # METAL FILL LAYERS
@@ -127,6 +156,8 @@ for node in rules_tree.body:
         spaced_source = ast.get_source_segment(open(rules_path).read(), node)
 if LAYERS is None or spaced_source is None:
     fail(f"{rules_path} holds no LAYERS table or no spaced() filter")
+if globals().get("layers"):
+    LAYERS = [entry for entry in LAYERS if entry[0] in globals()["layers"].split(",")]
 exec(spaced_source)
 print(f"metal fill rules read from {rules_path}: {', '.join(entry[0] for entry in LAYERS)}", flush=True)
 
@@ -138,12 +169,12 @@ for instance in fill:
 expected_sizes = {}
 for name, number, small, bar, large, *_ in LAYERS:
     if small:
-        expected_sizes[f"{name}_M_FILL_CELL"] = large
+        expected_sizes[f"{prefix}{name}_M_FILL_CELL"] = large
         if bar:
-            expected_sizes[f"{name}_B_FILL_CELL"] = bar
-        expected_sizes[f"{name}_S_FILL_CELL"] = small
+            expected_sizes[f"{prefix}{name}_B_FILL_CELL"] = bar
+        expected_sizes[f"{prefix}{name}_S_FILL_CELL"] = small
     else:
-        expected_sizes[f"{name}_FILL_CELL"] = large
+        expected_sizes[f"{prefix}{name}_FILL_CELL"] = large
 differences = []
 for cell_name, size in sorted(released_sizes.items()):
     if cell_name not in expected_sizes:
@@ -180,7 +211,7 @@ def tiles_touching(region):
 # of that layer that differs, cell contents included. The Activ fill is
 # redone only where the cell outlines differ.
 window = zone.bbox().enlarged(microns(20), microns(20))
-fill_cells = [seal.cell_index] + list({instance.cell_index for instance in fill})
+fill_cells = ([seal.cell_index] if seal else []) + list({instance.cell_index for instance in fill})
 
 
 def flat(layout, cell, info, skipped):
@@ -195,7 +226,7 @@ def flat(layout, cell, info, skipped):
 
 def changed(number, datatype):
     info = pya.LayerInfo(number, datatype)
-    return flat(released, old_top, info, fill_cells) ^ flat(eco, top, info, [eco_seal])
+    return flat(released, old_top, info, fill_cells) ^ flat(eco, top, info, [eco_seal] if sealed else [])
 
 
 trans_changed = not changed(26, 0).is_empty()
@@ -213,23 +244,25 @@ def outlines_near(layout, cell, skipped_names):
     region = pya.Region()
     for instance in cell.each_overlapping_inst(window):
         name = instance.cell.name
-        if name in skipped_names or re.match(r"^(VIA_|Met\d_[MBS]_FILL_CELL$|TM\d_FILL_CELL$)", name):
+        if name in skipped_names or METAL_ONLY.match(name):
             continue
         region.insert(instance.bbox())
     return region.merged()
 
 
-activ_tile = microns(float(settings["fill_tile"]))
-outline_difference = outlines_near(released, old_top, {seal.cell.name, ACTIV_FILL}) ^ outlines_near(eco, top, {seal.cell.name})
+activ_tile = microns(level_setting("activ_tile", "fill_tile"))
+activ_keep_out = microns(level_setting("keep_out", "fill_keep_out"))
+seal_names = {seal.cell.name} if seal else set()
+outline_difference = outlines_near(released, old_top, seal_names | {ACTIV_FILL}) ^ outlines_near(eco, top, seal_names)
 activ_zone = pya.Region()
-for box in outline_difference.sized(microns(float(settings["fill_keep_out"])) + activ_tile).each():
+for box in outline_difference.sized(activ_keep_out + activ_tile).each():
     box = box.bbox()
     activ_zone.insert(pya.Box(box.left // activ_tile * activ_tile, box.bottom // activ_tile * activ_tile,
                               -(-box.right // activ_tile) * activ_tile, -(-box.top // activ_tile) * activ_tile))
 activ_zone.merge()
 print(f"cell outlines: {outline_difference.count()} changed shapes", flush=True)
-layer_of_fill = {f"{name}_{kind}_FILL_CELL": name for name, *_ in LAYERS for kind in ("M", "B", "S")}
-layer_of_fill.update({f"{name}_FILL_CELL": name for name, *_ in LAYERS})
+layer_of_fill = {f"{prefix}{name}_{kind}_FILL_CELL": name for name, *_ in LAYERS for kind in ("M", "B", "S")}
+layer_of_fill.update({f"{prefix}{name}_FILL_CELL": name for name, *_ in LAYERS})
 
 
 def tile_of(box):
@@ -272,9 +305,9 @@ for instance in top.each_inst():
 blocked.merge()
 
 
-def shapes_near(layer, box):
+def shapes_near(layer, box, skipped):
     shapes = top.begin_shapes_rec_touching(layer, box)
-    shapes.unselect_cells(list(blocked_cells))
+    shapes.unselect_cells(list(skipped))
     region = pya.Region(shapes)
     region.merged_semantics = True
     return region
@@ -295,14 +328,19 @@ for name, number, small, bar, large, spacing, space_rule, keep_metal, keep_trans
     filler = eco.layer(number, 22)
     nofill = eco.layer(number, 23)
     slit = eco.layer(number, 24)
+    # On an open layer the macros' own metal is read, and their outlines
+    # are not kept out, as in the flow's fill
+    opened = name in open_layers
+    skipped = set() if opened else blocked_cells
+    outlines_all = pya.Region() if opened else blocked
     patterns = []
     if small:
-        patterns.append(fill_cell(f"{name}_M_FILL_CELL", filler, large))
+        patterns.append(fill_cell(f"{prefix}{name}_M_FILL_CELL", filler, large))
         if bar:
-            patterns.append(fill_cell(f"{name}_B_FILL_CELL", filler, bar))
-        patterns.append(fill_cell(f"{name}_S_FILL_CELL", filler, small))
+            patterns.append(fill_cell(f"{prefix}{name}_B_FILL_CELL", filler, bar))
+        patterns.append(fill_cell(f"{prefix}{name}_S_FILL_CELL", filler, small))
     else:
-        patterns.append(fill_cell(f"{name}_FILL_CELL", filler, large))
+        patterns.append(fill_cell(f"{prefix}{name}_FILL_CELL", filler, large))
     gap = microns(spacing)
     space = microns(space_rule)
     reach = max(microns(keep_metal), microns(keep_trans)) + gap
@@ -314,16 +352,16 @@ for name, number, small, bar, large, spacing, space_rule, keep_metal, keep_trans
             continue
         own = inside & pya.Region(own)
         near = area.enlarged(reach, reach)
-        outlines = blocked & pya.Region(near)
+        outlines = outlines_all & pya.Region(near)
         if (own - outlines).is_empty():
             continue
         keep = outlines.sized(microns(keep_metal))
-        keep += shapes_near(drawn, near).sized(microns(keep_metal))
-        keep += shapes_near(pins, near).sized(microns(keep_metal))
-        keep += shapes_near(filler, near).sized(microns(keep_metal))
-        keep += shapes_near(TRANS, near).sized(microns(keep_trans))
-        keep += shapes_near(nofill, near) + shapes_near(slit, near)
-        keep += shapes_near(NO_METAL_FILL, near)
+        keep += shapes_near(drawn, near, skipped).sized(microns(keep_metal))
+        keep += shapes_near(pins, near, skipped).sized(microns(keep_metal))
+        keep += shapes_near(filler, near, skipped).sized(microns(keep_metal))
+        keep += shapes_near(TRANS, near, skipped).sized(microns(keep_trans))
+        keep += shapes_near(nofill, near, skipped) + shapes_near(slit, near, skipped)
+        keep += shapes_near(NO_METAL_FILL, near, skipped)
         free = own - keep
         if free.is_empty():
             continue
@@ -350,16 +388,16 @@ eco.delete_cell(scratch.cell_index())
 
 # ACTIV AND GATPOLY REFILL
 # The chip's Activ fill on the same lattice, inside the snapped zone
-margin = microns(float(settings["seal_margin"]))
+margin = microns(level_setting("margin", "seal_margin"))
 die_region = pya.Region(die.enlarged(-margin, -margin))
 outlines = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
-    if re.match(r"^(VIA_|Met\d_[MBS]_FILL_CELL$|TM\d_FILL_CELL$)", instance.cell.name) or instance.cell.name == ACTIV_FILL \
+    if METAL_ONLY.match(instance.cell.name) or instance.cell.name == ACTIV_FILL \
             or (box.width() >= die.width() * 0.9 and box.height() >= die.height() * 0.9):
         continue
     outlines.insert(box)
-free = (die_region - outlines.merged().sized(microns(float(settings["fill_keep_out"])))) & activ_zone
+free = (die_region - outlines.merged().sized(activ_keep_out)) & activ_zone
 activ_cell = eco.cell(ACTIV_FILL)
 if activ_cell is None:
     fail(f"the released GDS has no {ACTIV_FILL} cell")
