@@ -12,19 +12,27 @@ CHECK_STAGE ?= final
 CHECK_PARASITICS ?= spef
 CHECK_JOBS ?= 3
 
-# The chip's build folder, the sign-off run whose parasitics and reports go
-# with it, and the folder for what the checks write. The partition is read
-# from build/rx_core and build/signoff/rx_core in every case.
+# Each level's build folder and the sign-off run whose parasitics and
+# reports go with it, and the folder for what the checks write
+CHECK_PARTITION ?= build/rx_core
+CHECK_PARTITION_SIGNOFF ?= build/signoff/rx_core
 CHECK_CHIP ?= build/sindhu_tdoa
 CHECK_CHIP_SIGNOFF ?= build/signoff/sindhu_tdoa
 CHECK_OUT ?= build/checks
 
+# Folder of the standard-cell Liberty that the timing checks read, the flow
+# platform's when empty. It must be the revision that the timed netlists
+# were repaired and signed off with.
+CHECK_STDCELL_LIB ?=
+
 CHECK_SDF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_OUT)/sdf/sindhu_tdoa_func_slow.sdf)
 
 CHECK_PYTHON := python3
-CHECK_FOLDER_ARGS := --chip $(CHECK_CHIP) --out $(CHECK_OUT)
+CHECK_FOLDER_ARGS := --partition $(CHECK_PARTITION) --chip $(CHECK_CHIP) --out $(CHECK_OUT)
 CHECK_STAGE_ARG := --stage $(CHECK_STAGE) $(CHECK_FOLDER_ARGS)
-CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics,--spef-chip $(CHECK_CHIP_SIGNOFF)/parasitics)
+CHECK_SPEF_ARGS := --spef-rx $(CHECK_PARTITION_SIGNOFF)/parasitics --spef-chip $(CHECK_CHIP_SIGNOFF)/parasitics
+CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics,$(CHECK_SPEF_ARGS))
+CHECK_TIMING_ARGS := $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(if $(CHECK_STDCELL_LIB),--stdcell-lib $(CHECK_STDCELL_LIB))
 
 CHECKS := reset-xprop strobe-latency scan-shift flat-timing clock-tree ir-drop
 
@@ -53,7 +61,7 @@ check-reset-xprop-fails:
 # netlists with zero delay plus the strobe pad's delay from its Liberty.
 $(CHECK_OUT)/sdf/sindhu_tdoa_func_slow.sdf: FORCE
 	mkdir -p $(@D)
-	$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) --jobs $(CHECK_JOBS) --sdf $(abspath $@) > $(@D)/flat_timing.log 2>&1 || tail -3 $(@D)/flat_timing.log
+	$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_TIMING_ARGS) --jobs $(CHECK_JOBS) --sdf $(abspath $@) > $(@D)/flat_timing.log 2>&1 || tail -3 $(@D)/flat_timing.log
 	test -s $@
 
 check-strobe-latency: $(CHECK_SDF)
@@ -72,10 +80,10 @@ check-scan-shift-fails:
 
 # FLAT TIMING
 check-flat-timing:
-	$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) --jobs $(CHECK_JOBS)
+	$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_TIMING_ARGS) --jobs $(CHECK_JOBS)
 
 check-flat-timing-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) \
+	$(call expect_failure,$(CHECK_PYTHON) checks/flat_timing.py $(CHECK_TIMING_ARGS) \
 	    --jobs $(CHECK_JOBS) --margin 5.0,flat-timing)
 
 # CLOCK TREE AND UTILIZATION
@@ -84,18 +92,19 @@ check-flat-timing-fails:
 CLOCK_SPEF_ARG := $(if $(CHECK_SPEF_CHIP),--spef-chip $(CHECK_SPEF_CHIP))
 
 check-clock-tree:
-	$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(CLOCK_SPEF_ARG)
+	$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_TIMING_ARGS) $(CLOCK_SPEF_ARG)
 
 check-clock-tree-fails:
-	$(call expect_failure,$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(CLOCK_SPEF_ARG) \
+	$(call expect_failure,$(CHECK_PYTHON) checks/clock_tree.py $(CHECK_TIMING_ARGS) $(CLOCK_SPEF_ARG) \
 	    --skew-limit 0.0,clock-tree)
 
 # IR DROP
 # CHECK_IR_RUNS names LEVEL=FOLDER pairs of sign-off runs whose parasitics
-# replace those of build/signoff/rx_core and CHECK_CHIP_SIGNOFF
+# replace those of CHECK_PARTITION_SIGNOFF and CHECK_CHIP_SIGNOFF. The grid
+# is solved with the kit's typical Liberty whatever CHECK_STDCELL_LIB says.
 CHECK_IR_RUNS ?=
 CHECK_IR_ARGS := $(CHECK_STAGE_ARG) $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics) \
-    $(addprefix --signoff-run ,sindhu_tdoa=$(CHECK_CHIP_SIGNOFF) $(CHECK_IR_RUNS))
+    $(addprefix --signoff-run ,rx_core=$(CHECK_PARTITION_SIGNOFF) sindhu_tdoa=$(CHECK_CHIP_SIGNOFF) $(CHECK_IR_RUNS))
 
 check-ir-drop:
 	$(CHECK_PYTHON) checks/ir_drop.py $(CHECK_IR_ARGS)

@@ -63,6 +63,7 @@ def main():
 
         lines = [f"stage {arguments.stage}, func mode, slow corner, "
                  f"{'no parasitics' if arguments.no_parasitics else 'SPEF of both levels'}",
+                 values["liberty"],
                  f"utilization rx_core {partition:.1f}%, chip with both levels {chip:.1f}% (cells and macros over the core)",
                  f"core_clk registers {registers}",
                  f"core_clk insertion {low:.3f} to {high:.3f} ns, limit {arguments.insertion_limit} ns",

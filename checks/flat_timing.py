@@ -24,11 +24,13 @@ SLACK_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 def timing_netlists(arguments, folder):
     copies = []
     stage = arguments.stage
-    for netlist in simulation.netlists(stage, simulation.level_folders(arguments), arguments.out):
+    sources = simulation.netlists(stage, simulation.level_folders(arguments), arguments.out)
+    for level, netlist in zip(simulation.LEVELS, sources):
+        print(f"{level} netlist {netlist}")
         text = re.sub(r"^\s*(\w+)\s+\\?\S+\s*\([^;]*\);\s*$",
                       lambda match: "" if simulation.PHYSICAL.match(match.group(1)) else match.group(0),
                       netlist.read_text(), flags=re.MULTILINE)
-        copy = folder / "netlists" / f"{netlist.parent.name}_{stage}.v"
+        copy = folder / "netlists" / f"{level}_{stage}.v"
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(text)
         copies.append(copy)
@@ -54,8 +56,10 @@ def session(arguments, netlists, mode, corner, extra=None):
     folder = arguments.out / arguments.area / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     spef_rx, spef_chip = parasitics(arguments, corner)
+    cells = simulation.stdcell_folder(arguments.stdcell_lib)
+    simulation.liberty_revision(cells / f"sg13g2_stdcell_{CORNERS[corner]}.lib")
     environment = dict(os.environ, MODE=mode, CORNER=corner, NETLIST_RX=str(netlists[0]),
-                       NETLIST_CHIP=str(netlists[1]), SPEF_RX=spef_rx, SPEF_CHIP=spef_chip,
+                       NETLIST_CHIP=str(netlists[1]), SPEF_RX=spef_rx, SPEF_CHIP=spef_chip, STDCELL_LIB=str(cells),
                        CLOCK_TREE_BUILT="0" if arguments.stage in BEFORE_TREE else "1",
                        RESULT=str(folder / "result.txt"), PATHS=str(folder / "paths.txt"), **(extra or {}))
     (folder / "result.txt").unlink(missing_ok=True)
@@ -71,6 +75,9 @@ def session(arguments, netlists, mode, corner, extra=None):
     for line in (folder / "result.txt").read_text().splitlines():
         words = line.split()
         values[words[0]] = words[1:]
+    if len(values.get("stdcell_liberty", [])) != 1:
+        raise CheckError(f"{mode} {corner}: sta named no standard-cell Liberty (log {folder / 'sta.log'})")
+    values["liberty"] = simulation.liberty_line(values["stdcell_liberty"][0])
     return values
 
 
@@ -90,6 +97,8 @@ def common_arguments(parser):
                         default=str(ROOT / "build" / "signoff" / "rx_core" / "parasitics"))
     parser.add_argument("--spef-chip", type=simulation.in_project,
                         default=str(ROOT / "build" / "signoff" / "sindhu_tdoa" / "parasitics"))
+    parser.add_argument("--stdcell-lib", type=simulation.in_project, default=None,
+                        help="folder of sg13g2_stdcell_<corner>.lib, by default the flow platform's")
     parser.add_argument("--no-parasitics", action="store_true", help="time without wires, for netlists before routing")
     parser.add_argument("--seconds", type=int, default=3600, help="time-out of one session")
 
@@ -113,8 +122,10 @@ def main():
                     jobs[mode, corner] = pool.submit(session, arguments, netlists, mode, corner, extra)
             results = {key: job.result() for key, job in jobs.items()}
 
+        libraries = dict.fromkeys(values["liberty"] for values in results.values())
         lines = [f"stage {arguments.stage}, {'no parasitics' if arguments.no_parasitics else 'SPEF of both levels'}, "
                  f"margin {arguments.margin} ns",
+                 *libraries,
                  f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>10s} {'hold TNS':>10s}  judged"]
         passed = True
         for (mode, corner), values in results.items():

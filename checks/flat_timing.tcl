@@ -5,19 +5,20 @@ set result [open $::env(RESULT) w]
 
 # LIBERTY
 # Standard cells, pads and SRAMs of one corner. The fast SRAM view is the
-# kit's only fast one, at -55 C. The standard cells' views are the ones
-# that synthesis, repair and sign-off use: the flow platform's copy of the
-# kit's Liberty (revision 0.1.3). The kit also holds revision 0.1.4, which
-# is recharacterised (about 1.5% slower at the slow corner on the chip's
-# worst paths); timing the netlists with it would measure the library
-# revision rather than the hierarchy.
+# kit's only fast one, at -55 C. The standard cells come from the folder
+# in STDCELL_LIB, which must hold the revision that the flow and sign-off
+# of the timed netlists read: the flow platform's copy (0.1.3) times with
+# about 1.5% less delay at the slow corner than the kit's own 0.1.4, so a
+# mismatch measures the library rather than the hierarchy.
 set views {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cells pads srams
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
+set cell_liberty $::env(STDCELL_LIB)/$cells.lib
+read_liberty $cell_liberty
+puts $result "stdcell_liberty $cell_liberty"
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$srams.lib

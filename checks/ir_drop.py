@@ -85,6 +85,8 @@ def analyse(arguments, level, extra):
     if errors or not (folder / "result.txt").exists():
         raise CheckError(f"{level}: {errors[0] if errors else 'no result'} (log {folder / 'openroad.log'})")
     result = dict(line.split(maxsplit=1) for line in (folder / "result.txt").read_text().splitlines())
+    if "stdcell_liberty" not in result:
+        raise CheckError(f"{level}: openroad named no standard-cell Liberty (log {folder / 'openroad.log'})")
     drops = {}
     for net in NETS:
         if int(result.get(f"{net}_source_pins", "0")) == 0:
@@ -95,6 +97,7 @@ def analyse(arguments, level, extra):
         pins = [entry for entry in drop if entry[1] == PARTITION]
         if pins:
             drops[net]["partition"] = max(pins)
+    drops["liberty"] = simulation.liberty_line(result["stdcell_liberty"])
     return drops, total_power(folder / "power.txt")
 
 
@@ -118,7 +121,9 @@ def main():
     def body():
         arguments.resistances = kit_resistances()
         partition, partition_power = analyse(arguments, "rx_core", {})
-        lib = simulation.level_folders(arguments)["rx_core"] / "views" / "rx_core_typ.lib"
+        lib = arguments.partition / "views" / "rx_core_typ.lib"
+        if not lib.exists():
+            raise CheckError(f"{lib} is missing")
         chip, chip_power = analyse(arguments, "sindhu_tdoa",
                                    {"PARTITION_LIB": str(lib), "PARTITION_POWER": str(partition_power)})
         for net in NETS:
@@ -131,6 +136,7 @@ def main():
         source = f"VCD {arguments.vcd}" if arguments.vcd else f"activity {arguments.activity} on every net"
         lines = [f"stage {arguments.stage}, typical corner, {SUPPLY} V, {source}, "
                  f"{'no parasitics' if arguments.no_parasitics else 'SPEF'}, the kit's layer resistances",
+                 *dict.fromkeys((partition["liberty"], chip["liberty"])),
                  f"power rx_core {partition_power * 1000:.1f} mW, chip top with its pads {chip_power * 1000:.1f} mW "
                  "(pads draw none in the grid)",
                  f"chip fed at {chip['VDD']['pins']} VDD and {chip['VSS']['pins']} VSS pad pins"

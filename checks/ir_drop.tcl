@@ -6,7 +6,9 @@ set result [open $folder/result.txt w]
 read_db $::env(DATABASE)
 
 # TYPICAL LIBERTY
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $cell_liberty
+puts $result "stdcell_liberty $cell_liberty"
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 if {$level eq "sindhu_tdoa"} {
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib

@@ -15,21 +15,27 @@ class CheckError(Exception):
 
 
 # FOLDERS
-# The partition is always read from build/rx_core. --chip names the chip's
-# build folder and --out takes every file the check writes, so that a run
-# on another database of the chip leaves these outputs alone.
+# --partition and --chip name the build folders of the two levels, and
+# --out takes every file the check writes, so that a run on another
+# database of either level leaves these outputs alone.
 def in_project(path):
     return ROOT / path
 
 
 def folder_arguments(parser):
+    parser.add_argument("--partition", type=in_project, default=ROOT / "build" / "rx_core",
+                        help="the partition's build folder")
     parser.add_argument("--chip", type=in_project, default=ROOT / "build" / "sindhu_tdoa",
                         help="the chip's build folder")
     parser.add_argument("--out", type=in_project, default=BUILD, help="folder for what the check writes")
 
 
 def level_folders(arguments):
-    return {"rx_core": ROOT / "build" / "rx_core", "sindhu_tdoa": arguments.chip}
+    folders = {"rx_core": arguments.partition, "sindhu_tdoa": arguments.chip}
+    for level, folder in folders.items():
+        if not folder.is_dir():
+            raise CheckError(f"the {level} build folder {folder} is missing")
+    return folders
 
 
 def kit_folder():
@@ -40,6 +46,40 @@ def kit_folder():
     if not folder.is_dir():
         raise CheckError(f"{folder} is missing")
     return folder
+
+
+# STANDARD-CELL LIBERTY
+# The flow platform's copy of the kit's Liberty unless a folder is named.
+# Each check that times with it prints the file and its revision.
+def stdcell_folder(named):
+    if named:
+        folder = Path(named)
+    else:
+        home = os.environ.get("FLOW_HOME")
+        if not home:
+            raise CheckError("FLOW_HOME is not set")
+        folder = Path(home) / "platforms" / "ihp-sg13g2" / "lib"
+    if not folder.is_dir():
+        raise CheckError(f"the standard-cell Liberty folder {folder} is missing")
+    return folder
+
+
+def liberty_revision(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    with path.open(errors="replace") as file:
+        for line in file:
+            found = re.match(r'\s*revision\s*:\s*"?(?:\$Revision:)?\s*([^"$;]*?)\s*\$?"?\s*;', line)
+            if found and found.group(1):
+                return found.group(1)
+            if re.match(r"\s*cell\s*\(", line):
+                break
+    raise CheckError(f"{path} states no revision")
+
+
+def liberty_line(path):
+    return f"standard-cell Liberty {path}, revision {liberty_revision(path)}"
 
 
 # KIT MODELS
@@ -139,13 +179,15 @@ def expand_inside(match):
 # NETLISTS
 # A stage is a file name without its extension: final, 1_synth, 5_place.
 # Where a level has only the database of a stage, its netlist is written
-# from the database into the output folder.
+# from the database into the output folder. The final stage is the
+# exception: its final.v is the netlist that sign-off judged, so a folder
+# without one fails rather than have a netlist of final.odb stand in.
 def netlists(stage, folders, out):
     files = []
     for level in LEVELS:
         netlist = folders[level] / f"{stage}.v"
         database = folders[level] / f"{stage}.odb"
-        if not netlist.exists() and database.exists():
+        if not netlist.exists() and database.exists() and stage != "final":
             netlist = out / "netlists" / level / f"{stage}.v"
             if not netlist.exists() or netlist.stat().st_mtime < database.stat().st_mtime:
                 write_netlist(database, netlist)

@@ -47,9 +47,8 @@ netlist is written from the database into ``build/checks/netlists/``.
 serves stages before routing. ``CHECK_JOBS`` (3) limits the sessions that
 run at once, and every tool runs with one thread.
 
-Three variables point the checks at another database of the chip, such as
-an ECO's. The partition is always read from ``build/rx_core`` and
-``build/signoff/rx_core``.
+These variables point the checks at another database of either level,
+such as an ECO's, and at another revision of the standard-cell Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +56,13 @@ an ECO's. The partition is always read from ``build/rx_core`` and
    * - Variable
      - Default
      - Names
+   * - ``CHECK_PARTITION``
+     - ``build/rx_core``
+     - the partition's build folder, with ``final.v``, ``final.odb``,
+       ``views/rx_core_typ.lib`` and ``reports/scan_chains.txt``
+   * - ``CHECK_PARTITION_SIGNOFF``
+     - ``build/signoff/rx_core``
+     - the partition's sign-off run, for its parasitics
    * - ``CHECK_CHIP``
      - ``build/sindhu_tdoa``
      - the chip's build folder, with ``final.v``, ``final.odb`` and
@@ -64,6 +70,11 @@ an ECO's. The partition is always read from ``build/rx_core`` and
    * - ``CHECK_CHIP_SIGNOFF``
      - ``build/signoff/sindhu_tdoa``
      - the chip's sign-off run, for its parasitics and its timing table
+   * - ``CHECK_STDCELL_LIB``
+     - empty, for the flow platform's
+       ``$FLOW_HOME/platforms/ihp-sg13g2/lib``
+     - the folder of ``sg13g2_stdcell_<corner>.lib`` that ``flat-timing``,
+       ``clock-tree`` and the SDF of ``strobe-latency`` read
    * - ``CHECK_OUT``
      - ``build/checks``
      - the folder that takes every file the checks write, the SDF and the
@@ -72,7 +83,14 @@ an ECO's. The partition is always read from ``build/rx_core`` and
 For example, ``make check-flat-timing CHECK_CHIP=build/sindhu_tdoa_eco1
 CHECK_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco1
 CHECK_OUT=build/checks/sindhu_tdoa_eco1`` times the ECO's chip and leaves
-the outputs of ``build/sindhu_tdoa`` in place.
+the outputs of ``build/sindhu_tdoa`` in place. ``make signoff-checks``
+hands the variables given to it on to each check. At the final stage a
+level's folder must hold ``final.v``: the check fails rather than time a
+netlist written again from ``final.odb``.
+
+Each check that reads the standard-cell Liberty prints the file and the
+``revision`` that it states, and fails when the file is missing or states
+none. ``ir-drop`` always reads the kit's typical Liberty (revision 0.1.4).
 
 Checks
 ------
@@ -119,10 +137,11 @@ Checks
        place of its abstract, the chip's SPEF and the partition's SPEF read
        with ``-path u_rx_core``, and the chip's committed SDC. One session
        for each of ``func`` and ``shift`` at the slow, typical and fast
-       corners. The standard cells' Liberty is the one that synthesis,
-       repair and sign-off read (the flow platform's copy, revision 0.1.3),
-       so that the check measures the hierarchy and not a library revision
-       (record r32).
+       corners. The standard cells' Liberty must be the one that
+       synthesis, repair and sign-off of the timed netlists read, so that
+       the check measures the hierarchy and not a library revision (record
+       r32): the flow platform's copy (revision 0.1.3) for releases 1.0 and
+       1.1, ``CHECK_STDCELL_LIB`` for a release signed off on another.
      - the stage's netlists, both levels' SPEF, ``constraints/sindhu_tdoa/``
      - setup slack is negative at the slow or typical corner, or hold slack
        at the fast or typical corner
@@ -306,7 +325,7 @@ With the same resistances the VDD figures differ by a factor of 1.67, close
 to the ratio of the power in the grid (1.71), so the current accounts for
 the rest.
 
-The parasitics come from ``build/signoff/rx_core`` and
+The parasitics come from ``CHECK_PARTITION_SIGNOFF`` and
 ``CHECK_CHIP_SIGNOFF``. ``CHECK_IR_RUNS`` takes them from another sign-off
 run's folder instead (for example
 ``CHECK_IR_RUNS=sindhu_tdoa=build/signoff/chip_ir``).
@@ -355,6 +374,9 @@ signoff`` judges 1.0:
 #. Every check of ``make signoff`` and ``check-port-slack``, with
    ``CHECK_CHIP``, ``CHECK_CHIP_SIGNOFF`` and ``CHECK_OUT`` pointing at the
    ECO's folders, so that the outputs of 1.0 in ``build/checks`` are kept.
+   ``CHECK_PARTITION`` and ``CHECK_PARTITION_SIGNOFF`` stay on 1.0's
+   partition, and ``CHECK_STDCELL_LIB`` on the flow platform's Liberty that
+   1.1 was signed off with.
 
 ``build/signoff/eco1_summary.txt`` then names the commit as the run started
 and gives one line for the partition's run, one for the ECO's run and one

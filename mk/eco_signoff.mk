@@ -7,6 +7,8 @@
 # one line per run and per check in build/signoff/eco1_summary.txt. It fails
 # unless every line says PASS. The ECO's run is never recorded, so
 # runs/signoff.csv keeps the figures of 1.0.
+ECO1_PARTITION := build/rx_core
+ECO1_PARTITION_SIGNOFF := build/signoff/rx_core
 ECO1_CHIP := build/sindhu_tdoa_eco1
 ECO1_SIGNOFF := build/signoff/sindhu_tdoa_eco1
 ECO1_CHECK_OUT := build/checks/sindhu_tdoa_eco1
@@ -42,10 +44,15 @@ $(ECO1_SIGNOFF).verdict: FORCE build/signoff/rx_core/report.json
 eco-signoff-run: $(ECO1_SIGNOFF).verdict
 
 # PROJECT CHECKS
-# make signoff's check rules, pointed at the ECO's folders
+# make signoff's check rules, pointed at the ECO's folders. Release 1.1 was
+# repaired and signed off on the flow platform's standard-cell Liberty, so
+# its checks read that one whatever CHECK_STDCELL_LIB says.
+ECO1_STDCELL_LIB :=
+
 eco-signoff-checks:
-	$(MAKE) signoff-checks CHECK_CHIP=$(ECO1_CHIP) CHECK_CHIP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_OUT=$(ECO1_CHECK_OUT) \
-	    SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) port-slack"
+	$(MAKE) signoff-checks CHECK_PARTITION=$(ECO1_PARTITION) CHECK_PARTITION_SIGNOFF=$(ECO1_PARTITION_SIGNOFF) \
+	    CHECK_CHIP=$(ECO1_CHIP) CHECK_CHIP_SIGNOFF=$(ECO1_SIGNOFF) CHECK_STDCELL_LIB=$(ECO1_STDCELL_LIB) \
+	    CHECK_OUT=$(ECO1_CHECK_OUT) SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) port-slack"
 
 # SUMMARY
 eco-signoff-summary:
