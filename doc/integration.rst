@@ -444,7 +444,12 @@ partition's layout. Each check must then fail.
 The chip's files come from ``build/sindhu_tdoa`` and
 ``build/signoff/sindhu_tdoa`` unless ``HANDOFF_CHIP`` and
 ``HANDOFF_CHIP_SIGNOFF`` name another build and whole run of the chip, and
-``HANDOFF`` names the output folder (``build/handoff``). The hand-off of
+the partition's from ``build/rx_core``, ``build/signoff/rx_core`` and
+``build/rx_core/views`` unless ``HANDOFF_PARTITION``,
+``HANDOFF_PARTITION_SIGNOFF`` and ``HANDOFF_VIEWS`` name others.
+``HANDOFF`` names the output folder (``build/handoff``). Each folder is
+given by its path from the project folder, since the sign-off reports name
+the files they read that way. The hand-off of
 release 1.1 is made from the ECO's database and sign-off run, kept apart
 from that of 1.0::
 

@@ -212,18 +212,27 @@ def write_manifest(folder, reports, sources):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--partition", default="build/rx_core", help="the partition's build folder")
+    parser.add_argument("--partition-signoff", default="build/signoff/rx_core",
+                        help="the partition's whole sign-off run")
+    parser.add_argument("--views", help="the partition's abstract and timing models, by default in its build folder")
     parser.add_argument("--chip", default="build/sindhu_tdoa", help="the chip's build folder")
     parser.add_argument("--chip-signoff", default="build/signoff/sindhu_tdoa", help="the chip's whole sign-off run")
     args = parser.parse_args()
     out = args.out
-    args.chip, args.chip_signoff = os.path.normpath(args.chip), os.path.normpath(args.chip_signoff)
-    builds = {"rx_core": "build/rx_core", "sindhu_tdoa": args.chip}
-    runs = {"rx_core": "build/signoff/rx_core", "sindhu_tdoa": args.chip_signoff}
 
-    chip_sources = [f"{args.chip}/final.odb", f"{args.chip}/final.gds", "build/rx_core/views/rx_core.lef"] \
-        + [f"build/rx_core/views/rx_core_{corner}.lib" for corner in CORNERS] \
+    # Sign-off reports name their inputs by path from the project folder, so
+    # the folders are compared in that form
+    args.views = args.views or f"{args.partition}/views"
+    for name in ("partition", "partition_signoff", "views", "chip", "chip_signoff"):
+        setattr(args, name, os.path.normpath(getattr(args, name)))
+    builds = {"rx_core": args.partition, "sindhu_tdoa": args.chip}
+    runs = {"rx_core": args.partition_signoff, "sindhu_tdoa": args.chip_signoff}
+
+    chip_sources = [f"{args.chip}/final.odb", f"{args.chip}/final.gds", f"{args.views}/rx_core.lef"] \
+        + [f"{args.views}/rx_core_{corner}.lib" for corner in CORNERS] \
         + [f"constraints/sindhu_tdoa/{mode}.sdc" for mode in MODES]
-    partition_sources = ["build/rx_core/final.odb", "build/rx_core/final.gds"] \
+    partition_sources = [f"{args.partition}/final.odb", f"{args.partition}/final.gds"] \
         + [f"constraints/rx_core/{mode}.sdc" for mode in MODES]
     reports = {"rx_core": signoff_report("rx_core", runs["rx_core"], partition_sources),
                "sindhu_tdoa": signoff_report("sindhu_tdoa", runs["sindhu_tdoa"], chip_sources)}

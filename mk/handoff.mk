@@ -4,26 +4,33 @@
 # Built from the final databases and the outputs of the last whole sign-off
 # runs. None of them is a prerequisite, because make would then redo the
 # flow to renew them. A missing file stops the target instead.
-# HANDOFF_CHIP and HANDOFF_CHIP_SIGNOFF name another build and sign-off run
-# of the chip, such as the ECO's, and HANDOFF another folder for its output.
+# HANDOFF_PARTITION, HANDOFF_CHIP and their _SIGNOFF twins name another
+# build and sign-off run of a level, such as an ECO's, HANDOFF_VIEWS the
+# partition's abstract and timing models, and HANDOFF another folder for
+# the output.
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF).partial
 HANDOFF_LOGS := $(HANDOFF)_logs
+HANDOFF_PARTITION ?= build/rx_core
+HANDOFF_PARTITION_SIGNOFF ?= build/signoff/rx_core
+HANDOFF_VIEWS ?= $(HANDOFF_PARTITION)/views
 HANDOFF_CHIP ?= build/sindhu_tdoa
 HANDOFF_CHIP_SIGNOFF ?= build/signoff/sindhu_tdoa
 HANDOFF_LEVELS := rx_core sindhu_tdoa
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_CHECK_ARGS := --chip $(HANDOFF_CHIP) --chip-signoff $(HANDOFF_CHIP_SIGNOFF)
+HANDOFF_CHECK_ARGS := --partition $(HANDOFF_PARTITION) --partition-signoff $(HANDOFF_PARTITION_SIGNOFF) \
+    --views $(HANDOFF_VIEWS) --chip $(HANDOFF_CHIP) --chip-signoff $(HANDOFF_CHIP_SIGNOFF)
 
 # Build and sign-off folders of a level
-handoff_build = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP),build/$(1))
-handoff_signoff = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP_SIGNOFF),build/signoff/$(1))
+handoff_build = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP),$(HANDOFF_PARTITION))
+handoff_signoff = $(if $(filter sindhu_tdoa,$(1)),$(HANDOFF_CHIP_SIGNOFF),$(HANDOFF_PARTITION_SIGNOFF))
+HANDOFF_VIEW_FILES := $(HANDOFF_VIEWS)/rx_core.lef $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/rx_core_$(corner).lib)
 
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_build,$(level))/final.odb \
     $(call handoff_build,$(level))/final.gds $(call handoff_signoff,$(level))/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(level))/parasitics/$(word 2,$(subst :, ,$(corner))).spef)) \
-    build/rx_core/views/rx_core.lef $(foreach corner,slow typ fast,build/rx_core/views/rx_core_$(corner).lib)
+    $(HANDOFF_VIEW_FILES)
 
 .PHONY: handoff
 handoff:
@@ -35,8 +42,8 @@ handoff:
 
 # COPIES
 	cp $(HANDOFF_CHIP)/final.gds $(HANDOFF_WORK)/gds/sindhu_tdoa.gds
-	cp build/rx_core/views/rx_core.lef $(HANDOFF_WORK)/lef/rx_core.lef
-	cp $(foreach corner,slow typ fast,build/rx_core/views/rx_core_$(corner).lib) $(HANDOFF_WORK)/lib/
+	cp $(HANDOFF_VIEWS)/rx_core.lef $(HANDOFF_WORK)/lef/rx_core.lef
+	cp $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/rx_core_$(corner).lib) $(HANDOFF_WORK)/lib/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 	    cp $(call handoff_signoff,$(level))/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
 	        $(HANDOFF_WORK)/spef/$(level)_$(word 1,$(subst :, ,$(corner))).spef &&)) true
@@ -71,7 +78,7 @@ handoff-fails:
 	grep "^FAIL" $(HANDOFF_LOGS)/broken.log
 	grep -q "^FAIL .*sindhu_tdoa.lef pins are the ports" $(HANDOFF_LOGS)/broken.log
 	grep -q "^FAIL .*rx_core.pg.v connects VSS" $(HANDOFF_LOGS)/broken.log
-	if klayout -zz -rd input=build/rx_core/final.gds -rd lef=$(HANDOFF)/lef/sindhu_tdoa.lef \
+	if klayout -zz -rd input=$(HANDOFF_PARTITION)/final.gds -rd lef=$(HANDOFF)/lef/sindhu_tdoa.lef \
 	        -r flow/handoff_gds.py > $(HANDOFF_LOGS)/broken_gds.log 2>&1; then \
 	    echo "the GDS check passed on the partition's layout"; exit 1; \
 	fi

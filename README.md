@@ -159,7 +159,7 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | `make eco` | release 1.1: the ECO on a copy of 1.0's final chip database, its extraction and path reports before and after, and its sealed, filled GDS, in `build/sindhu_tdoa_eco1/`; `make eco-images` redraws the edited row's pictures in `runs/` |
 | `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
 | `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
-| `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy. `HANDOFF_CHIP`, `HANDOFF_CHIP_SIGNOFF` and `HANDOFF` take the chip from another build and run, such as the ECO's, into another folder |
+| `make handoff` | the hand-off in `build/handoff/` (chip GDS, LEF, partition Liberty, netlists with and without supplies, sign-off SPEF, SDC, `MANIFEST`) from the final databases and the last whole sign-off runs, never running the flow; `make handoff-fails` shows its checks failing on a broken copy. `HANDOFF_CHIP`, `HANDOFF_CHIP_SIGNOFF` and `HANDOFF` take the chip from another build and run, such as the ECO's, into another folder, and `HANDOFF_PARTITION`, `HANDOFF_PARTITION_SIGNOFF` and `HANDOFF_VIEWS` the partition |
 | `make check-pad-map` | the routed chip's pads against the pin table of `doc/integration.rst` and `doc/pad_map.rst`; `make check-pad-map-fails` feeds it broken inputs |
 | `make bus-plan` | regenerates `doc/bus_plan_tables.rst` from the routed databases and the sign-off runs; `make bus-plan-fails` shows it failing on a bad input |
 | `make formal-m104` | the formal run on mutant 104 of the first-path unit (`formal/`) |
