@@ -508,6 +508,11 @@ Sizes and margins
   ``core_clk`` register of both levels.
 * IR drop: 3% per rail in total, 1.5% in the top from the pads to the
   partition pins and cells, and 1.5% inside ``rx_core``.
+* Cells: the plan's 33,000 cells is corrected to the count measured at
+  L = 8, 43,561 synthesized cells with buffers and ties (27,731 in
+  ``rx_core`` and 15,830 in the chip top, record r38). That is 32% over the
+  plan. L stays at 8, since it sets the frame time above, and the die
+  holds the larger count (r38 placed both levels within their outlines).
 * Die and core: see the floorplan note. The die is the core plus, on each
   side, a 35 um core-to-pad gap, the 180 um pad row, a 70 um bond pad and a
   70 um seal ring margin (DR-11).

@@ -40,10 +40,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set fill_masters [setting fill_cells]
-set log [open $::env(OUT_LOG) w]
+# The round's log is opened for each line, so that no channel stays open
+# across the router's runs
+close [open $::env(OUT_LOG) w]
+proc note {text} {
+    set file [open $::env(OUT_LOG) a]
+    puts $file $text
+    close $file
+}
 proc say {text} {
-    puts $::log $text
-    flush $::log
+    note $text
     puts "eco: $text"
 }
 
@@ -155,7 +161,7 @@ proc refill {x y orient width} {
             $filler setOrient $orient
             $filler setLocation $x $y
             $filler setPlacementStatus PLACED
-            puts $::log "  filler added [$filler getName] $name at [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+            note "  filler added [$filler getName] $name at [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
             incr x [$master getWidth]
             incr width -[$master getWidth]
         }
@@ -165,7 +171,7 @@ proc refill {x y orient width} {
 proc remove_fillers {fillers} {
     foreach filler $fillers {
         set box [$filler getBBox]
-        puts $::log "  filler removed [$filler getName] [[$filler getMaster] getName] at [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]"
+        note "  filler removed [$filler getName] [[$filler getMaster] getName] at [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]"
         odb::dbInst_destroy $filler
     }
 }
@@ -433,11 +439,10 @@ if {$missing} {
     set markers [regexp -all -line {^\s*violation type} [read $file]]
     close $file
     say "round $round: [dict size $changed] cells changed, [dict size $touched] nets routed again, router markers $markers"
-    foreach name [lsort [dict keys $touched]] { puts $log "  routed $name" }
+    foreach name [lsort [dict keys $touched]] { note "  routed $name" }
     if {$markers} { error "the router left $markers markers, see $reports/${tag}_r${round}_drc.rpt" }
     if {![dict size $changed]} { say "round $round: no change could be made" }
 } else {
     say "round $round: clean"
 }
-close $log
 write_db $out
