@@ -1,9 +1,5 @@
-# Release 1.2 reads the kit's own standard-cell Liberty, revision 0.1.4,
-# where the flow (and releases 1.0 and 1.1) read the flow platform's copy,
-# revision 0.1.3. This file is sourced after flow/setup.tcl by the release
-# 1.2 scripts only, so that no input of 1.0's stages changes.
-#   STDCELL_LIB  folder of the standard-cell Liberty files (default: the kit's)
-#   PARTITION_VIEWS  folder of the rx_core views that the chip reads
+# Sourced after flow/setup.tcl by release 1.2's scripts alone, so that no
+# input of 1.0's stages changes
 set ::stdcell_lib_folder [expr {[info exists ::env(STDCELL_LIB)] ? $::env(STDCELL_LIB) :
     "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"}]
 

@@ -1,11 +1,7 @@
 #!/bin/sh
 # Usage: eco/rounds.sh BUILD MAX_ROUNDS
-# Repair rounds of release 1.2 on BUILD/start.odb (eco/setup_repair.tcl).
-# Each round's input is extracted in a session of its own first. The rounds
-# stop at the first that finds nothing to mend, whose input becomes
-# BUILD/repaired.odb, with its parasitics in BUILD/repaired/; the script
-# fails when MAX_ROUNDS rounds leave setup unmet or a round changes nothing.
-# LEVEL, CONFIG, OPENROAD and the repair settings come from the caller.
+# Each round's input is extracted in a session of its own, because
+# extraction inside the repair session drops the router's patches.
 set -e
 build=$1
 rounds=$2

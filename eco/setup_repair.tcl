@@ -1,21 +1,3 @@
-# Release 1.2, one repair round on a routed level, timed on the standard-cell
-# Liberty that eco/lib014.tcl names (the kit's revision 0.1.4).
-#
-# The round reads IN_DB with the parasitics that a session of its own
-# extracted from it (IN_SPEF/slow.spef and fast.spef), finds every setup
-# endpoint under SETUP_MARGIN at the slow corner, and mends its paths at
-# their causes, as the paths show them:
-#   1. a cell on the path gets the next larger drive of its own function,
-#      where the sites that it grows into hold only fillers (sizing);
-#   2. a failing capture register whose outputs keep SKEW_ROOM_NS gets a
-#      buffer on its clock pin, in a filler gap beside it (useful skew).
-# Each change is timed before it is kept: it must raise its endpoint's
-# slack, must not lower the level's total negative slack, and hold must stay
-# over HOLD_MARGIN at the fast corner in function mode and with test_mode
-# set. Only fillers are displaced, and only the nets on changed cells are
-# routed again. The round writes OUT_DB with its DEF, netlist and a log of
-# every change (OUT_LOG); with nothing to mend it writes the database as
-# read and says "clean" in OUT_LOG.
 source flow/setup.tcl
 source eco/lib014.tcl
 set margin $::env(SETUP_MARGIN)
@@ -36,6 +18,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(IN_SPEF)/$corner.spef
 }
 
+# Each change is timed before it is kept. It must raise its endpoint's
+# slack and keep the level's total negative slack, and hold must stay over
+# HOLD_MARGIN in function mode and with test_mode set.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -260,7 +245,7 @@ proc try_sizing {endpoint} {
         set hold [hold_both]
         $inst swapMaster $old
         set gain [expr {$slack - $base}]
-        if {$gain < 0.001 || $tns < $base_tns - 0.0005 || $hold < min($::hold_margin, $::start_hold)} continue
+        if {$gain < $::env(SIZING_GAIN_NS) || $tns < $base_tns - 0.0005 || $hold < min($::hold_margin, $::start_hold)} continue
         if {$best eq "" || $gain > [lindex $best 0]} { set best [list $gain $inst $master $room] }
     }
     if {$best eq ""} { return 0 }
@@ -351,7 +336,7 @@ proc try_skew {endpoint} {
     set pin [find_pin_named $endpoint]
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isCore] || ![get_property $cell is_sequential]} { return 0 }
+    if {![[$inst getMaster] isCore]} { return 0 }
     set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
     if {[llength $clock_pin] != 1} { return 0 }
     if {[worst_pin_slack $inst output slack_max] < $::skew_room} { return 0 }
@@ -361,7 +346,9 @@ proc try_skew {endpoint} {
     set name ${::tag}_r${::round}_skew_buffer_[incr ::skew_buffers]
     insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins $clock_pin \
         -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name $name
-    set buffer [$::block findInst $name]
+    set buffer [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+    if {![string match ${name}* [$buffer getName]]} { error "no clock buffer drives [get_full_name $clock_pin] after insert_buffer" }
+    $buffer rename $name
     set after [endpoint_slack $endpoint]
     set hold [hold_both]
     set room [worst_pin_slack $inst output slack_max]
@@ -379,7 +366,6 @@ proc try_skew {endpoint} {
         return 0
     }
     touch $buffer
-    touch $inst
     refresh_row [[$buffer getBBox] yMin]
     say [format "  clock buffer %s (%s) at %s: %s %.3f -> %.3f ns, hold %.3f ns, outputs keep %.3f ns" $name $::env(SKEW_BUFFER) \
         [$inst getName] $endpoint $before $after $hold $room]
@@ -397,16 +383,16 @@ foreach {layer adjustment} [setting grt_adjustments] {
 # the rounds
 if {$missing} {
     global_route -start_incremental
-    foreach entry $failing {
-        set endpoint [lindex $entry 0]
-        for {set i 0} {$i < $::env(SIZING_STEPS) && [endpoint_slack $endpoint] < $margin} {incr i} {
-            if {![try_sizing $endpoint]} break
-        }
-    }
-    foreach entry $failing {
-        set endpoint [lindex $entry 0]
-        for {set i 0} {$i < $::env(SKEW_BUFFERS) && [endpoint_slack $endpoint] < $margin} {incr i} {
-            if {![try_skew $endpoint]} break
+    # REPAIR_ORDER names the kinds of repair in the order they are tried.
+    # Only endpoints that miss are repaired, each up to the margin.
+    foreach kind $::env(REPAIR_ORDER) {
+        foreach entry $failing {
+            if {[lindex $entry 1] >= 0} continue
+            set endpoint [lindex $entry 0]
+            set steps [expr {$kind eq "skew" ? $::env(SKEW_BUFFERS) : $::env(SIZING_STEPS)}]
+            for {set i 0} {$i < $steps && [endpoint_slack $endpoint] < $margin} {incr i} {
+                if {![try_$kind $endpoint]} break
+            }
         }
     }
     global_connect

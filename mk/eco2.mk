@@ -13,20 +13,28 @@ ECO2 := build/sindhu_tdoa_eco2
 ECO2_THREADS ?= 8
 ECO2_ROUNDS := 3
 ECO2_SETTINGS := STDCELL_REVISION=0.1.4 SETUP_MARGIN=0.02 HOLD_MARGIN=0.01 SKEW_ROOM_NS=0.5 SKEW_BUFFERS=2 \
-    SKEW_BUFFER=sg13g2_buf_2 SIZING_STEPS=6 GAP_REACH_UM=20 ECO_TAG=eco2
+    SKEW_BUFFER=sg13g2_buf_2 SIZING_STEPS=6 SIZING_GAIN_NS=0.003 GAP_REACH_UM=20 ECO_TAG=eco2
 ECO2_SCRIPTS := eco/lib014.tcl eco/extract014.tcl eco/setup_repair.tcl eco/rounds.sh eco/write_final.tcl
 eco2_run = LEVEL=$(1) CONFIG=flow/$(1)/config.mk OPENROAD="$(OPENROAD)" THREADS=$(ECO2_THREADS) $(ECO2_SETTINGS)
+
+# The partition's two failing paths hang on a drive-1 gate with 83 fF of
+# wire, so sizing comes first there. The chip's run through Booth rows
+# whose xnor2, xor2 and o21ai cells have no larger drive, and their
+# captures are clocked up to 0.36 ns before their launches, so useful
+# skew comes first there (sizing one cell gave 2 to 10 ps).
+ECO2_RX_ORDER := REPAIR_ORDER="sizing skew"
+ECO2_CHIP_ORDER := REPAIR_ORDER="skew sizing"
 
 # PARTITION REPAIR
 $(ECO2_RX)/repair.stamp: FORCE build/rx_core/12_gds.done
 	@flow/stamp.sh $@ $(ECO2_SCRIPTS) $(FLOW_COMMON) flow/rx_core/config.mk constraints/rx_core/func.sdc \
-	    build/rx_core/final.odb build/rx_core/final.lefs -- "$(TOOLS)" "$(ECO2_SETTINGS)" "$(ECO2_THREADS)" "$(ECO2_ROUNDS)"
+	    build/rx_core/final.odb build/rx_core/final.lefs -- "$(TOOLS)" "$(ECO2_SETTINGS)" "$(ECO2_RX_ORDER)" "$(ECO2_THREADS)" "$(ECO2_ROUNDS)"
 
 $(ECO2_RX)/final.odb: $(ECO2_RX)/repair.stamp
 	rm -rf $(ECO2_RX)/round* $(ECO2_RX)/repaired* $(ECO2_RX)/reports
 	mkdir -p $(ECO2_RX)/logs
 	cp build/rx_core/final.odb $(ECO2_RX)/start.odb
-	$(call eco2_run,rx_core) eco/rounds.sh $(ECO2_RX) $(ECO2_ROUNDS)
+	$(call eco2_run,rx_core) $(ECO2_RX_ORDER) eco/rounds.sh $(ECO2_RX) $(ECO2_ROUNDS)
 	$(call eco2_run,rx_core) ECO_BUILD=$(ECO2_RX) LEFS=build/rx_core/final.lefs $(OPENROAD) eco/write_final.tcl \
 	    > $(ECO2_RX)/logs/write_final.log 2>&1
 
@@ -61,7 +69,7 @@ $(ECO2_RX)/final.gds: $(ECO2_RX)/gds.stamp
 	rm -f $@
 	klayout -zz -rd level=rx_core_eco2 -r flow/stream.py > $(ECO2_RX)/logs/stream.log 2>&1
 	mv $@ $(ECO2_RX)/gds/streamed.gds
-	klayout -zz $(addprefix -rd ,$(ECO2_RX_FILL)) -rd release=build/rx_core/final.gds \
+	CONFIG=flow/rx_core/config.mk klayout -zz $(addprefix -rd ,$(ECO2_RX_FILL)) -rd release=build/rx_core/final.gds \
 	    -rd streamed=$(ECO2_RX)/gds/streamed.gds -rd max_zone_um2=20000 -rd output=$(ECO2_RX)/gds/filled.gds \
 	    -r eco/gds.py 2>&1 | tee $(ECO2_RX)/logs/gds.log
 	mv $(ECO2_RX)/gds/filled.gds $@
@@ -74,13 +82,13 @@ eco2-partition: $(ECO2_RX)/final.gds $(ECO2_RX)/views.done $(ECO2_RX)/reports/sc
 $(ECO2)/repair.stamp: FORCE $(ECO)/final.odb $(ECO2_RX)/views.done
 	@flow/stamp.sh $@ $(ECO2_SCRIPTS) $(FLOW_COMMON) flow/sindhu_tdoa/config.mk constraints/sindhu_tdoa/func.sdc \
 	    $(ECO)/final.odb $(ECO)/final.lefs $(ECO2_RX)/views/rx_core.lef $(ECO2_RX)/views/rx_core_slow.lib \
-	    $(ECO2_RX)/views/rx_core_fast.lib -- "$(TOOLS)" "$(ECO2_SETTINGS)" "$(ECO2_THREADS)" "$(ECO2_ROUNDS)"
+	    $(ECO2_RX)/views/rx_core_fast.lib -- "$(TOOLS)" "$(ECO2_SETTINGS)" "$(ECO2_CHIP_ORDER)" "$(ECO2_THREADS)" "$(ECO2_ROUNDS)"
 
 $(ECO2)/final.odb: $(ECO2)/repair.stamp
 	rm -rf $(ECO2)/round* $(ECO2)/repaired* $(ECO2)/reports
 	mkdir -p $(ECO2)/logs
 	cp $(ECO)/final.odb $(ECO2)/start.odb
-	$(call eco2_run,sindhu_tdoa) PARTITION_VIEWS=$(ECO2_RX)/views eco/rounds.sh $(ECO2) $(ECO2_ROUNDS)
+	$(call eco2_run,sindhu_tdoa) $(ECO2_CHIP_ORDER) PARTITION_VIEWS=$(ECO2_RX)/views eco/rounds.sh $(ECO2) $(ECO2_ROUNDS)
 	$(call eco2_run,sindhu_tdoa) ECO_BUILD=$(ECO2) LEFS=$(ECO)/final.lefs $(OPENROAD) eco/write_final.tcl \
 	    > $(ECO2)/logs/write_final.log 2>&1
 
@@ -112,3 +120,20 @@ $(ECO2)/final.gds: $(ECO2)/gds.stamp
 
 .PHONY: eco2
 eco2: eco eco2-partition $(ECO2)/final.gds $(ECO2)/reports/scan_chains.txt
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with drivers that only a higher metal joins left
+# uncounted, as for 1.0 (flow/sindhu_tdoa/level.mk), on 1.2's GDS. The
+# summary counts the items of each rule.
+$(ECO2)/antenna/antenna.lyrdb: $(ECO2)/final.gds
+	mkdir -p $(ECO2)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ECO2)/antenna/strict.drc
+	! cmp -s $(KIT_DECKS)/antenna.drc $(ECO2)/antenna/strict.drc
+	klayout -b -r $(ECO2)/antenna/strict.drc -rd input=$(ECO2)/final.gds -rd topcell=sindhu_tdoa \
+	    -rd report=$@.partial > $(ECO2)/logs/antenna.log 2>&1
+	mv $@.partial $@
+
+.PHONY: eco2-antenna
+eco2-antenna: $(ECO2)/antenna/antenna.lyrdb
+	python3 eco/antenna_summary.py $<

@@ -96,3 +96,13 @@ eco2-signoff: eco2
 	$(MAKE) eco2-signoff-timing013
 	$(MAKE) eco2-signoff-checks
 	$(MAKE) eco2-signoff-summary
+
+# HAND-OFF
+# make handoff with release 1.2's folders: the partition's views are those
+# written on 0.1.4
+ECO2_HANDOFF_VARIABLES := HANDOFF=build/handoff_eco2 HANDOFF_CHIP=$(ECO2) HANDOFF_CHIP_SIGNOFF=$(ECO2_SIGNOFF) \
+    HANDOFF_PARTITION=$(ECO2_RX) HANDOFF_PARTITION_SIGNOFF=$(ECO2_SIGNOFF_RX)
+.PHONY: eco2-handoff
+eco2-handoff:
+	$(MAKE) handoff $(ECO2_HANDOFF_VARIABLES)
+	$(MAKE) handoff-fails $(ECO2_HANDOFF_VARIABLES)
