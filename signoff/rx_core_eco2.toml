@@ -5,7 +5,10 @@
 include = "signoff/rx_core.limits.toml"
 design = "designs/rx_core.json"
 
-name = "rx_core"
+# 0.1.4 takes the partition's setup slack from 0.192 ns (1.0, r38) to
+# 0.032 ns, past the record's tolerance of 0.146 ns, so the run has a
+# variant name and figures of its own in runs/signoff.csv
+name = "rx_core-lib014"
 
 # The standard-cell Liberty is the kit's own (0.1.4); the timing group is
 # also run with -D stdcell=$FLOW_HOME/platforms/ihp-sg13g2/lib (0.1.3)
