@@ -27,10 +27,14 @@ synth = "build/sindhu_tdoa/1_synth.v"
 odb = "$chip/final.odb"
 gds = "$chip/final.gds"
 
-# Release 1.1's final database
+# Release 1.1's final database. The clock buffers that give the tracker's
+# failing captures useful skew, and the 20 capture registers that moved
+# from their leaves onto them, are the clock tree's only changes.
 [frozen]
 start = "build/sindhu_tdoa_eco1/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree", "placement", "logic"]
+except = ["eco2_r*_skew_buffer_*", "u_host.u_tracker.u_multiplier.group[*", "u_host.u_tracker.u_divider.remainder[*"]
+reason = "release 1.2 delays the clocks of the tracker's multiplier group and divider remainder registers that miss setup on Liberty 0.1.4 by up to two buffers each"
 
 [[corner]]
 name = "slow_1p08V_125C"
