@@ -12,6 +12,19 @@ rx_core,setup_slack_ns,0.191582
 rx_core,synth_cells,27731
 rx_core,timed_endpoints,24186
 rx_core,wire_length_um,2.18862e+06
+rx_core-lib014,bench_frame_cycles,8251
+rx_core-lib014,cell_area_um2,559846
+rx_core-lib014,core_area_um2,1.76874e+06
+rx_core-lib014,die_area_um2,1.82469e+06
+rx_core-lib014,excepted_endpoints,0
+rx_core-lib014,exceptions,4
+rx_core-lib014,hold_slack_ns,0.016429
+rx_core-lib014,period_ns,7.3
+rx_core-lib014,power_mw,69.9384
+rx_core-lib014,setup_slack_ns,0.032482
+rx_core-lib014,synth_cells,27731
+rx_core-lib014,timed_endpoints,24186
+rx_core-lib014,wire_length_um,2.1886e+06
 sindhu_tdoa,bench_frame_cycles,8251
 sindhu_tdoa,cell_area_um2,334713
 sindhu_tdoa,core_area_um2,3.24484e+06
