@@ -5,4 +5,5 @@ set hidden {Layers/Metal4 Layers/Via3 Layers/Metal5 Layers/Via4 Layers/TopVia1 L
     Layers/TopMetal2 Nets/Power Nets/Ground {Instances/Physical/Fill cell}}
 set options {}
 foreach control $hidden { lappend options -display_option [list $control false] }
-save_image -area $::env(AREA) -width 1600 {*}$options $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -area $::env(AREA) -width $width {*}$options $::env(IMAGE)

@@ -141,11 +141,11 @@ eco2-antenna: $(ECO2)/antenna/antenna.lyrdb
 # PICTURES
 # One cluster of the chip's clock buffers (the multiplier's group[162] and
 # its neighbours) and the partition's two resized gates, before and after
-ECO2_CHIP_IMAGE_AREA := 560 1080 720 1230
-ECO2_RX_IMAGE_AREA := 690 185 790 245
+ECO2_CHIP_IMAGE_AREA := 610 1100 670 1145
+ECO2_RX_IMAGE_AREA := 700 195 770 230
 .PHONY: eco2-images
 eco2-images: $(ECO2)/final.odb $(ECO2_RX)/final.odb
 	$(foreach stage,start final,DATABASE=$(ECO2)/$(stage).odb AREA="$(ECO2_CHIP_IMAGE_AREA)" \
-	    IMAGE=runs/sindhu_tdoa_eco2_$(if $(filter start,$(stage)),before,after).png QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
+	    IMAGE=runs/sindhu_tdoa_eco2_$(if $(filter start,$(stage)),before,after).png WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
 	$(foreach stage,start final,DATABASE=$(ECO2_RX)/$(stage).odb AREA="$(ECO2_RX_IMAGE_AREA)" \
-	    IMAGE=runs/rx_core_eco2_$(if $(filter start,$(stage)),before,after).png QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
+	    IMAGE=runs/rx_core_eco2_$(if $(filter start,$(stage)),before,after).png WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
