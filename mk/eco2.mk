@@ -124,14 +124,15 @@ eco2: eco eco2-partition $(ECO2)/final.gds $(ECO2)/reports/scan_chains.txt
 # STRICT ANTENNA CHECK
 # The kit's antenna deck with drivers that only a higher metal joins left
 # uncounted, as for 1.0 (flow/sindhu_tdoa/level.mk), on 1.2's GDS. The
-# summary counts the items of each rule.
+# summary counts the items of each rule. The deck takes a relative report
+# path from the input's folder, so the path is absolute.
 $(ECO2)/antenna/antenna.lyrdb: $(ECO2)/final.gds
 	mkdir -p $(ECO2)/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ECO2)/antenna/strict.drc
 	! cmp -s $(KIT_DECKS)/antenna.drc $(ECO2)/antenna/strict.drc
 	klayout -b -r $(ECO2)/antenna/strict.drc -rd input=$(ECO2)/final.gds -rd topcell=sindhu_tdoa \
-	    -rd report=$@.partial > $(ECO2)/logs/antenna.log 2>&1
+	    -rd report=$(abspath $@).partial > $(ECO2)/logs/antenna.log 2>&1
 	mv $@.partial $@
 
 .PHONY: eco2-antenna
