@@ -53,7 +53,7 @@ define eco2_timing
 	mkdir -p build/signoff/logs
 	rm -f $(3).verdict
 	$(SIGNOFF) $(2) --only timing -j $(SIGNOFF_THREADS) -D stdcell=$(ECO2_LIB013) $(4) --out $(3) \
-	    > build/signoff/logs/$(1).log 2>&1; \
+	    > build/signoff/logs/$(1)_lib013.log 2>&1; \
 	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
 	    failed = [name for name, check in checks.items() if check.get("status") != "pass"]; \
 	    print(f"{sys.argv[2]} timing on 0.1.3 " + (f"FAIL: {failed}" if failed or not checks else f"PASS: {len(checks)} checks"))' \
