@@ -1,5 +1,7 @@
 """Items of each rule in a KLayout report database, such as the strict
-antenna deck's. Fails on any item, and on a file that holds no category."""
+antenna deck's, with the ratios that each item carries. Fails on any item,
+and on a file that holds no rule category."""
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
@@ -9,17 +11,24 @@ try:
     root = ElementTree.parse(path).getroot()
 except (OSError, ElementTree.ParseError) as error:
     sys.exit(f"FAIL  cannot read {path}: {error}")
-categories = [element.findtext("name") for element in root.iter("category")]
-if not categories:
-    sys.exit(f"FAIL  {path} holds no rule category")
+section = root.find("categories")
+categories = [element.findtext("name") for element in section.iter("category")] if section is not None else []
+if not categories or None in categories:
+    sys.exit(f"FAIL  {path} holds no rule category, or one without a name")
 counts = Counter()
-for item in root.iter("item"):
+items = root.find("items")
+for item in (items if items is not None else []):
     name = (item.findtext("category") or "").strip("'")
     if name not in categories:
         sys.exit(f"FAIL  {path}: an item of unknown category {name!r}")
     counts[name] += 1
+    values = [value.text or "" for value in item.iter("value")]
+    where = next((re.sub(r"^polygon: \((.*?);.*$", r"\1", text) for text in values if text.startswith("polygon")), "?")
+    ratios = [re.sub(r"^\[#(\w+)\] float: ", r"\1 ", text) for text in values if "_ratio]" in text or "sum_" in text]
+    print(f"{name:16s} at {where}: {', '.join(ratios) or 'no ratio given'}")
 for name in categories:
-    print(f"{name:12s} {counts[name]:6d}")
+    if counts[name]:
+        print(f"{name:16s} {counts[name]:6d}")
 total = sum(counts.values())
 print(f"{'PASS' if total == 0 else 'FAIL'}  {total} items over {len(categories)} rules in {path}")
 sys.exit(0 if total == 0 else 1)
