@@ -388,8 +388,10 @@ Status
 ------
 
 Every check ran on the final netlists, databases and sign-off parasitics of
-run r38 (``make signoff`` on commit 28854ab, release 1.0) and of run r41
-(``make eco-signoff`` on commit b01a2d8, release 1.1).
+run r38 (``make signoff`` on commit 28854ab, release 1.0), of run r41
+(``make eco-signoff`` on commit b01a2d8, release 1.1) and of run r43
+(``make eco2-signoff`` on commit f5cf239, release 1.2, timed on the kit's
+standard-cell Liberty 0.1.4).
 
 .. list-table::
    :header-rows: 1
@@ -397,23 +399,29 @@ run r38 (``make signoff`` on commit 28854ab, release 1.0) and of run r41
    * - Check
      - Result (r38, release 1.0)
      - Result (r41, release 1.1)
+     - Result (r43, release 1.2)
    * - ``reset-xprop``
      - pass, no unknown value in 401 checks over 400 core cycles of the final netlists
      - pass
+     - pass, as in 1.0
    * - ``strobe-latency``
      - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
        all eight ADC phases and five word positions
      - pass, worst 14.72 cycles (107.5 ns), as in 1.0
+     - pass on 0.1.4, worst 14.72 cycles (107.5 ns), as in 1.0
    * - ``scan-shift``
      - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits
      - pass, the same chains exact through the new buffers
+     - pass, the same chains exact
    * - ``flat-timing``
      - pass, setup met in both modes at every corner (0.000 ns at the
        lockup latches), hold +0.047 ns (fast). On the r33 builds it failed
        by 0.073 ns on the tracker multiplier endpoint that the chip's ECO
        closed from r35 on.
      - pass, the same figures
+     - pass on 0.1.4, setup met in both modes at every corner (0.000 ns
+       at the lockup latches), hold +0.020 ns (fast)
    * - ``clock-tree``
      - pass, insertion 2.690 to 3.167 ns, skew 0.476 ns (r37: 2.686 to
        3.365 ns, 0.678 ns, failed at the report queue's head registers,
@@ -422,15 +430,20 @@ run r38 (``make signoff`` on commit 28854ab, release 1.0) and of run r41
        buffers, record r38). ADC pad registers 1.446 to 1.804 ns (not
        judged)
      - pass, insertion 2.690 to 3.166 ns, skew 0.476 ns
+     - pass on 0.1.4, insertion 2.710 to 3.190 ns, skew 0.480 ns
    * - ``ir-drop``
      - pass, chain 2.27% on VDD and 1.74% on VSS (chip 2.17% and 1.64%,
        partition 0.10% and 0.10%)
      - pass, the same figures
+     - pass, the same figures
    * - ``pad-map``
      - pass, 72 pins agree with the routed chip and the pad map
+     - pass
      - pass
    * - ``port-slack``
      - not part of ``make signoff`` (``irq`` +0.652 ns is below release
        1.1's floor)
      - pass, ``irq`` +1.861 ns, ``strobe_pd`` +2.022 ns, ``strobe_sfd``
        +1.867 ns
+     - pass on 0.1.4, ``irq`` +1.838 ns, ``strobe_pd`` +2.001 ns,
+       ``strobe_sfd`` +1.846 ns

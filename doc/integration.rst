@@ -6,17 +6,25 @@ between the corner cells. It goes into the 72-pin QFN footprint of the
 previous anchor board, so the board layout stays. This note is for the board
 and package team.
 
-Two releases of the die exist. Release 1.0 (tag ``v1.0``) was signed off by
-``make signoff`` on commit 28854ab (record r38). Release 1.1 (tag ``v1.1``)
-is the same die with the scan branches of the three board output registers
-buffered, made as an ECO on 1.0's final database and signed off by
-``make eco-signoff`` on commit b01a2d8 (record r41). Pins, pads, supplies,
-clocks and scan chains are the same in both, and a board built for one
-takes the other. The board team should build from release 1.1.
+Three releases of the die exist, each checked out by its commit. Release
+1.0 (commit cc87095) was signed off by ``make signoff`` on commit 28854ab
+(record r38). Release 1.1 (commit bc9f4a1) is the same die with the scan
+branches of the three board output registers buffered, made as an ECO on
+1.0's final database and signed off by ``make eco-signoff`` on commit
+b01a2d8 (record r41). Both were signed off on the flow platform's copy of
+the standard-cell Liberty, revision 0.1.3. Release 1.2 is release 1.1's
+die repaired by a second ECO so that it also meets timing on the kit's
+current Liberty, revision 0.1.4, and was signed off on 0.1.4 by
+``make eco2-signoff`` on commit f5cf239 (record r43). Pins, pads,
+supplies, clocks and scan chains are the same in all three, and a board
+built for one takes the others. The board team should build from release
+1.2, since 1.0 and 1.1 miss setup on 0.1.4 (record r42).
 
 Figures of timing, power and drop come from the whole sign-off runs of both
 levels in record r38 unless a row says otherwise. Release 1.1 changes only
-the board outputs' timing among them (power 92.87 mW in both).
+the board outputs' timing among them (power 92.87 mW in both). Release 1.2
+was timed on 0.1.4, so its pin slacks are given beside the others; its
+power is 93.72 mW.
 
 Package pinout
 --------------
@@ -253,8 +261,9 @@ edges much slower than that must be timed again. The slacks below are the
 worst over the bits of each port, setup at the slow corner and hold at the
 fast corner, in function mode, from the chip's whole sign-off run of r38.
 Where the board outputs give two figures, the second is release 1.1's, from
-the ECO's whole sign-off run of r41. Every other figure is the same in both
-releases.
+the ECO's whole sign-off run of r41. Every other figure is the same in 1.0
+and 1.1. The figure marked (1.2) is release 1.2's on 0.1.4, from the whole
+sign-off run of r43.
 
 .. list-table::
    :header-rows: 1
@@ -269,13 +278,13 @@ releases.
      - ``adc_clk`` rising
      - valid from 4.5 ns after one edge until 1.0 ns after the next
      -
-     - +0.031
-     - +2.177
+     - +0.031, +0.008 (1.2)
+     - +2.177, +2.161 (1.2)
    * - ``spi_mosi``
      - ``spi_sck`` rising
      - valid from 20 ns after one rise until the next rise
      -
-     - +24.572
+     - +24.572, +24.539 (1.2)
      -
    * - ``spi_cs_n``
      - ``spi_sck`` rising
@@ -283,30 +292,31 @@ releases.
        release of the frame logic (recovery and removal)
      -
      - +25.296 at the shift registers, +3.690 at the MISO register, which
-       is clocked on the fall
-     - +0.335
+       is clocked on the fall; +25.262 and +3.657 (1.2)
+     - +0.335, +0.319 (1.2)
    * - ``spi_miso``
      - ``spi_sck`` rising
      - changes on the fall, valid 12 ns before the next rise
      - 2 pF
-     - +5.284
-     - +27.077
+     - +5.284, +5.258 (1.2)
+     - +27.077, +27.060 (1.2)
    * - ``strobe_pd``, ``strobe_sfd``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +1.703 (1.0), +1.867 (1.1)
-     - +2.623 (1.0), +2.598 (1.1)
+     - +1.703 (1.0), +1.867 (1.1), +1.846 (1.2)
+     - +2.623 (1.0), +2.598 (1.1), +2.583 (1.2)
    * - ``irq``
      - ``core_clk`` rising
      - at the pin within 10 ns of the launching edge
      - 10 pF
-     - +0.652 (1.0), +1.861 (1.1)
-     - +2.812 (1.0), +2.654 (1.1)
+     - +0.652 (1.0), +1.861 (1.1), +1.838 (1.2)
+     - +2.812 (1.0), +2.654 (1.1), +2.639 (1.2)
 
 Notes for the board:
 
-* The ADC bus has only 31 ps of setup slack. The 4.5 ns from the
+* The ADC bus has only 31 ps of setup slack, and 8 ps in release 1.2 on
+  the kit's 0.1.4 Liberty. The 4.5 ns from the
   ``adc_clk`` edge to settled data at the pins is therefore a hard limit,
   which holds the transceiver's clock to output and the board skew between
   ``adc_clk`` and every data line. The hold side has 2.2 ns to spare.
@@ -459,6 +469,14 @@ from that of 1.0::
 The ECO's run must have hashed the ECO's own ``final.odb`` and
 ``final.gds``. ``make handoff-fails`` with the same variables breaks a copy
 of that hand-off.
+
+Release 1.2's hand-off takes both levels from its own folders, with the
+partition's views written on 0.1.4 (``make eco2-handoff`` runs both
+targets with these variables)::
+
+    make handoff HANDOFF=build/handoff_eco2 HANDOFF_CHIP=build/sindhu_tdoa_eco2 \
+        HANDOFF_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco2 \
+        HANDOFF_PARTITION=build/rx_core_eco2 HANDOFF_PARTITION_SIGNOFF=build/signoff/rx_core_eco2
 
 Open items
 ----------

@@ -59,7 +59,56 @@ Figures
 Release 1.2's figures come from record r43 (``make eco2-signoff`` on commit
 f5cf239, clean tree), release 1.1's from r41.
 
-FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 on 0.1.3
+     - Release 1.1 on 0.1.4
+     - Release 1.2 on 0.1.4
+   * - ``rx_core`` setup, hold (worst)
+     - +0.192 ns, +0.047 ns
+     - -0.049 ns, +0.016 ns
+     - +0.032 ns, +0.016 ns
+   * - Chip setup at the worst register, slow corner
+     - +0.031 ns
+     - -0.193 ns
+     - +0.008 ns (an ADC pad register)
+   * - Chip hold (worst, fast corner)
+     - +0.048 ns
+     - +0.021 ns
+     - +0.021 ns
+   * - ``irq``, ``strobe_pd``, ``strobe_sfd`` setup slack at 10 pF
+     - +1.861, +2.022, +1.867 ns
+     - not measured
+     - +1.838, +2.001, +1.846 ns
+   * - Clock insertion and skew over both levels
+     - 2.690 to 3.166 ns, 0.476 ns
+     - not measured
+     - 2.710 to 3.190 ns, 0.480 ns
+   * - Strobe latency on the final netlist
+     - 14.72 core cycles
+     - not measured
+     - 14.72 core cycles
+   * - Power at the typical corner (chip, with ``rx_core``)
+     - 92.87 mW
+     - not measured
+     - 93.72 mW
+   * - Sign-off
+     - SIGNOFF PASS (``make eco-signoff``)
+     - fails setup at both levels (r42)
+     - SIGNOFF PASS at both levels (``make eco2-signoff``)
+
+Release 1.2 also passes sign-off's timing group on 0.1.3 at both levels
+(partition setup +0.268 ns, chip register setup +0.031 ns, hold +0.047 and
++0.048 ns), so the die meets timing on both characterisations. Sign-off's
+``frozen`` check compares the partition with 1.0's final database (2 cells
+resized, 32 nets routed again) and the chip with 1.1's (32 cells added, 3
+resized, none moved or removed, 86 nets routed again). The chip's clock
+tree changes, the 32 buffers and the 20 registers moved onto them, are
+listed under ``except`` with their reason. The partition runs as the
+variant ``rx_core-lib014``, whose recorded figures are its own, since its
+setup slack lies past the record's tolerance of 1.0's.
 
 How to rebuild
 --------------
@@ -70,3 +119,21 @@ in ``build/sindhu_tdoa_eco2/`` after the 1.0 and 1.1 builds.
 timing group of both on 0.1.3 and every project check on 1.2's files.
 ``make eco2-handoff`` builds and checks the hand-off from 1.2's folders,
 with the partition's views on 0.1.4.
+
+Known limits
+------------
+
+- On 0.1.4 the ADC bus keeps 0.008 ns of setup slack at ``adc_word[23]``
+  (0.031 ns on 0.1.3). The ECO repaired only endpoints that missed.
+- The ECO's detailed router also routed again nets that the script did
+  not touch, release 1.1's scan branch nets among them. Sign-off, the
+  port slack check and the clock check pass on the result, and the cause
+  was not looked into.
+- The strict antenna deck finds one input gate of the high report SRAM at
+  a cumulative ratio of 203.4 against 200, in 1.1's GDS as well. The kit's
+  notes let ratios up to 220 stand.
+- A clone with an empty build folder rebuilt the partition of 1.0 and 1.2
+  exactly, but not the chip: 1.0's ECO stage gave three more antenna
+  diodes, so that clone's 1.1 and 1.2 chips are not the signed-off ones
+  (record r43).
+- Release 1.0's listed weaknesses stand (see the README).

@@ -426,3 +426,25 @@ that measures them has run.
      - chip drc passes
      - 3 cells added, 6 nets rerouted; cell area 334,737 um2
      - r41_eco1
+   * - release 1.1 timed on the kit's Liberty 0.1.4, nothing edited
+     - f5cf239
+     - both
+     - timing group of sign-off on 1.1's files, partition views on 0.1.4
+     - -0.049 (``rx_core``), -0.193 (chip)
+     - -0.076, -1.767
+     - +0.016, +0.021
+     - 0
+     - not run
+     - as r41
+     - r42_lib014_measure
+   * - release 1.2 ECO: two gates resized in ``rx_core``, 32 useful-skew clock buffers and three sized cells in the chip, on 0.1.4
+     - f5cf239
+     - both
+     - ECO, partition views on 0.1.4, sealed and filled GDS, whole sign-off on 0.1.4, timing on 0.1.3, project checks
+     - +0.032 (``rx_core``); chip 0.000 (lockup latches), +0.008 at a register
+     - 0
+     - +0.016, +0.021
+     - 0
+     - drc passes at both levels
+     - chip 35 cells changed, 86 nets rerouted; cell area 335,040 um2
+     - r43_eco2

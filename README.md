@@ -17,18 +17,49 @@ records in `runs/`.
 
 ## Status
 
-Two releases are cut. Both are **signed off by the `signoff` command**
-(SIGNOFF PASS) with every project check passing.
+Three releases are cut. Each is **signed off by the `signoff` command**
+(SIGNOFF PASS) with every project check passing, on the standard-cell
+Liberty named in the table. The repository carries the branch `main`
+alone, so a release is checked out by its commit (tag it again if
+wanted).
 
-| Release | Tag | What it is | Signed off by | Record |
-| --- | --- | --- | --- | --- |
-| 1.1 (current) | `v1.1` | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`eco/`, `doc/release_1.1.rst`) | `make eco-signoff` on commit b01a2d8: SIGNOFF PASS (32 checks, `frozen` and `record` among them), every project check and `check-port-slack` PASS; `irq` setup +1.861 ns at 10 pF | `runs/r41_eco1.rst` |
-| 1.0 | `v1.0` | the design as built by `make signoff` (`doc/release_1.0.rst`) | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
+| Release | Commit | What it is | Standard-cell Liberty | Signed off by | Record |
+| --- | --- | --- | --- | --- | --- |
+| 1.2 (current) | RELEASE12 | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst` |
+| 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41), repeated on f5cf239 (r43) | `runs/r41_eco1.rst` |
+| 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
-A board team builds from release 1.1. The ECO leaves 1.0's RTL,
-constraints and flow as they are: `make signoff` still rebuilds and signs
-off 1.0, and `make eco` then builds 1.1 from 1.0's final chip database in
-`build/sindhu_tdoa_eco1/`.
+A board team builds from release 1.2. On 0.1.4, release 1.1 misses setup
+by 0.193 ns in the chip and 0.049 ns in the partition (r42), so 1.0 and 1.1
+stand only on the superseded 0.1.3. The ECOs leave 1.0's RTL, constraints
+and flow as they are: `make signoff` still rebuilds and signs off 1.0,
+`make eco` builds 1.1 from 1.0's final chip database in
+`build/sindhu_tdoa_eco1/`, and `make eco2` builds 1.2 from 1.0's final
+partition and 1.1's final chip in `build/rx_core_eco2/` and
+`build/sindhu_tdoa_eco2/`.
+
+### Release 1.2
+
+Release 1.2 is record `runs/r43_eco2.rst`: `make eco2-signoff` on commit
+f5cf239, clean tree at the start, on this machine's 1.0 and 1.1 builds.
+Repair rounds time each level on 0.1.4 with parasitics extracted in a
+session of their own. Only fillers are displaced, the nets on changed
+cells are routed again (the router also took up 29 and 45 others), the
+partition's views are written again on 0.1.4, and fill is redone only in
+the tiles that the changed shapes reach. Its summary:
+
+| Run or check | Result |
+| --- | --- |
+| `rx_core` on 0.1.4 (`rx_core-lib014`) | SIGNOFF PASS: 30 checks (`frozen`: 2 cells resized, 32 nets rerouted; `record` against its own figures, written once in f5cf239; setup +0.032 ns, hold +0.016 ns) |
+| chip on 0.1.4 | SIGNOFF PASS: 32 checks (`frozen`: 32 cells added, 3 resized, none moved, 86 nets rerouted, the clock tree's 52 changes excepted; `record` within tolerance of 1.0's figures; register setup +0.008 ns at an ADC pad register, hold +0.021 ns) |
+| timing group on 0.1.3 | PASS at both levels (`rx_core` setup +0.268 ns, hold +0.047 ns; chip register setup +0.031 ns, hold +0.048 ns) |
+| project checks on 1.2's files, timed on 0.1.4 | all pass: port-slack (`irq` +1.838 ns against 1.5, `strobe_pd` +2.001, `strobe_sfd` +1.846), clock-tree (2.710 to 3.190 ns, skew 0.480 ns), flat-timing (setup met, hold +0.020 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns) |
+
+The kit notes' strict antenna deck on 1.2's GDS (`make eco2-antenna`)
+finds 8 items, all one input gate of the high report SRAM (x 538.4 um,
+y 1,815 um) at a cumulative ratio of 203.4 against 200, which the kit's
+notes let stand up to 220. The same 8 items appear on 1.1's GDS, so the
+ECO did not make them. Sign-off's `antenna` check passes at both levels.
 
 ### Release 1.1
 
@@ -105,10 +136,24 @@ Closed in r38:
   15,830 at the chip top, buffers and ties included), 32% over the plan's
   33,000. The 16% quoted before release 1.1 was r01's count without
   buffers and ties. Sign-off's size bars (34,000 and 32,000 a level) pass.
-  The flow, sign-off and flat
-  timing read the flow platform's standard-cell Liberty (revision 0.1.3);
-  the kit also holds revision 0.1.4, which times the chip's tracker paths
-  about 1.5% slower (`runs/r32`).
+  The specification now states the measured count as the planned size.
+- Releases 1.0 and 1.1 stand on the flow platform's standard-cell Liberty
+  (revision 0.1.3) alone: on the kit's 0.1.4 they miss setup (r42).
+  Release 1.2 meets both. The flow itself still reads 0.1.3, and only the
+  ECO scripts and release 1.2's configurations read 0.1.4.
+- Release 1.2 on 0.1.4 leaves the ADC bus 0.008 ns of setup slack at
+  `adc_word[23]` (0.031 ns on 0.1.3); the ECO repaired only endpoints that
+  missed, and the board note in `doc/integration.rst` gives the figure.
+- The release 1.2 ECO's detailed router also routed again nets that its
+  script did not touch (29 in `rx_core`, 45 in the chip, among them release
+  1.1's scan branch nets); sign-off passes on the result, but why the
+  router took them up was not looked into (`runs/r43_eco2.rst`).
+- The strict antenna deck finds one input gate of the high report SRAM at
+  a cumulative ratio of 203.4 against 200 in releases 1.1 and 1.2 (within
+  the 220 that the kit's notes let stand); the deck was never run on 1.0,
+  whose `make sindhu_tdoa-antenna` target still passes the deck the kind of
+  relative report path that made 1.2's first run fail to save (not run
+  for 1.0).
 - Release 1.0 only: the `irq` output has 0.65 ns of setup slack at 10 pF
   in r38 (1.64 ns in r37), because its register, a size-1 scan flop, also
   drives 808 um of scan wire to the lockup latch at the end of chain 3.
