@@ -438,7 +438,7 @@ drop 2.27% on VDD and 1.74% on VSS; the four scan chains shifted exactly.
   part below.
 - Release 1.0 again: whole runs of ``signoff/rx_core.toml`` and
   ``signoff/sindhu_tdoa.toml`` on commit a63b4f7 (documents changed in the
-  tree, not committed), each with its own ``--out``: RX10, SIGNOFF PASS
+  tree, not committed), each with its own ``--out``: SIGNOFF PASS rx_core (29 checks), SIGNOFF PASS
   sindhu_tdoa (31 checks).
 - CI: ``.ci/run`` on a clean clone of a63b4f7 with an empty HOME, exit 0
   in 14 min 37 s.

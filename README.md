@@ -61,6 +61,10 @@ y 1,815 um) at a cumulative ratio of 203.4 against 200, which the kit's
 notes let stand up to 220. The same 8 items appear on 1.1's GDS, so the
 ECO did not make them. Sign-off's `antenna` check passes at both levels.
 
+`make eco2-handoff` (the hand-off from 1.2's folders, the partition's
+Liberty from its views on 0.1.4) ended HANDOFF PASS, and each of its checks
+failed on its broken copy. REBUILD12
+
 ### Release 1.1
 
 Release 1.1 is record `runs/r41_eco1.rst`: `make eco-signoff` on commit
@@ -201,6 +205,9 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | the test command: model self-test (and its injected faults), `signoff run --only lock,design,bench,coverage` and mutants at both levels, the `rx_core` flow through placement with the CI checks and the floorplan check (with its failing inputs), `signoff run --early` at both levels |
 | `make signoff` | both levels to their sealed and filled GDS, a whole `signoff run` at each level with the lock compared (`SIGNOFF_RECORD=1` adds `--record`), every project check on the final files, and one line per level and per check in `build/signoff/summary.txt`; it fails unless every line says PASS |
 | `make eco-signoff` | release 1.1: after `make eco`, a whole `signoff run` of the ECO's chip (never recorded, the partition's last run reused unless its report is missing), every project check and `check-port-slack` on its files, and one line per run and per check in `build/signoff/eco1_summary.txt`; it fails unless every line says PASS |
+| `make eco2-signoff` | release 1.2: after `make eco2`, a whole `signoff run` of each level on the kit's Liberty 0.1.4 (`signoff/rx_core_eco2.toml`, variant `rx_core-lib014`, and `signoff/sindhu_tdoa_eco2.toml`), the timing group of each on 0.1.3, every project check and `check-port-slack` on 1.2's files timed on 0.1.4, and one line per run and per check in `build/signoff/eco2_summary.txt`; it fails unless every line says PASS |
+| `make eco2` | release 1.2: the repair rounds on copies of 1.0's final partition and 1.1's final chip, the partition's views on 0.1.4 (and on 0.1.3 for the timing runs), and both levels' GDS with fill redone where the edits reach, in `build/rx_core_eco2/` and `build/sindhu_tdoa_eco2/`; `make eco2-handoff` builds and checks its hand-off, `make eco2-antenna` runs the strict antenna deck on its GDS, `make eco2-images` redraws its pictures |
+| `make eco-fill-rules-fail` | shows `eco/gds.py` stopping on a metal fill rule that differs from the released fill's |
 | `make eco` | release 1.1: the ECO on a copy of 1.0's final chip database, its extraction and path reports before and after, and its sealed, filled GDS, in `build/sindhu_tdoa_eco1/`; `make eco-images` redraws the edited row's pictures in `runs/` |
 | `make flow` | both levels through placement; `make rx_core-final sindhu_tdoa-gds` go on to the routed, sealed and filled GDS |
 | `make checks` | the project's own checks (`doc/checks.rst`); `make checks-fail` feeds each a broken input |
