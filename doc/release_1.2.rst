@@ -136,4 +136,9 @@ Known limits
   exactly, but not the chip: 1.0's ECO stage gave three more antenna
   diodes, so that clone's 1.1 and 1.2 chips are not the signed-off ones
   (record r43).
+- On this release's commits the strobe latency check of 1.0, of 1.1 and
+  of that clone's 1.2 failed on its own time-out with the machine loaded,
+  so ``make signoff`` and ``make eco-signoff`` were not shown to pass whole
+  here (their whole sign-off runs passed). 1.2's own run of the check, in
+  ``make eco2-signoff``, passed.
 - Release 1.0's listed weaknesses stand (see the README).

@@ -415,7 +415,8 @@ drop 2.27% on VDD and 1.74% on VSS; the four scan chains shifted exactly.
 
 - Hand-off: ``make eco2-handoff`` (``make handoff`` and
   ``make handoff-fails`` with 1.2's folders, the partition's Liberty from
-  its views on 0.1.4) ended HANDOFF PASS, and each broken copy failed.
+  its views on 0.1.4) ended HANDOFF PASS on commit 42bda95 with a clean
+  tree, and each broken copy failed.
 - Strict antenna deck (``make eco2-antenna``): 8 items, all one input gate
   of the high report SRAM at x 538.4 um, y 1,815 um, cumulative ratio
   203.4 against 200, reported on Metal4 to TopMetal2. The deck on 1.1's
@@ -433,9 +434,13 @@ drop 2.27% on VDD and 1.74% on VSS; the four scan chains shifted exactly.
   the rules``. Its stops had ended with exit code 0 under klayout; they now
   exit 1. 1.1's GDS rebuilt with the new script is byte-identical
   (sha256 350c385a...).
-- Release 1.1 again: ``make eco-signoff`` on f5cf239 ended SIGNOFF PASS
-  (32 checks) for 1.1's chip; its project checks' result is in the closing
-  part below.
+- Release 1.1 again: ``make eco-signoff`` on f5cf239, run beside the
+  runs above with three check jobs. SIGNOFF PASS for 1.1's chip (32
+  checks), and every project check passed with 1.1's figures but
+  ``strobe-latency``, which failed on its own time-out: with the machine's
+  load at about 18 on 15 cores, phases 0 to 5 took 2,835 to 3,233 s and
+  phase 6 ran past 3,600 s. That line of its summary is FAIL, and the
+  check was not repeated on a quiet machine.
 - Release 1.0 again: whole runs of ``signoff/rx_core.toml`` and
   ``signoff/sindhu_tdoa.toml`` on commit a63b4f7 (documents changed in the
   tree, not committed), each with its own ``--out``: SIGNOFF PASS rx_core (29 checks), SIGNOFF PASS
@@ -478,15 +483,35 @@ Compared with the signed-off builds (sha256; GDS with
 
 So the partition ECO stage repeated exactly this time, unlike r39 and r40,
 and the chip's ECO stage did not. Since the chips differ, ``make
-eco2-signoff`` ran on the clone's builds: CLONE
+eco2-signoff`` ran on the clone's builds (commit a63b4f7, clean tree).
+Both whole runs ended SIGNOFF PASS (``lock`` reads N/A in a clone, since
+the lock is looked up beside the clone's folder): the chip with the same
+frozen figures (32 added, 3 resized, 86 nets routed again), setup 0.000 ns
+at the lockup latches and +0.008 ns at ``adc_word[23]``, hold +0.021 ns,
+93.72 mW; the partition with the same figures as here. The timing runs on
+0.1.3 passed at both levels, and every project check passed (clock 2.710
+to 3.190 ns, skew 0.480 ns; ``irq`` +1.838 ns) except ``strobe-latency``.
+That check was stopped at its first batch of phases and started again with
+eight jobs, to end within the session, beside the two runs below, and it
+then failed on its own time-out: phase 0 ran past 3,600 s with the load
+at about 16 on 15 cores. The clone's summary, written by
+``make eco2-signoff-summary`` after the checks were run again, therefore
+holds one FAIL line, and the strobe latency of the clone's chip was not
+measured.
+
+The same happened to the project checks of release 1.0 on this commit
+(``make signoff-checks`` with its defaults, eight jobs): six checks passed
+with r38's figures, and ``strobe-latency`` failed on its time-out at
+phase 0. Neither strobe run was repeated on a quiet machine.
 
 Not run or not shown
 --------------------
 
 - ``make signoff`` as one target was not run on this commit. 1.0's two
-  whole runs were (above), its project checks were not; the checks' code
-  changed in this release only by the options for another partition and
-  Liberty, whose defaults gave 1.0's and 1.1's flat timing byte for byte.
+  whole runs passed (above), and its project checks passed but for the
+  strobe latency, which timed out on the loaded machine. The same time-out
+  failed the strobe latency of ``make eco-signoff`` (1.1) and of the
+  clone's ``make eco2-signoff``. Each needs a run on a quiet machine.
 - The 0.1.4 measurement of r42 covered the timing group only; power and
   the project checks were read on 1.2's files alone.
 - The router's re-routing of untouched nets was not explained.

@@ -26,7 +26,7 @@ wanted).
 | Release | Commit | What it is | Standard-cell Liberty | Signed off by | Record |
 | --- | --- | --- | --- | --- | --- |
 | 1.2 (current) | RELEASE12 | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst` |
-| 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41), repeated on f5cf239 (r43) | `runs/r41_eco1.rst` |
+| 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41); its whole run repeated on f5cf239 (r43) | `runs/r41_eco1.rst` |
 | 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
 A board team builds from release 1.2. On 0.1.4, release 1.1 misses setup
@@ -63,7 +63,23 @@ ECO did not make them. Sign-off's `antenna` check passes at both levels.
 
 `make eco2-handoff` (the hand-off from 1.2's folders, the partition's
 Liberty from its views on 0.1.4) ended HANDOFF PASS, and each of its checks
-failed on its broken copy. REBUILD12
+failed on its broken copy.
+
+A clone with an empty build folder rebuilt 1.0 (1 h 53 min), then 1.1 and
+1.2 (29 min). Its partition, in 1.0 and in 1.2, equals the signed-off one
+(database, netlist, views, GDS content). Its 1.0 chip does not: the ECO
+stage's closing rounds gave three more antenna diodes, so its 1.1 and 1.2
+chips differ as well. `make eco2-signoff` on the clone's builds ended
+SIGNOFF PASS at both levels, timing on 0.1.3 PASS and every project check
+PASS except `strobe-latency`, which failed on its own time-out with the
+machine loaded (r43).
+
+Still open from this release (r43): on this commit, 1.0's and 1.1's whole
+runs pass again (SIGNOFF PASS `rx_core` 29, chip 31; ECO chip 32), but the
+strobe latency check of 1.0, of 1.1 and of the clone's 1.2 timed out at
+3,600 s a phase on the loaded machine, so `make signoff` and
+`make eco-signoff` were not shown to pass whole on this commit. Their
+other checks passed with their releases' figures.
 
 ### Release 1.1
 
