@@ -6,7 +6,8 @@ current standard-cell Liberty, revision 0.1.4. Releases 1.0 and 1.1 were
 signed off on the flow platform's copy of that Liberty, revision 0.1.3,
 which 0.1.4 recharacterises. On 0.1.4 release 1.1 missed setup at the slow
 corner at both levels (record r42), so release 1.2 mends those paths by an
-ECO on the released databases. A board team should build from release 1.2.
+ECO on the released databases. A board team should build from release 1.2,
+whose files and documents are those of commit 7ecc28a.
 
 What changed
 ------------

@@ -25,7 +25,7 @@ wanted).
 
 | Release | Commit | What it is | Standard-cell Liberty | Signed off by | Record |
 | --- | --- | --- | --- | --- | --- |
-| 1.2 (current) | RELEASE12 | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst` |
+| 1.2 (current) | 7ecc28a | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst` |
 | 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41); its whole run repeated on f5cf239 (r43) | `runs/r41_eco1.rst` |
 | 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
