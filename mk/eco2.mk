@@ -152,3 +152,32 @@ eco2-images: $(ECO2)/final.odb $(ECO2_RX)/final.odb
 	    IMAGE=runs/sindhu_tdoa_eco2_$(if $(filter start,$(stage)),before,after).png WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
 	$(foreach stage,start final,DATABASE=$(ECO2_RX)/$(stage).odb AREA="$(ECO2_RX_IMAGE_AREA)" \
 	    IMAGE=runs/rx_core_eco2_$(if $(filter start,$(stage)),before,after).png WIDTH=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl &&) true
+
+# NETS THE ROUTER CHANGED UNTOUCHED
+# For each net whose wiring the ECO's router changed though the repair did
+# not take its wires off, its distance from the touched nets' new wiring
+# (eco/reroute_neighbours.py). eco/null_route.tcl runs the rounds'
+# incremental routing on each starting database with no edit at all, and
+# the nets it changes are listed beside them: what the router redoes by
+# itself. Four threads, as the probe of r44.
+ECO2_REROUTE := build/eco2_reroute
+.PHONY: eco2-reroute
+eco2-reroute: $(ECO2_RX)/final.odb $(ECO2)/final.odb
+	rm -rf $(ECO2_REROUTE)
+	mkdir -p $(ECO2_REROUTE)
+	python3 eco/reroute_neighbours.py build/rx_core/final.def $(ECO2_RX)/final.def $(ECO2_RX)/reports/round*.txt \
+	    > $(ECO2_REROUTE)/rx_core_changed.txt
+	python3 eco/reroute_neighbours.py $(ECO)/final.def $(ECO2)/final.def $(ECO2)/reports/round*.txt \
+	    > $(ECO2_REROUTE)/sindhu_tdoa_changed.txt
+	$(call eco2_run,rx_core) THREADS=4 IN_DB=build/rx_core/final.odb OUT_DEF=$(ECO2_REROUTE)/rx_core_null.def \
+	    OUT_DRC=$(ECO2_REROUTE)/rx_core_null_drc.rpt $(OPENROAD) eco/null_route.tcl > $(ECO2_REROUTE)/rx_core_null.log 2>&1
+	$(call eco2_run,sindhu_tdoa) THREADS=4 IN_DB=$(ECO)/final.odb OUT_DEF=$(ECO2_REROUTE)/sindhu_tdoa_null.def \
+	    OUT_DRC=$(ECO2_REROUTE)/sindhu_tdoa_null_drc.rpt $(OPENROAD) eco/null_route.tcl > $(ECO2_REROUTE)/sindhu_tdoa_null.log 2>&1
+	$(call eco2_run,sindhu_tdoa) THREADS=4 ROUTE_ITERATIONS=1 IN_DB=$(ECO)/final.odb OUT_DEF=$(ECO2_REROUTE)/sindhu_tdoa_iter0.def \
+	    OUT_DRC=$(ECO2_REROUTE)/sindhu_tdoa_iter0_drc.rpt $(OPENROAD) eco/null_route.tcl > $(ECO2_REROUTE)/sindhu_tdoa_iter0.log 2>&1
+	python3 eco/reroute_neighbours.py build/rx_core/final.def $(ECO2_REROUTE)/rx_core_null.def --changed-only \
+	    > $(ECO2_REROUTE)/rx_core_null.txt
+	python3 eco/reroute_neighbours.py $(ECO)/final.def $(ECO2_REROUTE)/sindhu_tdoa_null.def --changed-only \
+	    > $(ECO2_REROUTE)/sindhu_tdoa_null.txt
+	head -3 $(ECO2_REROUTE)/*_changed.txt $(ECO2_REROUTE)/*_null.txt
+	grep -c "violation type" $(ECO2_REROUTE)/sindhu_tdoa_iter0_drc.rpt
