@@ -122,3 +122,12 @@ README). The ECO's GDS step carries its own copy of the chip's metal fill
 rules, which nothing compares with the flow's. ``make eco-signoff`` was run
 on this machine's 1.0 builds, and a clone with no build folder at all was
 not run for 1.1.
+
+Found later (record r44): the three scan branch nets keep their 1.0 um
+spacing rule from other wires everywhere but at 8 places within 1 um of a
+cell pin, one of them 0.2 um from a clock net (``clknet_late_1``) at the
+lockup latch that ends chain 3. The router counts them as spacing
+violations when it reads this release's database in a new session,
+though its own run in the ECO ended with none. They break none of the
+kit's rules (sign-off's ``drc`` passes) and the timing was signed off with
+those wires extracted. Release 1.2 mends them.

@@ -39,8 +39,9 @@ The edits are made by ``eco/setup_repair.tcl`` in rounds, each timed on
 0.1.4 with parasitics extracted in a session of its own. Only fillers were
 displaced, and the nets on changed cells lost their wires and were routed
 again. The detailed router also routed again some nets that the script
-did not touch (29 in the partition, 45 in the chip, among them the
-scan branch nets of release 1.1). Fill was redone only in the tiles that
+did not touch (26 in the partition, 35 in the chip, among them the
+scan branch nets of release 1.1; first given as 29 and 45, corrected in
+record r44). Fill was redone only in the tiles that
 the changed shapes reach, and the seal ring, grid and pads are 1.1's.
 The partition's timing views were written again from its repaired
 database on 0.1.4, and the chip was repaired against them.
@@ -127,9 +128,13 @@ Known limits
 - On 0.1.4 the ADC bus keeps 0.008 ns of setup slack at ``adc_word[23]``
   (0.031 ns on 0.1.3). The ECO repaired only endpoints that missed.
 - The ECO's detailed router also routed again nets that the script did
-  not touch, release 1.1's scan branch nets among them. Sign-off, the
-  port slack check and the clock check pass on the result, and the cause
-  was not looked into.
+  not touch. Record r44 shows why: 26 at each level lie within 90 um of
+  the new wires, where the router's repair passes rip up neighbours; the
+  chip's other 9 surround release 1.1's scan branch nets, where the
+  router, reading 1.1's database, finds 8 places that miss 1.1's own
+  1.0 um scan-branch spacing and mends them (it does so with no edit at
+  all). Sign-off, the port slack check and the clock check pass on the
+  result.
 - The strict antenna deck finds one input gate of the high report SRAM at
   a cumulative ratio of 203.4 against 200, in 1.1's GDS as well. The kit's
   notes let ratios up to 220 stand.

@@ -93,10 +93,11 @@ one gap for each clock buffer and sized cell in the chip. The script took
 the wires off the nets of the changed cells (6 in the partition, 51 in the
 chip) and the incremental router routed them again with 0 markers and no
 antenna violation. The router also changed the wiring of nets that the
-script did not touch, 29 in the partition and 45 in the chip (among them
+script did not touch, 26 in the partition and 35 in the chip (among them
 the three scan branch nets of release 1.1, which carry a spacing rule, and
 ``irq_out``). Sign-off's ``frozen`` counts 32 and 86 nets routed again.
-Why the router took up those nets was not looked into.
+This record first gave 29 and 45, which match neither count; r44 counted
+the nets from the DEF files and found why the router took them up.
 
 ``eco/gds.py`` took the released fill and redid it in the tiles that the
 changed shapes reach:
@@ -514,5 +515,6 @@ Not run or not shown
   clone's ``make eco2-signoff``. Each needs a run on a quiet machine.
 - The 0.1.4 measurement of r42 covered the timing group only; power and
   the project checks were read on 1.2's files alone.
-- The router's re-routing of untouched nets was not explained.
+- The router's re-routing of untouched nets was not explained here (r44
+  explains it).
 - ``signoff run --release`` was not run on release 1.2.

@@ -60,12 +60,19 @@ sindhu_tdoa-clocks: $(CHIP)/reports/clock_insertion.txt
 # STRICT ANTENNA CHECK
 # The kit's antenna deck passes most nets into the partition, since it
 # counts a driver that only a higher metal joins. This copy counts no such
-# driver. Ratios up to 220 against the limit of 200 may stand.
+# driver. Ratios up to 220 against the limit of 200 may stand, as the kit's
+# notes on this deck allow; eco/antenna_summary.py counts the items and
+# fails on any above that. The deck takes a relative report path from the
+# input's folder, so the path is absolute, and the edited deck must differ
+# from the kit's.
 $(CHIP)/antenna/antenna.lyrdb: $(CHIP)/12_gds.done
 	mkdir -p $(CHIP)/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(CHIP)/antenna/strict.drc
+	! cmp -s $(KIT_DECKS)/antenna.drc $(CHIP)/antenna/strict.drc
 	klayout -b -r $(CHIP)/antenna/strict.drc -rd input=$(CHIP)/final.gds -rd topcell=sindhu_tdoa \
-	    -rd report=$@ 2>&1 | tee $(CHIP)/logs/13_antenna.log
+	    -rd report=$(abspath $@).partial > $(CHIP)/logs/13_antenna.log 2>&1
+	mv $@.partial $@
 
 sindhu_tdoa-antenna: $(CHIP)/antenna/antenna.lyrdb
+	python3 eco/antenna_summary.py $< 220

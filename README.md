@@ -44,7 +44,7 @@ Release 1.2 is record `runs/r43_eco2.rst`: `make eco2-signoff` on commit
 f5cf239, clean tree at the start, on this machine's 1.0 and 1.1 builds.
 Repair rounds time each level on 0.1.4 with parasitics extracted in a
 session of their own. Only fillers are displaced, the nets on changed
-cells are routed again (the router also took up 29 and 45 others), the
+cells are routed again (the router also took up 26 and 35 others, r44), the
 partition's views are written again on 0.1.4, and fill is redone only in
 the tiles that the changed shapes reach. Its summary:
 
@@ -165,15 +165,18 @@ Closed in r38:
   `adc_word[23]` (0.031 ns on 0.1.3); the ECO repaired only endpoints that
   missed, and the board note in `doc/integration.rst` gives the figure.
 - The release 1.2 ECO's detailed router also routed again nets that its
-  script did not touch (29 in `rx_core`, 45 in the chip, among them release
-  1.1's scan branch nets); sign-off passes on the result, but why the
-  router took them up was not looked into (`runs/r43_eco2.rst`).
+  script did not touch: 26 in `rx_core` and 35 in the chip (r43 had
+  miscounted them as 29 and 45). r44 (`make eco2-reroute`) shows why: 26
+  at each level lie within 90 um of the new wires, where the router's
+  repair passes rip up neighbours; the chip's other 9 surround release
+  1.1's scan branch nets, where the router finds 8 places that miss 1.1's
+  own 1.0 um scan-branch spacing near pins and mends them, as it does with
+  no edit at all. Release 1.1 therefore misses that project rule (not a
+  kit rule) at 8 places; 1.2 keeps it.
 - The strict antenna deck finds one input gate of the high report SRAM at
-  a cumulative ratio of 203.4 against 200 in releases 1.1 and 1.2 (within
-  the 220 that the kit's notes let stand); the deck was never run on 1.0,
-  whose `make sindhu_tdoa-antenna` target still passes the deck the kind of
-  relative report path that made 1.2's first run fail to save (not run
-  for 1.0).
+  a cumulative ratio of 203.4 against 200 in all three releases (within
+  the 220 that the kit's notes let stand; `make sindhu_tdoa-antenna` for
+  1.0, run in r44, `make eco2-antenna` for 1.2).
 - Release 1.0 only: the `irq` output has 0.65 ns of setup slack at 10 pF
   in r38 (1.64 ns in r37), because its register, a size-1 scan flop, also
   drives 808 um of scan wire to the lockup latch at the end of chain 3.
