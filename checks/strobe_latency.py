@@ -85,8 +85,12 @@ def main():
     parser.add_argument("--pad-slew", type=float, default=0.33, help="ns at the pad's input, for the Liberty lookup")
     parser.add_argument("--jobs", type=int, default=3)
     # A phase of the final netlist with SDF took 1,989 to 2,120 s on eight
-    # cores side by side (runs/r18), past the earlier 1,500 s time-out
-    parser.add_argument("--seconds", type=int, default=3600, help="time-out of one phase")
+    # cores side by side (runs/r18), past the earlier 1,500 s time-out. On
+    # this machine it took 2,868 to 2,984 s with six phases side by side
+    # (runs/r43) and 3,583 s and more with eight beside a four-thread run,
+    # 13 of 15 cores busy (runs/r44), against the 3,600 s time-out that
+    # followed r18. The time-out only guards against a bench that hangs.
+    parser.add_argument("--seconds", type=int, default=7200, help="time-out of one phase")
     arguments = parser.parse_args()
 
     def body():
