@@ -70,6 +70,9 @@ check-strobe-latency: $(CHECK_SDF)
 check-strobe-latency-fails: $(CHECK_SDF)
 	$(call expect_failure,$(CHECK_PYTHON) checks/strobe_latency.py $(CHECK_STAGE_ARG) --jobs $(CHECK_JOBS) \
 	    $(if $(CHECK_SDF),--sdf $(CHECK_SDF)) --phases 3 --limit 12,strobe-latency)
+	$(if $(CHECK_SDF),$(call expect_failure,$(CHECK_PYTHON) checks/strobe_latency.py $(CHECK_STAGE_ARG) \
+	    --jobs $(CHECK_JOBS) --sdf $(CHECK_SDF) --break-sdf,strobe-latency-sdf) && \
+	    grep -q "SDF annotation faults" $(CHECK_OUT)/strobe-latency-sdf-fails.log)
 
 # SCAN SHIFT
 check-scan-shift:

@@ -5,6 +5,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import sdf_icarus
 import simulation
 import strobe_case
 from simulation import CheckError
@@ -51,6 +52,17 @@ def interpolate(slews, loads, rows, slew, load):
     return low + u * (high - low)
 
 
+# SDF
+# Icarus reads a copy of the SDF and of the netlists that sdf_icarus.py
+# writes: every cell's delays but the SRAMs', no wire delays. A short run
+# that ends once the SDF is read must show no annotation fault, and so must
+# every phase (runs/r44).
+def check_annotation(text, log):
+    faults = sdf_icarus.annotation_faults(text)
+    if faults:
+        raise CheckError(f"{len(faults)} SDF annotation faults, first: {faults[0].strip()} (log {log})")
+
+
 # RUNS
 def run_phase(compiled, case, phase, phases, pad_ns, seconds):
     # Odd picoseconds keep ADC edges off core edges, which fall on even ones.
@@ -58,6 +70,7 @@ def run_phase(compiled, case, phase, phases, pad_ns, seconds):
     log = compiled.parent / f"phase_{phase}.log"
     text = simulation.run_icarus(compiled, [f"+case={case}", f"+offset_ns={offset_ps / 1000:.3f}",
                                             f"+pad_ns={pad_ns:.3f}"], log, seconds)
+    check_annotation(text, log)
     rows = []
     done = False
     for line in text.splitlines():
@@ -84,6 +97,8 @@ def main():
     parser.add_argument("--limit", type=float, default=18.0, help="core cycles")
     parser.add_argument("--pad-slew", type=float, default=0.33, help="ns at the pad's input, for the Liberty lookup")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--break-sdf", action="store_true",
+                        help="give one cell of the SDF copy a name that the netlist lacks, to see the check fail")
     # A phase of the final netlist with SDF took 1,989 to 2,120 s on eight
     # cores side by side (runs/r18), past the earlier 1,500 s time-out. On
     # this machine it took 2,868 to 2,984 s with six phases side by side
@@ -106,11 +121,27 @@ def main():
         models = simulation.kit_models(folder / "models", q_delay=sdf is None)
         netlists = simulation.netlist_sources(arguments.stage, simulation.level_folders(arguments), arguments.out,
                                               models, folder)
+        scope = []
+        if sdf:
+            copies = folder / "sdf_copies"
+            netlists = [sdf_icarus.netlist_copy(path, copies / f"{path.parent.name}_{path.name}")[0]
+                        if path.name != "physical_cells.v" else path for path in netlists]
+            sdf, counts = sdf_icarus.sdf_copy(sdf, copies / "slow.sdf", broken=arguments.break_sdf)
+            scope = [f"SDF copy: {counts['cells'] - counts['sram_left_out']} of {counts['cells']} cells with their "
+                     f"delays ({counts['renamed']} renamed), {counts['sram_left_out']} SRAMs on their models' delays, "
+                     f"{counts['wires_left_out']} wire delays left out"]
         files = [*models, *netlists, BENCH]
         compiled = folder / "bench.vvp"
         defines = [f'SDF="{sdf.resolve()}"'] if sdf else []
         simulation.compile_icarus(files, "strobe_latency_tb", compiled, folder / "compile.log",
                                   defines=defines, specify=sdf is not None)
+        if sdf:
+            log = folder / "annotation.log"
+            text = simulation.run_icarus(compiled, [f"+case={case}", "+annotate_only"], log, 1800)
+            check_annotation(text, log)
+            if "STROBE ANNOTATED" not in text:
+                raise CheckError(f"the annotation run did not end as it should (log {log})")
+            print(*scope)
 
         with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = [pool.submit(run_phase, compiled, case, phase, arguments.phases, pad_ns, arguments.seconds)
@@ -123,6 +154,7 @@ def main():
 
         lines = [f"stage {arguments.stage}, {'SDF ' + str(sdf) if sdf else f'zero delay plus pad {pad_ns:.3f} ns'}, "
                  f"{arguments.phases} ADC phases, limit {arguments.limit} core cycles",
+                 *scope,
                  f"{'strobe':8s} {'position':>8s} {'runs':>5s} {'best':>7s} {'worst':>7s} {'worst phase ps':>15s}"]
         for kind in ("pd", "sfd"):
             for position in range(5):

@@ -50,6 +50,14 @@ module strobe_latency_tb;
   initial $sdf_annotate(`SDF, dut);
 `endif
 
+  // +annotate_only ends the run once the SDF is read, so that the check
+  // can read the annotation's messages before the long runs
+  initial if ($test$plusargs("annotate_only")) begin
+    #1;
+    $display("STROBE ANNOTATED");
+    $finish;
+  end
+
   // SETTINGS
   string case_folder;
   real offset_ns = 1.001;

@@ -210,6 +210,20 @@ Notes on the simulations
   clock passes more cells than the data (clock mux, clock gate, tree). The
   checks compile a copy of the model file with 100 ps on each flop and latch
   output. With SDF the copy is left alone and the annotated delays apply.
+* Icarus's SDF reader splits an instance name at every dot, escaped or
+  not, and stops reading the whole file at the first IOPATH whose port has
+  a bit index (an SRAM's ``A_DOUT[0]``). Until r44 the strobe latency
+  check therefore ran with the delays of about 20,600 of the 54,181 cells
+  (the rest at the models' zero delay) and printed about 374,000
+  annotation errors a phase that it did not read. It now simulates copies
+  (``checks/sdf_icarus.py``): escaped names with their dots replaced in the
+  netlists and the SDF alike, the SRAM cells left out of the SDF (they run
+  on their models' delays) and the wire delays (INTERCONNECT) left out,
+  since Icarus places them only with ``-ginterconnect``. A short run that
+  ends once the SDF is read, and every phase, must show no annotation
+  fault; ``make check-strobe-latency-fails`` shows the check failing on a
+  copy with one unknown instance name. Wire delays remain outside the
+  simulation; sign-off's timing and ``check-flat-timing`` include them.
 * SRAM contents start random in ``strobe-latency`` and ``scan-shift``, as in
   silicon, because the netlist passes the X of an unwritten word where the
   RTL's mux masks it. In ``reset-xprop`` they start unknown, so that no
