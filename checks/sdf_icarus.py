@@ -73,11 +73,11 @@ def sdf_copy(source, out, broken=False):
             if j == len(lines):
                 raise ValueError(f"{source}:{i + 1}: CELL block without its end")
             block = lines[i:j + 1]
-            cells += 1
             kind = re.search(r'\(CELLTYPE "([^"]+)"\)', "".join(block[:3]))
             if not kind:
                 raise ValueError(f"{source}:{i + 1}: CELL block without CELLTYPE")
             if SRAM.match(kind.group(1)):
+                cells += 1
                 dropped += 1
             else:
                 for k, text in enumerate(block[:4]):
@@ -91,6 +91,7 @@ def sdf_copy(source, out, broken=False):
                 # Icarus reads an empty ABSOLUTE as a syntax error
                 frame = ("(CELL", "(CELLTYPE", "(INSTANCE", "(DELAY", "(ABSOLUTE", ")")
                 if any(not text.strip().startswith(frame) for text in filtered):
+                    cells += 1
                     if broken:
                         filtered = [re.sub(r"^(\s*\(INSTANCE )", r"\1no_such_cell_", text) for text in filtered]
                         broken = False

@@ -213,7 +213,7 @@ Notes on the simulations
 * Icarus's SDF reader splits an instance name at every dot, escaped or
   not, and stops reading the whole file at the first IOPATH whose port has
   a bit index (an SRAM's ``A_DOUT[0]``). Until r44 the strobe latency
-  check therefore ran with the delays of about 20,600 of the 54,181 cells
+  check therefore ran with the delays of at most 19,635 of the 54,180 cells
   (the rest at the models' zero delay) and printed about 374,000
   annotation errors a phase that it did not read. It now simulates copies
   (``checks/sdf_icarus.py``): escaped names with their dots replaced in the

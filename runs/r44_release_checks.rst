@@ -6,15 +6,104 @@ Record r43 cut release 1.2 but left two things unshown: ``make signoff``
 on the release commit, because their strobe latency checks ran past their
 own time-out with other runs beside them, and the same check of the
 clean-clone rebuild's 1.2 chip had not been measured. This record runs
-them one at a time with nothing heavy beside them, runs
-``signoff run --release`` on release 1.2, explains which nets the ECO's
-router changed without the repair touching them, and runs 1.0's strict
-antenna target after mending its report path.
+them again, runs ``signoff run --release`` on release 1.2, explains which
+nets the ECO's router changed without the repair touching them, and runs
+1.0's strict antenna target after mending its report path. On the way it
+found that the strobe latency check's gate-level simulation had read only
+part of its SDF, and corrects the check.
 
 No stage of 1.0, 1.1 or 1.2 was rebuilt: before the runs, every stage
 stamp of both 1.0 levels was recomputed and equalled its ``.done`` file.
 
-QUIET_RUNS_GO_HERE
+First runs: the strobe latency time-out
+---------------------------------------
+
+``make signoff`` on commit c8c61cf (clean tree at the start, release 1.2's
+documents), with only a one-thread antenna run and the probes below
+beside it: SIGNOFF PASS ``rx_core`` (29 checks), SIGNOFF PASS
+``sindhu_tdoa`` (31 checks), six project checks PASS with r38's figures,
+and ``check-strobe-latency`` FAIL on its time-out once more: phases 0 and 3
+ended after 3,586 and 3,583 s, phase 1 ran past 3,600 s. Each ``vvp`` had a
+core of its own (load 12 to 13 on 15 cores, ``top`` showing each at 100%),
+so the time-out, not the load, was short. r18 had measured 1,989 to
+2,120 s a phase; r43's passing run on this machine took 2,868 to 2,984 s
+with six phases side by side. The time-out, which only guards against a
+bench that hangs, is now 7,200 s (commit 185c17c).
+
+The verdict line of a failing check shows the check's last line of
+output other than its ``CHECK`` line, here ``vvp: 3586 s``, so the reason
+is read in its log.
+
+Whole runs on commit 185c17c
+----------------------------
+
+WHOLE_RUNS_GO_HERE
+
+``signoff run --release`` on release 1.2
+----------------------------------------
+
+Each level with its own ``--out`` and four jobs, on f5cf239's builds:
+
+- ``signoff/rx_core_eco2.toml``: SIGNOFF PASS ``rx_core-lib014``, 30
+  checks, in 30.7 min beside the strobe simulations (its bench took 43 s
+  in all, over the plan's 40 s, which sign-off notes and does not fail).
+- ``signoff/sindhu_tdoa_eco2.toml``: SIGNOFF PASS ``sindhu_tdoa``, 32
+  checks (``frozen``, ``levels``, ``goals``, ``record``, ``drc``, ``lvs``
+  and ``gatesim`` among them), in 23.0 min; setup 0.000 ns at the lockup
+  latches, hold +0.021 ns, 93.72 mW, as in r43.
+
+The strobe latency check's SDF
+------------------------------
+
+The phase logs of every SDF run of ``check-strobe-latency`` hold about
+374,000 lines of Icarus's SDF messages, which the check never read. Read
+now, on r43's passing run of release 1.2 (its SDF has 54,180 cells and
+124,082 wire delays):
+
+- Icarus's SDF reader stopped at line 389,024 of 890,374, the first
+  IOPATH of an SRAM (``A_CLK A_DOUT[0]``): "Syntax error in CELL", then
+  "Invalid DELAYFILE format". The 33,570 cells from there on kept the
+  models' zero delays.
+- Of the 20,610 cells before it, 975 were not found ("Cannot find u_host
+  in scope"): the reader splits escaped instance names such as
+  ``u_host\.u_tracker\.x`` at their dots.
+- None of the 124,082 wire delays was placed: Icarus places INTERCONNECT
+  entries only when compiled with ``-ginterconnect``, which the check did
+  not use. Reading and failing to place them took a large part of each
+  phase.
+
+So the figure of 14.72 cycles that r38, r41, r43 and this record's first
+runs give came from a simulation with the delays of at most 19,635 of the
+54,180 cells, the rest at zero delay. Its logic was cycle-exact (every
+strobe was found), and sign-off's timing passes, so the cycle counts are
+what the netlist does; the sub-cycle placement of the strobe edge is what
+those delays set.
+
+A probe compiled with ``-ginterconnect`` (phase 0 of 1.0's files, one
+thread, 3,817 s): the reader still could not place about 58,000 wire
+delays whose port paths hold escaped names, and with the rest placed the
+bench failed, its strobes thousands of cycles late or missing. Whether
+that is the partial annotation or the design was not settled; sign-off's
+timing and ``check-flat-timing``, which include the wires, pass setup and
+hold. Wire delays are therefore left out of the simulation, and said so.
+
+The check now simulates copies written by ``checks/sdf_icarus.py``
+(commit 18b5e9d): every escaped identifier's dots replaced by ``__`` in
+the netlists and in the SDF's instance names alike (16,820 instances),
+the SDF's 10 SRAM cells left out (their models' own delays apply), and
+the wire delays left out. A short run that stops once the SDF is read
+(``+annotate_only``) must show no annotation fault ("Cannot find",
+"Unable to", "Syntax error", "Invalid", "malformed"), and so must each
+phase. On 1.2's files the annotation run shows only "TIMINGCHECK not
+supported" warnings and the two header lines whose typical value is
+empty. With ``--break-sdf`` (one instance name changed in the copy) the
+check fails on the annotation run::
+
+    CHECK strobe-latency FAIL: 1 SDF annotation faults, first: SDF ERROR: .../sdf_copies/slow.sdf:15: Unable to find no_such_cell__13692_ in scope strobe_latency_tb.dut.
+
+``make check-strobe-latency-fails`` now runs that case too.
+
+CORRECTED_RUN_GOES_HERE
 
 The ECO router's changes to untouched nets
 ------------------------------------------
