@@ -356,7 +356,9 @@ Broken inputs
      - RTL copy in which the strobe pulse counter of ``rx_detector`` has
        lost its reset
    * - ``check-strobe-latency-fails``
-     - limit tightened to 12 core cycles, 3 phases
+     - limit tightened to 12 core cycles, 3 phases; with an SDF, also an
+       SDF copy in which one cell has a name that no netlist holds (fails
+       on the annotation run, r44)
    * - ``check-scan-shift-fails``
      - chip netlist copy in which the pads of ``scan_in[0]`` and
        ``scan_in[1]`` trade nets, so two chains shift each other's pattern
@@ -422,7 +424,9 @@ standard-cell Liberty 0.1.4).
      - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
        all eight ADC phases and five word positions
      - pass, worst 14.72 cycles (107.5 ns), as in 1.0
-     - pass on 0.1.4, worst 14.72 cycles (107.5 ns), as in 1.0
+     - pass on 0.1.4, worst 14.72 cycles (107.5 ns), as in 1.0; the same
+       with the corrected SDF copies of r44. The three earlier runs read
+       the SDF in part (see the notes on the simulations).
    * - ``scan-shift``
      - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits

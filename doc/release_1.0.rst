@@ -83,3 +83,10 @@ a count without buffers and ties); the Liberty revision note; and the ``irq`` ou
 slack at 10 pF, whose register also drives a long scan wire. The
 integration notes, the design review table, the bus plan and the routed
 pictures quote the release builds (r38).
+
+Found later (record r44): the strobe latency figure above came from a
+simulation in which Icarus had read the SDF only in part (at most 19,635
+of the 54,180 cells had their delays, no wire delay was placed). The
+corrected check was run on release 1.2 only, where it gave the same
+figures as the partial run. ``make signoff`` passed whole again on commit
+185c17c, with the check as it was.

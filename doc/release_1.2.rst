@@ -142,9 +142,16 @@ Known limits
   exactly, but not the chip: 1.0's ECO stage gave three more antenna
   diodes, so that clone's 1.1 and 1.2 chips are not the signed-off ones
   (record r43).
-- On this release's commits the strobe latency check of 1.0, of 1.1 and
-  of that clone's 1.2 failed on its own time-out with the machine loaded,
-  so ``make signoff`` and ``make eco-signoff`` were not shown to pass whole
-  here (their whole sign-off runs passed). 1.2's own run of the check, in
-  ``make eco2-signoff``, passed.
+- The strobe latency figures of releases 1.0 to 1.2 up to record r43
+  (14.72 core cycles) came from a gate-level simulation in which Icarus
+  had read the SDF only in part: at most 19,635 of the 54,180 cells had
+  their delays, the rest ran at zero delay, and no wire delay was placed
+  (record r44). The corrected check (every cell but the SRAMs annotated,
+  wire delays still left out) was run on this release in r44:
+  the same table, worst 14.72 core cycles (107.5 ns), on this release's
+  builds and on a clean clone's rebuild.
+- ``make signoff`` (1.0) and ``make eco-signoff`` (1.1) pass whole again
+  on commit 185c17c (r44), with the strobe latency check's time-out raised
+  to 7,200 s a phase; their strobe check is the one that read the SDF in
+  part.
 - Release 1.0's listed weaknesses stand (see the README).

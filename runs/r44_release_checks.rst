@@ -37,12 +37,50 @@ is read in its log.
 Whole runs on commit 185c17c
 ----------------------------
 
-WHOLE_RUNS_GO_HERE
+``make signoff`` (release 1.0) and ``make eco-signoff`` (release 1.1),
+both started on commit 185c17c with a clean tree, side by side (their
+whole runs and then their strobe simulations overlapped, 16 ``vvp`` on 15
+cores, with one more probe beside them). Both ended with every line PASS
+and exit code 0. ``make signoff``'s summary::
+
+    commit 185c17c at the start
+    rx_core SIGNOFF PASS
+    sindhu_tdoa SIGNOFF PASS
+    check-reset-xprop PASS: netlist_final: XPROP PASS
+    check-strobe-latency PASS: worst 14.72 core cycles (107.5 ns), strobe_pd sample 2919 at phase 1 ps
+    check-scan-shift PASS: chain 3: 1457 stages, 97 bits out at that delay (50 ones), exact
+    check-flat-timing PASS: shift  fast        0.000       0.000      0.047      0.000  hold
+    check-clock-tree PASS: adc_clk insertion at the 30 ADC pad registers 1.446 to 1.804 ns, not judged (planning figure near 1.1 ns; sign-off holds adc_data to its 1.0 to 4.5 ns budget)
+    check-ir-drop PASS: limit 3.0% on the chain from the pads to a cell of either level; the level columns are for information, sign-off judges each level
+    check-pad-map PASS: 72 pins agree with the layout and the pad map
+
+The whole runs: ``rx_core`` 29 checks and ``sindhu_tdoa`` 31, with the
+lock compared and ``record`` finding the 15 and 16 recorded figures within
+tolerance; the figures equal r38's (setup +0.192 and 0.000 ns, hold
++0.047 and +0.048 ns). Clock skew 0.476 ns. The strobe phases took 3,575
+to 3,661 s, so the old time-out would have failed this run again.
+
+``make eco-signoff``'s summary adds ``rx_core SIGNOFF PASS`` (the run
+above, on the same partition), ``sindhu_tdoa_eco1 SIGNOFF PASS`` (32
+checks, ``frozen`` 6 of 6), the same seven project checks with 1.1's
+figures (skew 0.476 ns, worst strobe latency 14.72 cycles) and::
+
+    check-port-slack PASS: 3 ports at or above their floors, least margin +0.155 ns at strobe_pd
+
+with ``irq`` at +1.861 ns against its floor of 1.5 ns. Its strobe phases
+took 3,427 to 3,567 s.
+
+So ``make signoff`` and ``make eco-signoff`` pass whole on this commit, as
+they did on their releases' commits. Their strobe latency check is the
+one whose SDF was only partly read (next sections); the corrected check
+was run on release 1.2 only.
 
 ``signoff run --release`` on release 1.2
 ----------------------------------------
 
-Each level with its own ``--out`` and four jobs, on f5cf239's builds:
+Each level with its own ``--out`` and four jobs, on the 1.2 builds of
+r43, with commits 3cc6ff6 (partition) and 2b62ba3 (chip) checked out; the
+configurations are those of the release:
 
 - ``signoff/rx_core_eco2.toml``: SIGNOFF PASS ``rx_core-lib014``, 30
   checks, in 30.7 min beside the strobe simulations (its bench took 43 s
@@ -103,7 +141,61 @@ check fails on the annotation run::
 
 ``make check-strobe-latency-fails`` now runs that case too.
 
-CORRECTED_RUN_GOES_HERE
+The corrected check on release 1.2
+----------------------------------
+
+``make eco2-signoff-checks`` on commit ee18114 (clean tree), on r43's 1.2
+builds, and the same in the clean-clone rebuild of r43 pulled to ee18114,
+side by side (16 ``vvp`` on 15 cores). Every check passed at both. The
+strobe latency check's own lines::
+
+    vvp: 267 s, log .../strobe_latency/annotation.log
+    vvp: 1597 s, log .../strobe_latency/phase_2.log
+    ...
+    vvp: 1666 s, log .../strobe_latency/phase_1.log
+    stage final, SDF .../strobe_latency/sdf_copies/slow.sdf, 8 ADC phases, limit 18.0 core cycles
+    SDF copy: 54170 of 54180 cells with their delays (16820 renamed), 10 SRAMs on their models' delays, 124082 wire delays left out
+    strobe   position  runs    best   worst  worst phase ps
+    pd              0    16   12.76   13.65            2737
+    pd              2     8   13.00   13.88            6385
+    pd              4    16   13.83   14.72               1
+    sfd             0     8   12.80   13.68             913
+    sfd             1     8   12.79   13.66            6385
+    sfd             2     8   13.01   13.88            1825
+    sfd             3     8   13.49   14.36            3649
+    sfd             4     8   13.81   14.69            6385
+    worst 14.72 core cycles (107.5 ns), strobe_pd sample 2919 at phase 1 ps
+    CHECK strobe-latency PASS
+
+Every figure of the table equals r43's, which the partly annotated run
+gave; the clone's chip gave the same table. So the strobe edges did not
+move by a step of the table (0.01 cycle, 73 ps) when the other 34,535
+cells got their delays. A phase now takes about 1,600 s where it took
+2,900 to 3,660 s: the time had gone into failing to place the wire
+delays. The other checks repeated r43's figures (clock skew 0.480 ns,
+flat hold +0.020 ns, ``irq`` +1.838 ns; port slack least margin +0.134 ns
+at ``strobe_pd``).
+
+In the clone, ``make eco2-signoff-summary`` then wrote the clone's summary
+with its r43 whole runs and timing runs (started on a63b4f7) and these
+checks, every line PASS::
+
+    commit a63b4f7 at the start
+    rx_core_eco2 SIGNOFF PASS
+    sindhu_tdoa_eco2 SIGNOFF PASS
+    rx_core_eco2 timing on 0.1.3 PASS: 8 checks
+    sindhu_tdoa_eco2 timing on 0.1.3 PASS: 8 checks
+    check-reset-xprop PASS: netlist_final: XPROP PASS
+    check-strobe-latency PASS: worst 14.72 core cycles (107.5 ns), strobe_pd sample 2919 at phase 1 ps
+    ...
+    check-port-slack PASS: 3 ports at or above their floors, least margin +0.134 ns at strobe_pd
+
+This completes r43's clone run, whose strobe latency had timed out; the
+summary's head names the commit at which ``make eco2-signoff`` started,
+not ee18114, at which the checks ran.
+
+CI: ``.ci/run`` on a clean clone of ee18114 with an empty HOME, exit 0 in
+15 min 32 s, beside the two checks above.
 
 The ECO router's changes to untouched nets
 ------------------------------------------
@@ -198,3 +290,18 @@ report SRAM at x 538.4 um, y 1,814 to 1,816 um, cumulative ratio 203.4
 against 200. With 200 as the bound the summary fails on all 8. So the
 three releases carry the same antenna figure, within the 220 that the
 kit's notes on this deck let stand.
+
+Not run or not shown
+--------------------
+
+- The corrected strobe latency check was run on release 1.2 (and the
+  clean-clone rebuild's 1.2) only. Releases 1.0 and 1.1 were checked in
+  this record with the check as it was, which read the SDF in part.
+- Wire delays stay out of every gate-level simulation of the project.
+  With ``-ginterconnect`` Icarus still could not place about 58,000 of
+  them, and the bench then failed (one phase, not studied further).
+- Why the router of 1.1's ECO session ended with 0 violations where a new
+  session reads 8 was not looked into.
+- ``make eco2-signoff`` was not run whole again; its whole runs were
+  repeated as ``--release`` runs and its project checks as
+  ``make eco2-signoff-checks``.

@@ -448,3 +448,14 @@ that measures them has run.
      - drc passes at both levels
      - chip 35 cells changed, 86 nets rerouted; cell area 335,040 um2
      - r43_eco2
+   * - release checks: ``make signoff`` (1.0) and ``make eco-signoff`` (1.1) whole, ``signoff run --release`` on 1.2, the ECO router's untouched nets, 1.0's strict antenna deck, the strobe check's SDF corrected
+     - 185c17c, 18b5e9d
+     - both
+     - no stage rebuilt; whole sign-off runs, project checks
+     - +0.192 (``rx_core``), 0.000 (chip, lockup latches), as r38; 1.2 as r43
+     - 0
+     - +0.047, +0.048; 1.2 +0.016, +0.021
+     - 0
+     - drc passes at both levels
+     - as r38, r41 and r43
+     - r44_release_checks

@@ -25,9 +25,9 @@ wanted).
 
 | Release | Commit | What it is | Standard-cell Liberty | Signed off by | Record |
 | --- | --- | --- | --- | --- | --- |
-| 1.2 (current) | 7ecc28a | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst` |
-| 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41); its whole run repeated on f5cf239 (r43) | `runs/r41_eco1.rst` |
-| 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
+| 1.2 (current) | 7ecc28a | release 1.1's die repaired by an ECO to meet timing on the kit's current Liberty: two gates resized in `rx_core`, 32 useful-skew clock buffers and three sized cells in the chip's tracker (`eco/`, `doc/release_1.2.rst`) | the kit's own, revision 0.1.4; the timing group also passes on 0.1.3 | `make eco2-signoff` on commit f5cf239: SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32, `frozen` and `record` among them), timing on 0.1.3 PASS at both levels, every project check and `check-port-slack` PASS; `signoff run --release` SIGNOFF PASS at both levels (r44) | `runs/r42_lib014_measure.rst`, `runs/r43_eco2.rst`, `runs/r44_release_checks.rst` |
+| 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41), repeated on 185c17c (r44) | `runs/r41_eco1.rst` |
+| 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) and 185c17c (r44) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
 A board team builds from release 1.2. On 0.1.4, release 1.1 misses setup
 by 0.193 ns in the chip and 0.049 ns in the partition (r42), so 1.0 and 1.1
@@ -53,7 +53,7 @@ the tiles that the changed shapes reach. Its summary:
 | `rx_core` on 0.1.4 (`rx_core-lib014`) | SIGNOFF PASS: 30 checks (`frozen`: 2 cells resized, 32 nets rerouted; `record` against its own figures, written once in f5cf239; setup +0.032 ns, hold +0.016 ns) |
 | chip on 0.1.4 | SIGNOFF PASS: 32 checks (`frozen`: 32 cells added, 3 resized, none moved, 86 nets rerouted, the clock tree's 52 changes excepted; `record` within tolerance of 1.0's figures; register setup +0.008 ns at an ADC pad register, hold +0.021 ns) |
 | timing group on 0.1.3 | PASS at both levels (`rx_core` setup +0.268 ns, hold +0.047 ns; chip register setup +0.031 ns, hold +0.048 ns) |
-| project checks on 1.2's files, timed on 0.1.4 | all pass: port-slack (`irq` +1.838 ns against 1.5, `strobe_pd` +2.001, `strobe_sfd` +1.846), clock-tree (2.710 to 3.190 ns, skew 0.480 ns), flat-timing (setup met, hold +0.020 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns) |
+| project checks on 1.2's files, timed on 0.1.4 | all pass: port-slack (`irq` +1.838 ns against 1.5, `strobe_pd` +2.001, `strobe_sfd` +1.846), clock-tree (2.710 to 3.190 ns, skew 0.480 ns), flat-timing (setup met, hold +0.020 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns; the same with the corrected check of r44) |
 
 The kit notes' strict antenna deck on 1.2's GDS (`make eco2-antenna`)
 finds 8 items, all one input gate of the high report SRAM (x 538.4 um,
@@ -72,14 +72,31 @@ stage's closing rounds gave three more antenna diodes, so its 1.1 and 1.2
 chips differ as well. `make eco2-signoff` on the clone's builds ended
 SIGNOFF PASS at both levels, timing on 0.1.3 PASS and every project check
 PASS except `strobe-latency`, which failed on its own time-out with the
-machine loaded (r43).
+machine loaded (r43); run again with the corrected check in r44, it
+passed with 1.2's figures.
 
-Still open from this release (r43): on this commit, 1.0's and 1.1's whole
-runs pass again (SIGNOFF PASS `rx_core` 29, chip 31; ECO chip 32), but the
-strobe latency check of 1.0, of 1.1 and of the clone's 1.2 timed out at
-3,600 s a phase on the loaded machine, so `make signoff` and
-`make eco-signoff` were not shown to pass whole on this commit. Their
-other checks passed with their releases' figures.
+Checked again in r44, on commit 185c17c (clean tree): `make signoff`
+(1.0) and `make eco-signoff` (1.1) each ended with every line PASS, with
+their releases' figures; `signoff run --release` on release 1.2 ended
+SIGNOFF PASS at both levels (`rx_core-lib014` 30 checks, chip 32). r43's
+strobe latency runs had failed only on the check's own time-out of
+3,600 s a phase, which this machine's phases (2,900 to 3,660 s) reach
+without any overload; it is now 7,200 s.
+
+r44 also found that the strobe latency check's gate-level simulation had
+read only part of its SDF: Icarus's SDF reader stopped at the first SRAM
+cell and split escaped instance names at their dots, so at most 19,635 of
+the 54,180 cells had their delays and the rest ran at zero delay, and no
+wire delay was ever placed. The figure of 14.72 cycles in r38, r41 and
+r43 came from such runs. The check now simulates renamed copies that
+Icarus annotates in full (every cell but the SRAMs, which keep their
+models' delays; wire delays still left out) and fails on any annotation
+fault. Run on release 1.2 (commit ee18114, and on the clean-clone
+rebuild's 1.2), it gave the same table as before, worst 14.72 cycles
+(107.5 ns), with every other project check passing again; the clone's
+`make eco2-signoff` summary, whose strobe line had timed out in r43, now
+ends every line PASS. A phase now takes about 1,600 s. Details and the
+untouched nets that 1.2's router changed are in `runs/r44_release_checks.rst`.
 
 ### Release 1.1
 
@@ -173,6 +190,13 @@ Closed in r38:
   own 1.0 um scan-branch spacing near pins and mends them, as it does with
   no edit at all. Release 1.1 therefore misses that project rule (not a
   kit rule) at 8 places; 1.2 keeps it.
+- The gate-level strobe latency simulation leaves wire delays out. Since
+  r44 it annotates every cell but the SRAMs (which keep their models'
+  delays); Icarus places SDF wire delays only with `-ginterconnect`, and
+  with it could not place about 58,000 of them and the bench failed (one
+  phase, not studied further). Sign-off's timing and `check-flat-timing`
+  include the wires. Releases 1.0 and 1.1 were last checked with the
+  earlier check, which read at most 19,635 of the 54,180 cells' delays.
 - The strict antenna deck finds one input gate of the high report SRAM at
   a cumulative ratio of 203.4 against 200 in all three releases (within
   the 220 that the kit's notes let stand; `make sindhu_tdoa-antenna` for
@@ -199,7 +223,7 @@ except where the run column names r39 (commit 6bcf402, the same builds).
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.192 ns; chip (partition by its views) +0.031 ns at the worst register (an ADC pad register), +0.041 ns in the core domain, 0.000 ns at the lockup latches; flat over both levels met | r38 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r38 |
 | Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.048 ns, both modes at every corner; flat +0.047 ns | r38 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions; RTL bench 16.11 cycles (`test=queuefull`) | r38 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions (r38's run had the delays of at most 19,635 of 54,180 cells; the corrected check, every cell but the SRAMs, gave the same on release 1.2 in r44; wire delays left out); RTL bench 16.11 cycles (`test=queuefull`) | r38, r44 |
 | Board outputs at 10 pF | at the pin within 10 ns of the launching edge; release 1.1 also asks `irq` for 1.5 ns of setup slack and the strobes for their 1.0 slack | 1.0: `irq` +0.652 ns, `strobe_pd` +1.867 ns, `strobe_sfd` +1.703 ns; 1.1: +1.861, +2.022 and +1.867 ns (`check-port-slack` on its sign-off run) | r38, r41 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
 | Cells | about 33,000 | 43,561 synthesized: 27,731 (`rx_core`) and 15,830 (chip top), buffers and ties included, 32% over | r38 |
