@@ -1,5 +1,5 @@
-Release checks on a quiet machine, and the ECO router's other nets
-==================================================================
+Release checks run again, the strobe check's SDF, the router's other nets
+=========================================================================
 
 Record r43 cut release 1.2 but left two things unshown: ``make signoff``
 (release 1.0) and ``make eco-signoff`` (release 1.1) had not passed whole
