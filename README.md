@@ -29,9 +29,10 @@ wanted).
 | 1.1 | bc9f4a1 | release 1.0's chip with the scan branches of the `irq`, `strobe_pd` and `strobe_sfd` registers buffered, by an ECO on 1.0's final database (`doc/release_1.1.rst`) | the flow platform's copy, revision 0.1.3 | `make eco-signoff` on commit b01a2d8 (r41), repeated on 185c17c (r44) | `runs/r41_eco1.rst` |
 | 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) and 185c17c (r44) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
-A board team builds from release 1.2. Its design files, flow and
-configurations are unchanged on `main`; later commits add records, the
-ECO router analysis and the corrected strobe latency check of r44, so a
+A board team builds from release 1.2. Its design files, stage inputs and
+configurations are unchanged on `main` (every stage stamp equal in r44);
+later commits add records, the ECO router analysis, 1.0's mended strict
+antenna target and the corrected strobe latency check of r44, so a
 checkout of `main` rebuilds and checks the same die. On 0.1.4, release 1.1 misses setup
 by 0.193 ns in the chip and 0.049 ns in the partition (r42), so 1.0 and 1.1
 stand only on the superseded 0.1.3. The ECOs leave 1.0's RTL, constraints
