@@ -30,7 +30,7 @@ wanted).
 | 1.0 | cc87095 | the design as built by `make signoff` (`doc/release_1.0.rst`) | the flow platform's copy, revision 0.1.3 | `make signoff` on commit 28854ab (r38), repeated on 6bcf402 (r39) and 185c17c (r44) | `runs/r38_read_channel_clock.rst`, `runs/r39_release_check.rst` |
 
 A board team builds from release 1.2. Its design files, stage inputs and
-configurations are unchanged on `main` (every stage stamp equal in r44);
+configurations are unchanged on `main` (no stage of 1.0 or 1.1 rebuilt in r44);
 later commits add records, the ECO router analysis, 1.0's mended strict
 antenna target and the corrected strobe latency check of r44, so a
 checkout of `main` rebuilds and checks the same die. On 0.1.4, release 1.1 misses setup
