@@ -41,6 +41,9 @@ build/signoff/sindhu_tdoa.verdict: build/sindhu_tdoa/12_gds.done build/signoff/r
 signoff-levels: build/signoff/rx_core.verdict build/signoff/sindhu_tdoa.verdict
 
 # PROJECT CHECKS
+# Each check's line gives its last line of output, or for a check that
+# fails, its CHECK ... FAIL line with the reason (r44: a time-out had shown
+# as the last phase's run time).
 # Each check runs on its own, so that one failure leaves the rest to run,
 # and up to SIGNOFF_CHECK_PARALLEL of them run side by side. Verdicts, logs
 # and the summary go to CHECK_OUT, with the checks' own files.
@@ -56,7 +59,11 @@ $(CHECK_OUT)/logs/$(1).verdict: FORCE
 	else \
 	    verdict=FAIL; \
 	fi; \
-	echo "check-$(1) $$$$verdict: $$$$(grep -v -e '^make' -e '^CHECK ' $(CHECK_OUT)/logs/$(1).log | tail -1 | cut -c1-160)" > $$@
+	reason=$$$$(grep -v -e '^make' -e '^CHECK ' $(CHECK_OUT)/logs/$(1).log | tail -1 | cut -c1-160); \
+	if [ $$$$verdict = FAIL ] && grep -q '^CHECK .* FAIL' $(CHECK_OUT)/logs/$(1).log; then \
+	    reason=$$$$(grep '^CHECK .* FAIL' $(CHECK_OUT)/logs/$(1).log | tail -1 | sed 's/^CHECK [a-z-]* FAIL: *//' | cut -c1-160); \
+	fi; \
+	echo "check-$(1) $$$$verdict: $$$$reason" > $$@
 	cat $$@
 endef
 
