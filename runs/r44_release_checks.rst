@@ -30,9 +30,12 @@ so the time-out, not the load, was short. r18 had measured 1,989 to
 with six phases side by side. The time-out, which only guards against a
 bench that hangs, is now 7,200 s (commit 185c17c).
 
-The verdict line of a failing check shows the check's last line of
+The verdict line of a failing check showed the check's last line of
 output other than its ``CHECK`` line, here ``vvp: 3586 s``, so the reason
-is read in its log.
+had to be read in its log. From commit bb9404e a failing check's line
+gives the reason of its ``CHECK ... FAIL`` line instead (seen with a
+missing build folder: ``check-reset-xprop FAIL: the rx_core build folder
+/nonexistent is missing``).
 
 Whole runs on commit 185c17c
 ----------------------------
