@@ -9,6 +9,16 @@ Icarus's SDF reader has two limits that the flat SDF of the chip meets
 - It stops reading the whole file at the first IOPATH whose port has a bit
   index (the SRAMs' ``A_DOUT[0]``): "Syntax error in CELL", then "Invalid
   DELAYFILE format", and every cell after it keeps the model's zero delay.
+- It takes the typical value of each triple, and OpenSTA writes the slow
+  session's delays as (min::max) with the typical value empty. Icarus then
+  applies no delay at all, and says so only for the header's triples
+  ("Chosen value not defined"): a two-cell test gave the buffer and flop
+  their outputs at the inputs' edges. The copy writes each triple as
+  (max:max:max), the slow session's late delay.
+- It stops the same way at a COND whose terms are joined by a single
+  ``&`` ("Invalid/malformed COND"), which the SDF of the flow platform's
+  Liberty (revision 0.1.3) gives the mux2 cells; the kit's 0.1.4 gives
+  ``&&``. The copy writes ``&&``, the same for one-bit terms.
 
 The copies replace each dot inside an escaped identifier by ``__`` in the
 netlists and in the SDF's instance names, consistently, and leave out the
@@ -25,6 +35,7 @@ from pathlib import Path
 ESCAPED = re.compile(r"\\(\S+)")
 SRAM = re.compile(r'^RM_IHPSG13_\w+$')
 SEPARATOR = "__"
+TRIPLE = re.compile(r"\((-?[0-9.]+)::(-?[0-9.]+)\)")
 
 
 def plain_name(escaped_body):
@@ -60,7 +71,7 @@ def sdf_copy(source, out, broken=False):
     instance name that no netlist holds. Returns the copy and counts."""
     lines = Path(source).read_text().splitlines(keepends=True)
     kept = []
-    cells = renamed = dropped = wires = 0
+    cells = renamed = dropped = wires = conditions = 0
     i = 0
     while i < len(lines):
         line = lines[i]
@@ -86,6 +97,10 @@ def sdf_copy(source, out, broken=False):
                         block[k] = found.group(1) + found.group(2).replace("\\.", SEPARATOR) + ")\n"
                         renamed += 1
                 filtered = [text for text in block if not text.lstrip().startswith("(INTERCONNECT ")]
+                for k, text in enumerate(filtered):
+                    if text.lstrip().startswith("(COND ") and " & " in text:
+                        filtered[k] = text.replace(" & ", " && ")
+                        conditions += 1
                 wires += len(block) - len(filtered)
                 # A block that held only wires is left out whole, since
                 # Icarus reads an empty ABSOLUTE as a syntax error
@@ -100,11 +115,14 @@ def sdf_copy(source, out, broken=False):
             continue
         kept.append(line)
         i += 1
+    text = "".join(kept)
+    text, triples = TRIPLE.subn(lambda found: f"({found.group(2)}:{found.group(2)}:{found.group(2)})", text)
     if not cells:
         raise ValueError(f"{source}: no CELL block")
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("".join(kept))
-    return out, {"cells": cells, "renamed": renamed, "sram_left_out": dropped, "wires_left_out": wires}
+    out.write_text(text)
+    return out, {"cells": cells, "renamed": renamed, "sram_left_out": dropped, "wires_left_out": wires, "triples": triples,
+                 "conditions_rewritten": conditions}
 
 
 # Messages that say a cell kept no delay, or that the reader stopped
