@@ -210,20 +210,25 @@ Notes on the simulations
   clock passes more cells than the data (clock mux, clock gate, tree). The
   checks compile a copy of the model file with 100 ps on each flop and latch
   output. With SDF the copy is left alone and the annotated delays apply.
-* Icarus's SDF reader splits an instance name at every dot, escaped or
-  not, and stops reading the whole file at the first IOPATH whose port has
-  a bit index (an SRAM's ``A_DOUT[0]``). Until r44 the strobe latency
-  check therefore ran with the delays of at most 19,635 of the 54,180 cells
-  (the rest at the models' zero delay) and printed about 374,000
-  annotation errors a phase that it did not read. It now simulates copies
-  (``checks/sdf_icarus.py``): escaped names with their dots replaced in the
-  netlists and the SDF alike, the SRAM cells left out of the SDF (they run
-  on their models' delays) and the wire delays (INTERCONNECT) left out,
-  since Icarus places them only with ``-ginterconnect``. A short run that
-  ends once the SDF is read, and every phase, must show no annotation
-  fault; ``make check-strobe-latency-fails`` shows the check failing on a
-  copy with one unknown instance name. Wire delays remain outside the
-  simulation; sign-off's timing and ``check-flat-timing`` include them.
+* Until r44 the strobe latency check applied no SDF delay at all: OpenSTA
+  writes the slow session's delays as (min::max) with the typical value
+  empty, and Icarus takes the typical value (a two-cell test shows it).
+  Its reader also stops at the first COND whose terms are joined by a
+  single ``&`` (the 0.1.3 Liberty's mux2) or IOPATH with a bit index (an
+  SRAM's ``A_DOUT[0]``), and splits an instance name at every dot,
+  escaped or not. So those runs were zero-delay simulations, and, since
+  the check expects the SDF to hold the pad, without the strobe pad's
+  delay. The check now simulates copies (``checks/sdf_icarus.py``):
+  escaped names with their dots replaced in the netlists and the SDF
+  alike, each (min::max) triple written as (max:max:max), single-``&``
+  COND terms written as ``&&``, the SRAM cells left out of the SDF (they
+  run on their models' delays) and the wire delays (INTERCONNECT) left
+  out, since Icarus places them only with ``-ginterconnect``. A short run
+  that ends once the SDF is read, and every phase, must show no
+  annotation fault; ``make check-strobe-latency-fails`` shows the check
+  failing on a copy with one unknown instance name. Wire delays remain
+  outside the simulation; sign-off's timing and ``check-flat-timing``
+  include them.
 * SRAM contents start random in ``strobe-latency`` and ``scan-shift``, as in
   silicon, because the netlist passes the X of an unwritten word where the
   RTL's mux masks it. In ``reset-xprop`` they start unknown, so that no
@@ -424,9 +429,10 @@ standard-cell Liberty 0.1.4).
      - pass, worst 14.72 cycles (107.5 ns) against 18 (``strobe_pd``), over
        all eight ADC phases and five word positions
      - pass, worst 14.72 cycles (107.5 ns), as in 1.0
-     - pass on 0.1.4, worst 14.72 cycles (107.5 ns), as in 1.0; the same
-       with the corrected SDF copies of r44. The three earlier runs read
-       the SDF in part (see the notes on the simulations).
+     - pass on 0.1.4, worst 14.72 cycles (107.5 ns), as in 1.0. All three
+       runs applied no SDF delay and no pad delay (r44, see the notes on
+       the simulations). With the SDF's cell delays applied (r44): worst
+       15.66 cycles (114.3 ns) on 1.2, 15.68 cycles (114.5 ns) on 1.0.
    * - ``scan-shift``
      - pass, chains of 1,458, 1,458, 1,457 and 1,457 stages exact over 96
        or 97 bits

@@ -226,7 +226,7 @@ new checks of r34 the partition's draw catches every mutant.
        final netlist with the slow corner's SDF, eight ``adc_clk`` phases and
        five word positions.
      - Pass. Bench worst 15.74 cycles (``strobe_pd``) in ``test=align`` and
-       16.11 in ``test=queuefull``. Final netlist worst 14.72 cycles (107.5 ns) over all eight ADC phases against 18 (that run read the SDF in part; the corrected check gave the same on release 1.2, r44).
+       16.11 in ``test=queuefull``. Final netlist worst 14.72 cycles (107.5 ns) over all eight ADC phases against 18 (that run applied no SDF delay and no pad delay, r44; at most 16.09 cycles with sign-off's 10 ns output budget; with the SDF's cell delays applied, 15.66 cycles on release 1.2 and 15.68 on 1.0).
    * - DR-2
      - ``test=long``: full-scale preambles of 64, 1,024 and 4,096 symbols,
        then 8,300 symbols that saturate the fold in every lane, and a fold

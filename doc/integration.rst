@@ -354,10 +354,13 @@ A strobe must reach its pin within 18 core cycles (131 ns) of the deciding
 symbol's last sample at the ADC pins. The strobe latency check on the final
 netlist with the slow corner's SDF measured 12.76 to 14.72 core cycles
 (93.1 to 107.5 ns) over the five word positions of the SFD end and eight
-phases of ``adc_clk`` against ``core_clk`` (r38). That simulation had
-the delays of only part of the cells; the corrected check, with every
-cell's delay but the SRAMs' and still without wire delays, gave the same
-figures on release 1.2 (r44). A board timer will see a
+phases of ``adc_clk`` against ``core_clk`` (r38). That simulation
+applied none of the SDF's delays and left out the pad's delay (found in
+r44), so those are zero-delay figures: with sign-off's 10 ns from the
+launching edge to the pin, the latency was at most 16.09 cycles.
+With the SDF's cell delays applied (r44), release 1.2 measured 13.61 to
+15.66 core cycles (99.4 to 114.3 ns) and release 1.0 13.63 to 15.68
+(99.5 to 114.5 ns); wire delays are still left out. A board timer will see a
 spread of about two core cycles from the ADC clock phase and the word
 position alone.
 

@@ -85,8 +85,10 @@ integration notes, the design review table, the bus plan and the routed
 pictures quote the release builds (r38).
 
 Found later (record r44): the strobe latency figure above came from a
-simulation in which Icarus had read the SDF only in part (at most 19,635
-of the 54,180 cells had their delays, no wire delay was placed). The
-corrected check was run on release 1.2 only, where it gave the same
-figures as the partial run. ``make signoff`` passed whole again on commit
-185c17c, with the check as it was.
+simulation that applied none of the SDF's delays (Icarus took the empty
+typical value of OpenSTA's triples, and its reader stopped at the first
+mux2 cell of this release's SDF) and left out the strobe pad's delay, so
+it is a zero-delay figure; with sign-off's 10 ns from the launching edge
+to the pin, the latency was at most 16.09 cycles against 18. The
+corrected check was run on release 1.2 only. ``make signoff`` passed
+whole again on commit 185c17c, with the check as it was.

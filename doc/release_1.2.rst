@@ -143,15 +143,15 @@ Known limits
   diodes, so that clone's 1.1 and 1.2 chips are not the signed-off ones
   (record r43).
 - The strobe latency figures of releases 1.0 to 1.2 up to record r43
-  (14.72 core cycles) came from a gate-level simulation in which Icarus
-  had read the SDF only in part: at most 19,635 of the 54,180 cells had
-  their delays, the rest ran at zero delay, and no wire delay was placed
-  (record r44). The corrected check (every cell but the SRAMs annotated,
-  wire delays still left out) was run on this release in r44:
-  the same table, worst 14.72 core cycles (107.5 ns), on this release's
-  builds and on a clean clone's rebuild.
+  (14.72 core cycles) came from a gate-level simulation that applied none
+  of the SDF's delays (Icarus took the empty typical value of OpenSTA's
+  triples) and left out the strobe pad's delay, so they were zero-delay
+  figures; with sign-off's 10 ns output budget the latency at the pin was
+  at most 16.09 cycles against 18 (record r44). With the SDF's cell delays applied (r44, commit c4734be) this release
+  measured a worst of 15.66 core cycles (114.3 ns, ``strobe_sfd`` at word
+  position 4), and release 1.0 15.68 cycles (114.5 ns), against 18.
 - ``make signoff`` (1.0) and ``make eco-signoff`` (1.1) pass whole again
   on commit 185c17c (r44), with the strobe latency check's time-out raised
-  to 7,200 s a phase; their strobe check is the one that read the SDF in
-  part.
+  to 7,200 s a phase; their strobe check is the one that applied no
+  delay.
 - Release 1.0's listed weaknesses stand (see the README).

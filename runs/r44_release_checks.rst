@@ -75,8 +75,7 @@ took 3,427 to 3,567 s.
 
 So ``make signoff`` and ``make eco-signoff`` pass whole on this commit, as
 they did on their releases' commits. Their strobe latency check is the
-one whose SDF was only partly read (next sections); the corrected check
-was run on release 1.2 only.
+one that applied no SDF delay (next sections).
 
 ``signoff run --release`` on release 1.2
 ----------------------------------------
@@ -113,12 +112,29 @@ now, on r43's passing run of release 1.2 (its SDF has 54,180 cells and
   not use. Reading and failing to place them took a large part of each
   phase.
 
-So the figure of 14.72 cycles that r38, r41, r43 and this record's first
-runs give came from a simulation with the delays of at most 19,635 of the
-54,180 cells, the rest at zero delay. Its logic was cycle-exact (every
-strobe was found), and sign-off's timing passes, so the cycle counts are
-what the netlist does; the sub-cycle placement of the strobe edge is what
-those delays set.
+- On 1.0's and 1.1's SDF (timed on the flow platform's Liberty, 0.1.3)
+  the reader stopped much earlier, at line 124,430, the first mux2 cell,
+  whose COND joins its terms with a single ``&`` ("Invalid/malformed
+  COND"); the kit's 0.1.4 gives ``&&``, which the reader takes.
+- And where it did read a cell, it applied nothing. OpenSTA writes the
+  slow session's delays as (min::max) triples with the typical value
+  empty, and Icarus takes the typical value. It says so only for the
+  header's triples ("Chosen value not defined"). A two-cell test (a
+  ``sg13g2_buf_1`` and a ``sg13g2_dfrbp_1`` with IOPATHs of 1.5 and
+  0.7 ns) gave outputs at their inputs' edges with the triples as written,
+  and 1.5 and 0.7 ns later with (1.5:1.5:1.5). Icarus's ``$sdf_annotate``
+  ignores the argument that would choose the maximum.
+
+So every SDF run of the check since r18, and r38's, r41's and r43's
+figure of 14.72 cycles, was a zero-delay simulation: the kit's models
+carry zero path delays, and the check leaves out the strobe pad's delay
+when it is given an SDF, expecting the SDF to hold it. Its cycle counts
+are what the netlist's logic does, with sign-off's timing met; its strobe
+edge sits on the launching core clock edge. Sign-off holds each strobe to
+its pin within 10 ns of that edge (the port budget of the specification's
+board outputs), so the latency at the pin was at most 14.72 + 10 / 7.3 =
+16.09 core cycles against 18; that bound is reasoning from the two runs,
+not a measurement.
 
 A probe compiled with ``-ginterconnect`` (phase 0 of 1.0's files, one
 thread, 3,817 s): the reader still could not place about 58,000 wire
@@ -128,26 +144,30 @@ that is the partial annotation or the design was not settled; sign-off's
 timing and ``check-flat-timing``, which include the wires, pass setup and
 hold. Wire delays are therefore left out of the simulation, and said so.
 
-The check now simulates copies written by ``checks/sdf_icarus.py``
-(commit 18b5e9d): every escaped identifier's dots replaced by ``__`` in
-the netlists and in the SDF's instance names alike (16,820 instances),
-the SDF's 10 SRAM cells left out (their models' own delays apply), and
-the wire delays left out. A short run that stops once the SDF is read
+The check now simulates copies written by ``checks/sdf_icarus.py``: every
+escaped identifier's dots replaced by ``__`` in the netlists and in the
+SDF's instance names alike (16,820 instances), the SDF's 10 SRAM cells
+left out (their models' own delays apply), the wire delays left out,
+single-``&`` COND terms written as ``&&`` (2,398 in 1.0's SDF, none in
+1.2's), and, from commit c4734be, each (min::max) triple written as
+(max:max:max). A short run that stops once the SDF is read
 (``+annotate_only``) must show no annotation fault ("Cannot find",
 "Unable to", "Syntax error", "Invalid", "malformed"), and so must each
 phase. On 1.2's files the annotation run shows only "TIMINGCHECK not
 supported" warnings and the two header lines whose typical value is
-empty. With ``--break-sdf`` (one instance name changed in the copy) the
-check fails on the annotation run::
+empty; on 1.0's and 1.1's, before the COND rewrite, it failed with
+"Invalid/malformed COND". With ``--break-sdf`` (one instance name changed
+in the copy) the check fails on the annotation run::
 
     CHECK strobe-latency FAIL: 1 SDF annotation faults, first: SDF ERROR: .../sdf_copies/slow.sdf:15: Unable to find no_such_cell__13692_ in scope strobe_latency_tb.dut.
 
 ``make check-strobe-latency-fails`` now runs that case too.
 
-The corrected check on release 1.2
-----------------------------------
+The check with renamed copies on release 1.2
+--------------------------------------------
 
-``make eco2-signoff-checks`` on commit ee18114 (clean tree), on r43's 1.2
+``make eco2-signoff-checks`` on commit ee18114 (clean tree; names, SRAMs
+and wires handled, the triples not yet), on r43's 1.2
 builds, and the same in the clean-clone rebuild of r43 pulled to ee18114,
 side by side (16 ``vvp`` on 15 cores). Every check passed at both. The
 strobe latency check's own lines::
@@ -170,14 +190,13 @@ strobe latency check's own lines::
     worst 14.72 core cycles (107.5 ns), strobe_pd sample 2919 at phase 1 ps
     CHECK strobe-latency PASS
 
-Every figure of the table equals r43's, which the partly annotated run
-gave; the clone's chip gave the same table. So the strobe edges did not
-move by a step of the table (0.01 cycle, 73 ps) when the other 34,535
-cells got their delays. A phase now takes about 1,600 s where it took
-2,900 to 3,660 s: the time had gone into failing to place the wire
-delays. The other checks repeated r43's figures (clock skew 0.480 ns,
-flat hold +0.020 ns, ``irq`` +1.838 ns; port slack least margin +0.134 ns
-at ``strobe_pd``).
+Every figure of the table equals r43's; the clone's chip gave the same
+table. That is what the empty typical values explain: both runs applied
+no delay, so both were the same zero-delay simulation. A phase took about
+1,600 s where it had taken 2,900 to 3,660 s: the time had gone into
+failing to place the wire delays. The other checks repeated r43's figures
+(clock skew 0.480 ns, flat hold +0.020 ns, ``irq`` +1.838 ns; port slack
+least margin +0.134 ns at ``strobe_pd``).
 
 In the clone, ``make eco2-signoff-summary`` then wrote the clone's summary
 with its r43 whole runs and timing runs (started on a63b4f7) and these
@@ -294,15 +313,49 @@ against 200. With 200 as the bound the summary fails on all 8. So the
 three releases carry the same antenna figure, within the 220 that the
 kit's notes on this deck let stand.
 
+The check with the SDF's delays applied
+---------------------------------------
+
+Commit c4734be writes each triple as (max:max:max) and the 0.1.3 SDF's
+COND terms with ``&&``. ``make check-strobe-latency`` with eight jobs, each
+level's SDF written again by its flat slow session, into folders of their
+own (``build/checks/eco2_delays``, ``r10_delays``), the two runs side by
+side. The annotation runs showed no fault. Release 1.2 (0.1.4)::
+
+    SDF copy: 54170 of 54180 cells with their delays (16820 renamed), 10 SRAMs on their models' delays, 124082 wire delays left out
+    strobe   position  runs    best   worst  worst phase ps
+    pd              0    16   13.61   14.59            3649
+    pd              2     8   13.96   14.83            6385
+    pd              4    16   14.68   15.66            2737
+    sfd             0     8   13.78   14.65             913
+    sfd             1     8   13.76   14.63            6385
+    sfd             2     8   13.98   14.86            1825
+    sfd             3     8   14.34   15.21            4561
+    sfd             4     8   14.79   15.66            6385
+    worst 15.66 core cycles (114.3 ns), strobe_sfd sample 107059 at phase 6385 ps
+    CHECK strobe-latency PASS
+
+Release 1.0 (0.1.3, 54,145 cells, 2,398 COND terms rewritten): worst
+15.68 core cycles (114.5 ns) at the same strobe and phase, each row 0.01
+to 0.03 cycles above 1.2's. Phases took 1,263 to 1,306 s for 1.2 and
+about the same for 1.0.
+
+The delays move every strobe 0.85 to 0.98 cycles (6.2 to 7.2 ns) later
+than the zero-delay runs, and the worst case moves from ``strobe_pd`` to
+``strobe_sfd``. Both stay under the 18-cycle limit and under the
+16.09-cycle bound reasoned above. The edge still lacks the wire delays.
+
+
 Not run or not shown
 --------------------
 
-- The corrected strobe latency check was run on release 1.2 (and the
-  clean-clone rebuild's 1.2) only. Releases 1.0 and 1.1 were checked in
-  this record with the check as it was, which read the SDF in part.
+- Releases 1.0 and 1.1 were signed off again in this record with the
+  strobe latency check as it was, which applied no delay. 1.0's final
+  netlist was measured with the delays applied (above); 1.1's was not.
 - Wire delays stay out of every gate-level simulation of the project.
   With ``-ginterconnect`` Icarus still could not place about 58,000 of
-  them, and the bench then failed (one phase, not studied further).
+  them, and the bench then failed (one phase, run while no cell delay
+  applied, so with wire delays alone; not studied further).
 - Why the router of 1.1's ECO session ended with 0 violations where a new
   session reads 8 was not looked into.
 - ``make eco2-signoff`` was not run whole again; its whole runs were

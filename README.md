@@ -57,7 +57,7 @@ the tiles that the changed shapes reach. Its summary:
 | `rx_core` on 0.1.4 (`rx_core-lib014`) | SIGNOFF PASS: 30 checks (`frozen`: 2 cells resized, 32 nets rerouted; `record` against its own figures, written once in f5cf239; setup +0.032 ns, hold +0.016 ns) |
 | chip on 0.1.4 | SIGNOFF PASS: 32 checks (`frozen`: 32 cells added, 3 resized, none moved, 86 nets rerouted, the clock tree's 52 changes excepted; `record` within tolerance of 1.0's figures; register setup +0.008 ns at an ADC pad register, hold +0.021 ns) |
 | timing group on 0.1.3 | PASS at both levels (`rx_core` setup +0.268 ns, hold +0.047 ns; chip register setup +0.031 ns, hold +0.048 ns) |
-| project checks on 1.2's files, timed on 0.1.4 | all pass: port-slack (`irq` +1.838 ns against 1.5, `strobe_pd` +2.001, `strobe_sfd` +1.846), clock-tree (2.710 to 3.190 ns, skew 0.480 ns), flat-timing (setup met, hold +0.020 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns; the same with the corrected check of r44) |
+| project checks on 1.2's files, timed on 0.1.4 | all pass: port-slack (`irq` +1.838 ns against 1.5, `strobe_pd` +2.001, `strobe_sfd` +1.846), clock-tree (2.710 to 3.190 ns, skew 0.480 ns), flat-timing (setup met, hold +0.020 ns), ir-drop (2.27% VDD, 1.74% VSS), scan-shift (all four chains exact), reset-xprop, pad-map, strobe-latency (worst 14.72 cycles, 107.5 ns, from a simulation that applied no delay, r44; with the SDF's cell delays applied (r44): worst 15.66 cycles (114.3 ns) on 1.2, 15.68 cycles (114.5 ns) on 1.0) |
 
 The kit notes' strict antenna deck on 1.2's GDS (`make eco2-antenna`)
 finds 8 items, all one input gate of the high report SRAM (x 538.4 um,
@@ -76,8 +76,7 @@ stage's closing rounds gave three more antenna diodes, so its 1.1 and 1.2
 chips differ as well. `make eco2-signoff` on the clone's builds ended
 SIGNOFF PASS at both levels, timing on 0.1.3 PASS and every project check
 PASS except `strobe-latency`, which failed on its own time-out with the
-machine loaded (r43); run again with the corrected check in r44, it
-passed with 1.2's figures.
+machine loaded (r43); run again in r44, it passed.
 
 Checked again in r44, on commit 185c17c (clean tree): `make signoff`
 (1.0) and `make eco-signoff` (1.1) each ended with every line PASS, with
@@ -88,19 +87,25 @@ strobe latency runs had failed only on the check's own time-out of
 without any overload; it is now 7,200 s.
 
 r44 also found that the strobe latency check's gate-level simulation had
-read only part of its SDF: Icarus's SDF reader stopped at the first SRAM
-cell and split escaped instance names at their dots, so at most 19,635 of
-the 54,180 cells had their delays and the rest ran at zero delay, and no
-wire delay was ever placed. The figure of 14.72 cycles in r38, r41 and
-r43 came from such runs. The check now simulates renamed copies that
+applied no SDF delay at all, in every run since it was given an SDF:
+OpenSTA writes the slow delays as (min::max) with the typical value empty,
+and Icarus takes the typical value; besides, its reader stopped at the
+first mux2 cell of a 0.1.3 SDF or the first SRAM of a 0.1.4 one, split
+escaped instance names at their dots and placed no wire delay. So the
+14.72 cycles of r38, r41 and r43 (and of r44's first runs) came from a
+zero-delay simulation with the strobe pad's delay left out as well; with
+sign-off holding each strobe to its pin within 10 ns of its launching
+edge, the latency at the pin was at most 16.09 cycles against 18
+(reasoning, not a measurement). The check now simulates copies that
 Icarus annotates in full (every cell but the SRAMs, which keep their
-models' delays; wire delays still left out) and fails on any annotation
-fault. Run on release 1.2 (commit ee18114, and on the clean-clone
-rebuild's 1.2), it gave the same table as before, worst 14.72 cycles
-(107.5 ns), with every other project check passing again; the clone's
-`make eco2-signoff` summary, whose strobe line had timed out in r43, now
-ends every line PASS. A phase now takes about 1,600 s. Details and the
-untouched nets that 1.2's router changed are in `runs/r44_release_checks.rst`.
+models' delays; wire delays still left out), with each triple's maximum
+as its typical value, and fails on any annotation fault. With the delays applied (commit c4734be) it measured a worst of 15.66
+cycles (114.3 ns) on release 1.2 and 15.68 cycles (114.5 ns) on 1.0,
+against 18 and within that bound.
+The clean-clone rebuild's 1.2 passed every project check in r44, with the
+check's renamed copies but before the triples were mended, so its `make
+eco2-signoff` summary now ends every line PASS; details and the untouched
+nets that 1.2's router changed are in `runs/r44_release_checks.rst`.
 
 ### Release 1.1
 
@@ -198,9 +203,9 @@ Closed in r38:
   r44 it annotates every cell but the SRAMs (which keep their models'
   delays); Icarus places SDF wire delays only with `-ginterconnect`, and
   with it could not place about 58,000 of them and the bench failed (one
-  phase, not studied further). Sign-off's timing and `check-flat-timing`
-  include the wires. Releases 1.0 and 1.1 were last checked with the
-  earlier check, which read at most 19,635 of the 54,180 cells' delays.
+  phase, run while no cell delay applied, not studied further). Sign-off's
+  timing and `check-flat-timing` include the wires. Releases 1.0 and 1.1
+  were last checked with the earlier check, which applied no delay.
 - The strict antenna deck finds one input gate of the high report SRAM at
   a cumulative ratio of 203.4 against 200 in all three releases (within
   the 220 that the kit's notes let stand; `make sindhu_tdoa-antenna` for
@@ -227,7 +232,7 @@ except where the run column names r39 (commit 6bcf402, the same builds).
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` sign-off +0.192 ns; chip (partition by its views) +0.031 ns at the worst register (an ADC pad register), +0.041 ns in the core domain, 0.000 ns at the lockup latches; flat over both levels met | r38 |
 | ADC clock, SPI clock | 99.84 MHz, 20 MHz | chip setup met for both clocks in both modes at every corner | r38 |
 | Hold at fast corner | met | `rx_core` +0.047 ns; chip +0.048 ns, both modes at every corner; flat +0.047 ns | r38 |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist with the slow corner's SDF: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions (r38's run had the delays of at most 19,635 of 54,180 cells; the corrected check, every cell but the SRAMs, gave the same on release 1.2 in r44; wire delays left out); RTL bench 16.11 cycles (`test=queuefull`) | r38, r44 |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding sample | final netlist: worst 14.72 cycles (107.5 ns) over all eight ADC phases and five word positions in r38, from a simulation that applied none of the SDF's delays and no pad delay (found in r44; at most 16.09 cycles with sign-off's 10 ns output budget); with the SDF's cell delays applied (r44): worst 15.66 cycles (114.3 ns) on 1.2, 15.68 cycles (114.5 ns) on 1.0; RTL bench 16.11 cycles (`test=queuefull`) | r38, r44 |
 | Board outputs at 10 pF | at the pin within 10 ns of the launching edge; release 1.1 also asks `irq` for 1.5 ns of setup slack and the strobes for their 1.0 slack | 1.0: `irq` +0.652 ns, `strobe_pd` +1.867 ns, `strobe_sfd` +1.703 ns; 1.1: +1.861, +2.022 and +1.867 ns (`check-port-slack` on its sign-off run) | r38, r41 |
 | Frame cycles | under 12,000 | 8,251 (`bench_frame_cycles`) | r38 |
 | Cells | about 33,000 | 43,561 synthesized: 27,731 (`rx_core`) and 15,830 (chip top), buffers and ties included, 32% over | r38 |
