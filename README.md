@@ -99,13 +99,16 @@ edge, the latency at the pin was at most 16.09 cycles against 18
 (reasoning, not a measurement). The check now simulates copies that
 Icarus annotates in full (every cell but the SRAMs, which keep their
 models' delays; wire delays still left out), with each triple's maximum
-as its typical value, and fails on any annotation fault. With the delays applied (commit c4734be) it measured a worst of 15.66
-cycles (114.3 ns) on release 1.2 and 15.68 cycles (114.5 ns) on 1.0,
-against 18 and within that bound.
-The clean-clone rebuild's 1.2 passed every project check in r44, with the
-check's renamed copies but before the triples were mended, so its `make
-eco2-signoff` summary now ends every line PASS; details and the untouched
-nets that 1.2's router changed are in `runs/r44_release_checks.rst`.
+as its typical value, and fails on any annotation fault. With the delays
+applied (commit c4734be) it measured a worst of 15.66 cycles (114.3 ns)
+on release 1.2 and 15.68 cycles (114.5 ns) on 1.0, against 18 and within
+that bound.
+
+The clean-clone rebuild's 1.2 passed every project check in r44 (its
+strobe latency still from the zero-delay simulation, before the triples
+were mended), so the clone's `make eco2-signoff` summary now ends every
+line PASS. Details, and the untouched nets that 1.2's router changed, are
+in `runs/r44_release_checks.rst`.
 
 ### Release 1.1
 
