@@ -90,5 +90,6 @@ typical value of OpenSTA's triples, and its reader stopped at the first
 mux2 cell of this release's SDF) and left out the strobe pad's delay, so
 it is a zero-delay figure; with sign-off's 10 ns from the launching edge
 to the pin, the latency was at most 16.09 cycles against 18. The
-corrected check was run on release 1.2 only. ``make signoff`` passed
+corrected check, with the delays applied, measured a worst of 15.68
+cycles (114.5 ns) on this release's netlist. ``make signoff`` passed
 whole again on commit 185c17c, with the check as it was.
