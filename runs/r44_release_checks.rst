@@ -338,7 +338,9 @@ side. The annotation runs showed no fault. Release 1.2 (0.1.4)::
 Release 1.0 (0.1.3, 54,145 cells, 2,398 COND terms rewritten): worst
 15.68 core cycles (114.5 ns) at the same strobe and phase, each row 0.01
 to 0.03 cycles above 1.2's. Phases took 1,263 to 1,306 s for 1.2 and
-about the same for 1.0.
+about the same for 1.0. Release 1.1, run after them on its own SDF
+(0.1.3, ``build/checks/r11_delays``), gave the same table as 1.2, worst
+15.66 core cycles (114.3 ns).
 
 The delays move every strobe 0.85 to 0.98 cycles (6.2 to 7.2 ns) later
 than the zero-delay runs, and the worst case moves from ``strobe_pd`` to
@@ -350,8 +352,8 @@ Not run or not shown
 --------------------
 
 - Releases 1.0 and 1.1 were signed off again in this record with the
-  strobe latency check as it was, which applied no delay. 1.0's final
-  netlist was measured with the delays applied (above); 1.1's was not.
+  strobe latency check as it was, which applied no delay; their final
+  netlists were then measured with the delays applied (above).
 - Wire delays stay out of every gate-level simulation of the project.
   With ``-ginterconnect`` Icarus still could not place about 58,000 of
   them, and the bench then failed (one phase, run while no cell delay
