@@ -131,3 +131,8 @@ violations when it reads this release's database in a new session,
 though its own run in the ECO ended with none. They break none of the
 kit's rules (sign-off's ``drc`` passes) and the timing was signed off with
 those wires extracted. Release 1.2 mends them.
+
+Also found in record r44: this release's strobe latency figure (14.72
+core cycles) came from a simulation that applied none of the SDF's
+delays and left out the pad's delay. Measured with the delays applied, its
+worst is 15.66 core cycles (114.3 ns) against 18.

@@ -207,8 +207,10 @@ Closed in r38:
   delays); Icarus places SDF wire delays only with `-ginterconnect`, and
   with it could not place about 58,000 of them and the bench failed (one
   phase, run while no cell delay applied, not studied further). Sign-off's
-  timing and `check-flat-timing` include the wires. Releases 1.0 and 1.1
-  were last checked with the earlier check, which applied no delay.
+  timing and `check-flat-timing` include the wires. The whole
+  `make signoff` and `make eco-signoff` of r44 ran the earlier check,
+  which applied no delay; 1.0's and 1.1's netlists were then measured
+  with the delays (15.68 and 15.66 cycles).
 - The strict antenna deck finds one input gate of the high report SRAM at
   a cumulative ratio of 203.4 against 200 in all three releases (within
   the 220 that the kit's notes let stand; `make sindhu_tdoa-antenna` for
