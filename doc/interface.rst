@@ -121,12 +121,12 @@ the partition edge named in the last column.
      - in
      - 1
      - north
-     - core-domain reset, asynchronous assert, released synchronously by the top; clears the configuration registers
+     - core-domain reset, asynchronous assert, released synchronously by the top; clears the configuration registers and ``reg_rdata``
    * - ``rx_rst_n``
      - in
      - 1
      - north
-     - receive-path reset, as ``rst_n``; clears everything else
+     - receive-path reset, as ``rst_n``; clears the receive path
    * - ``scan_en``
      - in
      - 1
@@ -212,7 +212,9 @@ the partition edge named in the last column.
      - out
      - 1
      - west
-     - one-cycle pulse when the beat stream stops (local time lost)
+     - one-cycle pulse when the beat stream stops (local time lost). With the
+       last ``beat_valid`` in cycle c and none in cycles c+1 to c+16,
+       ``time_lost`` is high in cycle c+18. 15 empty cycles are no loss.
    * - ``strobe_pd``
      - out
      - 1
@@ -230,11 +232,13 @@ SPI protocol
 The SPI slave works in mode 0 (SCK idles low, data sampled on the rising
 edge and changed on the falling edge), most significant bit first, at up to
 20 MHz. A frame starts when ``spi_cs_n`` falls and ends when it rises.
+``spi_cs_n`` stays high for at least 50 ns between frames.
 
 * The first byte is the command: bit 7 set for a read, bits [6:0] the word
   address.
 * Write: four data bytes follow. The write happens after the 40th SCK rise;
   later bytes are ignored, and a frame that ends earlier writes nothing.
+  ``spi_miso`` is low throughout a write frame.
 * Read: one turnaround byte follows the command (MOSI ignored), then the data,
   four bytes for a register and sixteen for ``REPORT``. The first data bit is
   on ``spi_miso`` after the SCK fall that follows the 16th rise. ``spi_miso``
@@ -248,8 +252,8 @@ edge and changed on the falling edge), most significant bit first, at up to
 Registers
 ---------
 
-Registers are 32 bits wide. Addresses not listed read as zero and ignore
-writes. RW1C bits are cleared by writing 1.
+Registers are 32 bits wide. Addresses not listed and unused bits read as
+zero and ignore writes. RW1C bits are cleared by writing 1.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +282,9 @@ writes. RW1C bits are cleared by writing 1.
      - ``ERRORS``
      - RW1C
      - 0
-     - [0] ``FIFO_OVERFLOW``, [1] ``QUEUE_FILLED``, [2] ``TIME_LOST``, [3] ``BEACON_REJECTED``
+     - [0] ``FIFO_OVERFLOW``, [1] ``QUEUE_FILLED``, [2] ``TIME_LOST``, [3] ``BEACON_REJECTED``;
+       ``TIME_LOST`` is set by each ``time_lost`` pulse (a stopped stream or a
+       disabled receiver), not by a receive reset
    * - 0x08
      - ``BEACON_LOCAL_LO``
      - RW
@@ -328,12 +334,14 @@ writes. RW1C bits are cleared by writing 1.
      - ``CODE0`` to ``CODE7``
      - RW
      - 0
-     - chips 16w to 16w+15 of the code, chip 16w+i in bits [2i+1:2i]: 01 = +1, 11 = -1, 00 and 10 = 0; bits [31:30] of ``CODE7`` are unused and read 0
+     - chips 16w to 16w+15 of the code, chip 16w+i in bits [2i+1:2i]: 01 = +1, 11 = -1, 00 and 10 = 0; bits [31:30] of ``CODE7`` are unused
    * - 0x28
      - ``DETECT_CONFIG``
      - RW
      - 0x40101010
-     - [5:0] ``PD_THRESHOLD``, [13:8] ``SFD_THRESHOLD`` (1/16 units), [23:16] ``FOLD_WINDOW``, [31:24] ``SFD_TIMEOUT`` (symbols, 0 for none)
+     - [5:0] ``PD_THRESHOLD``, [13:8] ``SFD_THRESHOLD`` (1/16 units), [23:16] ``FOLD_WINDOW``, [31:24] ``SFD_TIMEOUT`` (symbols, 0 for none);
+       ``SFD_TIMEOUT`` must be at least the preamble length plus 8 symbols, or
+       0, and the reset value serves preambles of up to 56 symbols
    * - 0x29
      - ``SFD_PATTERN``
      - RW
@@ -377,11 +385,13 @@ Where requests meet
        later.
    * - Register write to the code, thresholds, fold window or SFD pattern
        while a frame is processed
-     - The write takes effect in the next cycle. Thresholds, fold window,
-       timeout and pattern are read at each decision or tick, so the next
-       decision uses the new value. The lag array reads the code in every
-       cycle of a pass, so a code write during processing gives that frame a
-       channel estimate from both codes. The host changes the code with the
+     - The write takes effect in the next cycle. Thresholds and pattern are
+       taken for each decision a few cycles before it is known, and fold
+       window and timeout at each tick. A write in the cycles between a
+       window's last beat and its strobe may or may not apply to that window's
+       decision. The lag array reads the code in every cycle of a pass, so a
+       code write during processing gives that frame a channel estimate from
+       both codes. The host changes the code with the
        receiver disabled and both sets free (``RX_STATUS`` [2:1] zero).
    * - Beacon pair written while a conversion runs
      - The update waits until the conversion ends and uses the state after
@@ -398,8 +408,10 @@ Where requests meet
      - During ``rst_n`` the SPI frame logic is held clear and sees nothing.
        During a receive-path reset, beacon writes are dropped, the tracker
        and queue status read zero, a ``REPORT`` read returns zeros and pops
-       nothing, ``FRAME_COUNT`` and ``RX_STATUS`` read zero, and the
-       ``rx_core`` configuration registers work normally.
+       nothing, and ``FRAME_COUNT`` and ``RX_STATUS`` read zero. ``CONTROL``,
+       ``ERRORS``, the beacon registers and ``NMAX`` keep their values,
+       ``ERRORS`` clears and ``NMAX`` writes take effect, and the ``rx_core``
+       configuration registers work normally.
    * - ``spi_cs_n`` raised right after the last SCK rise of a write
      - The write completes: its request and held data are outside the
        chip-select clear and the core domain needs no further SCK edge.

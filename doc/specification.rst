@@ -129,8 +129,9 @@ At every tick, in this order:
    is not zero and the age is now at least ``SFD_TIMEOUT``, the fold restarts
    (``first``, N = 1, window count 1), PD is cleared and all sign histories
    are cleared. Otherwise the pass adds and N is incremented. A zero
-   ``SFD_TIMEOUT`` keeps PD until the SFD, for preambles of more than 255
-   symbols.
+   ``SFD_TIMEOUT`` keeps PD until the SFD. ``SFD_TIMEOUT`` must be at least
+   the preamble length plus 8 symbols, or 0. The reset value serves preambles
+   of up to 56 symbols.
 3. Otherwise, if the window count is at least ``FOLD_WINDOW``, the fold
    restarts (``first``, N = 1, window count 1), so 0 and 1 both restart at
    every tick. Otherwise the pass adds, N and the window count are
@@ -213,12 +214,12 @@ An SFD detect at the window that ends on beat b_end does the following:
   beats b_end+1 to b_end+127 are ignored (DR-3),
 * the fold set is frozen from beat b_end+9: beats up to b_end+8 are still
   folded into it, later ones are not,
-* if the other set is free at the decision (a set freed by ``result_ready``
-  in the same cycle still counts as busy), the frozen set becomes the
-  processing set, the
-  other set becomes the fold set, and the frame gets the current sequence
-  number. Otherwise the frame is dropped, the drop count increments, and the
-  same set stays the fold set,
+* if the other set is free at the decision (at the ``rx_core`` ports the
+  first cycle in which ``strobe_sfd`` is high, and a set freed by
+  ``result_ready`` in that cycle still counts as busy), the frozen set becomes
+  the processing set, the other set becomes the fold set, and the frame gets
+  the current sequence number. Otherwise the frame is dropped, the drop count
+  increments, and the same set stays the fold set,
 * a fold start is pending, so the fold set starts at the first tick at or
   after beat b_end+9.
 
@@ -233,11 +234,13 @@ Time loss
 ~~~~~~~~~
 
 Once a beat has arrived since the receive-path reset, 16 consecutive core
-cycles without a beat mean that the sample stream stopped (receiver
-disabled, ``adc_clk`` stopped or a receive reset of the ADC side).
-``rx_core`` then pulses ``time_lost`` in the 17th cycle, once per stop,
-clears PD, the sign histories and the lockout, freezes the fold set and sets
-a fold start pending. The accumulators and N are not cleared, and a window
+cycles without a beat mean that the sample stream stopped (receiver disabled
+or ``adc_clk`` stopped). With the last ``beat_valid`` at the ``rx_core`` port
+in cycle c and none in cycles c+1 to c+16, ``time_lost`` is high in cycle
+c+18. 15 empty cycles are no loss.
+``rx_core`` pulses ``time_lost`` once per stop, clears PD, the sign
+histories and the lockout, freezes the fold set and sets a fold start
+pending. The accumulators and N are not cleared, and a window
 that ends on the last beat before the stop is decided before the time loss.
 A time loss between an SFD detect and beat b_end+9 freezes the fold set at
 once. A frame already in processing completes. The tracker takes
@@ -310,9 +313,11 @@ nearest to e is taken:
 
 T is the local timestamp in 15.65 ps units. It is the sample count of the
 reference grid symbol times 128, plus the tap position times 128, plus the
-fraction. It does not depend on how the transmitted symbol lies on the grid,
-because the firing accumulator ends well within half a symbol of the
-transmitted SFD end. Only the fraction q can move by one unit, since the last
+fraction. For preambles of 16 symbols or more and codes with ideal periodic
+autocorrelation, such as the standard ternary preamble codes or m-sequences,
+it does not depend on how the transmitted symbol lies on the grid, because
+the firing accumulator ends well within half a symbol of the transmitted SFD
+end. Only the fraction q can move by one unit, since the last
 partial fold pass holds a different part of the symbol at each alignment.
 
 One accumulator always ends at the transmitted SFD end or up to 128 samples
@@ -395,7 +400,8 @@ M = (L + theta) mod 2^40.
 
 The tracker serves one job at a time. A result that arrives during an update
 waits, and a beacon pair written during a conversion waits. When both are
-waiting at once, the conversion goes first.
+waiting at once, the conversion goes first. A report held for a full queue
+does not hold an update.
 
 Report
 ~~~~~~
@@ -533,7 +539,9 @@ Resets and crossings
      - ``rx_core`` receive path (not its configuration registers), FIFO read
        side and gearbox, tracker, report queue, and through the ADC
        synchronizer the FIFO write side and pad registers
-     - register file, SPI, ``rx_core`` configuration registers
+     - register file (``CONTROL``, ``ERRORS``, the beacon registers and
+       ``NMAX`` of ``TRACK_CONFIG`` keep their values), SPI, ``rx_core``
+       configuration registers
    * - ``RX_ENABLE`` = 0 (receiver disabled)
      - ADC domain (pad registers, FIFO write side) and, as with
        ``RX_RESET``, the FIFO read side and gearbox
@@ -552,9 +560,10 @@ waits for that release, so a stopped ``adc_clk`` cannot hold the tracker or
 queue in reset (DR-6).
 
 No port accepts a transfer while the logic behind it is in reset. While the
-receive path is in reset, writes to receiver status and beacon registers are
-dropped, a report read returns zeros and pops nothing, and the counters read
-zero. The configuration registers of ``rx_core`` stay writable.
+receive path is in reset, beacon writes are dropped, a report read returns
+zeros and pops nothing, and the counters read zero. Writes to ``CONTROL``,
+``ERRORS`` (clears), ``NMAX`` and the configuration registers of ``rx_core``
+take effect.
 
 The SPI frame logic is held clear while the core-domain reset is asserted or
 ``spi_cs_n`` is high, and is released by the falling edge of ``spi_cs_n``,
