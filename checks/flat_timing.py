@@ -98,7 +98,7 @@ def common_arguments(parser):
     parser.add_argument("--spef-chip", type=simulation.in_project,
                         default=str(ROOT / "build" / "signoff" / "sindhu_tdoa" / "parasitics"))
     parser.add_argument("--stdcell-lib", type=simulation.in_project, default=None,
-                        help="folder of sg13g2_stdcell_<corner>.lib, by default the flow platform's")
+                        help="folder of sg13g2_stdcell_<corner>.lib, by default the kit's")
     parser.add_argument("--no-parasitics", action="store_true", help="time without wires, for netlists before routing")
     parser.add_argument("--seconds", type=int, default=3600, help="time-out of one session")
 

@@ -49,16 +49,13 @@ def kit_folder():
 
 
 # STANDARD-CELL LIBERTY
-# The flow platform's copy of the kit's Liberty unless a folder is named.
-# Each check that times with it prints the file and its revision.
+# The kit's own Liberty unless a folder is named. Each check that times
+# with it prints the file and its revision.
 def stdcell_folder(named):
     if named:
         folder = Path(named)
     else:
-        home = os.environ.get("FLOW_HOME")
-        if not home:
-            raise CheckError("FLOW_HOME is not set")
-        folder = Path(home) / "platforms" / "ihp-sg13g2" / "lib"
+        folder = kit_folder() / "sg13g2_stdcell" / "lib"
     if not folder.is_dir():
         raise CheckError(f"the standard-cell Liberty folder {folder} is missing")
     return folder

@@ -137,8 +137,10 @@ Second round
      - high
      - Four accumulators a quarter symbol apart (ends at grid beats 126, 30,
        62, 94), so one ends at the transmitted end or up to 128 samples
-       before it, where it holds at least three quarters of each symbol. The
-       latency is measured from the transmitted symbol, not the grid.
+       before it. Its entries are taken on the window's last three quarters,
+       which hold one symbol alone, and an earlier window whose first quarter
+       of those three carries the symbol before reads as mixed. The latency is measured from the transmitted symbol, not the
+       grid.
      - ``test=align`` at every lane and quarter-symbol offset and all five
        word positions.
    * - R2-2

@@ -186,23 +186,32 @@ it or up to 128 samples before it. S needs 29 bits signed and E 26 bits
 unsigned. Beats before the first full window after reset count in a partial
 window from zero.
 
+At the end of accumulator a's window, accumulator a+1 (modulo 4), which
+ended three quarters earlier, holds the sums S3 and E3 over the window's last
+three quarters. The difference between accumulators a+1 and a+2 gives the
+sums S1 and E1 over the first of those three quarters.
+
 Decision
 ~~~~~~~~
 
 At the end of accumulator a's window, unless the detector is locked out:
 
 * ``pd_hit``: S > 0 and 16 S >= ``PD_THRESHOLD`` * E,
-* sign: +1 if 16 S > ``SFD_THRESHOLD`` * E, -1 if 16 S < -``SFD_THRESHOLD`` * E,
-  otherwise 0.
+* sign of the last three quarters: +1 if 16 S3 > ``SFD_THRESHOLD`` * E3, -1 if
+  16 S3 < -``SFD_THRESHOLD`` * E3, otherwise 0, and the sign of the first of
+  those quarters by the same rule on S1 and E1,
+* entry: the sign of the last three quarters if both signs agree, otherwise
+  mixed.
 
-The thresholds are 6-bit numbers in units of 1/16. The sign is shifted into
-accumulator a's history of eight signs (newest last) whether or not PD is
+The thresholds are 6-bit numbers in units of 1/16. The entry is shifted into
+accumulator a's history of eight entries (newest last) whether or not PD is
 held, with a count of entries since the last clear that saturates at eight.
 A locked-out decision changes nothing. In the same decision:
 
 * SFD detect: PD was held before this decision, the history holds eight
-  entries and equals ``SFD_PATTERN`` (entry 0 the oldest, at bits [1:0]; codes
-  01 = +1, 11 = -1, 00 and 10 = 0).
+  entries and equals ``SFD_PATTERN`` (entry 0 the oldest, at bits [1:0]).
+  History codes are 01 = +1, 11 = -1, 00 = 0 and 10 = mixed. Pattern codes
+  are 01 = +1, 11 = -1, 00 and 10 = 0, so a mixed entry matches nothing.
 * Otherwise PD raise: PD is not held and ``pd_hit``. PD is then held with age
   zero, and ``strobe_pd`` pulses.
 
@@ -222,6 +231,25 @@ An SFD detect at the window that ends on beat b_end does the following:
   increments, and the same set stays the fold set,
 * a fold start is pending, so the fold set starts at the first tick at or
   after beat b_end+9.
+
+A window that ends at a transmitted symbol end or up to a quarter symbol
+before it holds that symbol alone in its last three quarters, so its entry
+does not depend on the alignment. A window that ends earlier carries the
+symbol before in the first of those quarters and reads as mixed once that
+share passes the threshold's margin. The SFD detect therefore comes from the
+window that ends at the transmitted SFD end or up to 128 samples before it,
+or from the one before it when its quarter holds only a small share of the
+symbol before. That earlier window ends at most about 170 samples before the
+SFD end, since a zero SFD symbol after a nonzero one and a nonzero symbol
+after its opposite cannot both pass with a larger share.
+
+Every alignment gives the SFD detect when 16 S / E of each nonzero SFD
+symbol, over three quarters and over one quarter, exceeds ``SFD_THRESHOLD``
+by the noise and the multipath spill of the symbol before, and that of each
+zero symbol stays below it. For single-path blinks with chips of 2 LSB or
+more at noise up to 0.5 LSB, 16 S / E of a nonzero symbol is 24 or more and
+the reset value 16 holds at every alignment, as do values from 2 up to about
+two thirds of the symbols' 16 S / E.
 
 With both the lockout and the freeze counted in beats, the result does not
 depend on clock phases. A decision is known about seven cycles after its last
@@ -321,9 +349,8 @@ end. Only the fraction q can move by one unit, since the last
 partial fold pass holds a different part of the symbol at each alignment.
 
 One accumulator always ends at the transmitted SFD end or up to 128 samples
-before it and matches the pattern. An earlier one can match too, ending up to
-about a third of a symbol before the SFD end, when the share of the previous
-symbol in its windows stays below the threshold's margin; its strobe is then
+before it and matches the pattern. The one before it can match too, ending at
+most about 170 samples before the SFD end (see Decision); its strobe is then
 only earlier.
 
 Result and quality
@@ -484,9 +511,10 @@ of the window that raised PD. The budget at the slow corner, in core cycles:
      - 17.2
 
 The margin is 0.8 cycles, so no stage can be added here without removing
-another. With four accumulators the deciding window ends at the transmitted
-SFD end or up to 128 samples before it, so the budget holds at every
-alignment (review case R2-1). A symbol of 508 samples and a word of five share
+another. The deciding window ends at the transmitted SFD end or before it at
+every alignment, because its entries are taken on the window's last three
+quarters (see Decision), so the budget counted from the transmitted SFD's
+last sample holds at every alignment (review case R2-1). A symbol of 508 samples and a word of five share
 no factor, so the symbol end falls on every position of a word in turn.
 
 Sizes and margins

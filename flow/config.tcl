@@ -28,6 +28,11 @@ proc setting_or {key default} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Standard-cell and pad Liberty are the kit's own, not the flow platform's
+# older copies
+set stdcell_lib_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set io_lib_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
 # Corner names as the kit's Liberty files end, stdcell, pads and SRAMs
 set corner_files {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}

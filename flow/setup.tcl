@@ -19,9 +19,9 @@ proc read_views {netlist corner} {
 
 proc read_libraries {corner names {scope {}}} {
     set files [dict get $::corner_files $corner]
-    read_liberty {*}$scope $::platform/lib/sg13g2_stdcell_[lindex $files 0].lib
+    read_liberty {*}$scope $::stdcell_lib_folder/sg13g2_stdcell_[lindex $files 0].lib
     if {$::level eq "sindhu_tdoa"} {
-        read_liberty {*}$scope $::platform/lib/sg13g2_io_[lindex $files 1].lib
+        read_liberty {*}$scope $::io_lib_folder/sg13g2_io_[lindex $files 1].lib
     }
     foreach name $names { read_liberty {*}$scope [macro_view $name lib $corner] }
 }

@@ -4,8 +4,8 @@ source flow/config.tcl
 set top [setting top]
 set out $::env(OUT)
 set corner [dict get $corner_files slow]
-set cell_lib $platform/lib/sg13g2_stdcell_[lindex $corner 0].lib
-set pad_lib $platform/lib/sg13g2_io_[lindex $corner 1].lib
+set cell_lib $stdcell_lib_folder/sg13g2_stdcell_[lindex $corner 0].lib
+set pad_lib $io_lib_folder/sg13g2_io_[lindex $corner 1].lib
 
 set files {}
 set folders {}

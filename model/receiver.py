@@ -13,6 +13,7 @@ TICK_BEAT = 8
 ACCUMULATOR_ENDS = (126, 30, 62, 94)
 FREEZE_DELAY = 9
 LOCKOUT_BEATS = 127
+MIXED = 2
 FRACTION_SYMBOL = 128 * SYMBOL_SAMPLES
 
 
@@ -246,9 +247,12 @@ class Receiver:
             total = self.sums[accumulator]
             value = total[0] + int(running_products[offset]) - base[accumulator][0]
             energy = total[1] + int(running_energies[offset]) - base[accumulator][1]
+            late = self._running(accumulator + 1, base, running_products, running_energies, offset)
+            half = self._running(accumulator + 2, base, running_products, running_energies, offset)
+            quarter = (late[0] - half[0], late[1] - half[1])
             self.sums[accumulator] = [0, 0]
             base[accumulator] = [int(running_products[offset]), int(running_energies[offset])]
-            detected = self._decide(accumulator, first + offset, value, energy)
+            detected = self._decide(accumulator, first + offset, value, energy, late, quarter)
             if detected:
                 freeze_at = min(count, offset + FREEZE_DELAY)
                 products[freeze_at:] = 0
@@ -269,6 +273,11 @@ class Receiver:
             self.beat = first + freeze_at
             self._freeze()
         self.beat = first + count
+
+    def _running(self, accumulator, base, running_products, running_energies, offset):
+        accumulator %= len(ACCUMULATOR_ENDS)
+        return (self.sums[accumulator][0] + int(running_products[offset]) - base[accumulator][0],
+                self.sums[accumulator][1] + int(running_energies[offset]) - base[accumulator][1])
 
     # SEQUENCER
     def _restart(self):
@@ -303,17 +312,22 @@ class Receiver:
             self.symbols = min(self.symbols + 1, 0xFFFF)
             self.window_count += 1
 
-    def _decide(self, accumulator, window_end, value, energy):
+    def _sign(self, value, energy):
+        if 16 * value > self.config.sfd_threshold * energy:
+            return 1
+        if 16 * value < -self.config.sfd_threshold * energy:
+            return -1
+        return 0
+
+    def _decide(self, accumulator, window_end, value, energy, late, quarter):
         config = self.config
         if window_end <= self.lockout_last:
             self.decisions.append((window_end, accumulator, value, energy, None))
             return False
         pd_hit = value > 0 and 16 * value >= config.pd_threshold * energy
-        sign = 0
-        if 16 * value > config.sfd_threshold * energy:
-            sign = 1
-        elif 16 * value < -config.sfd_threshold * energy:
-            sign = -1
+        sign = self._sign(*late)
+        if self._sign(*quarter) != sign:
+            sign = MIXED
         self.decisions.append((window_end, accumulator, value, energy, sign))
         history = self.histories[accumulator]
         history.append(sign)

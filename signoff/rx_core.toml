@@ -3,6 +3,7 @@ design = "designs/rx_core.json"
 
 [vars]
 stage = "final"
+stdcell = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 
 [files]
 synth = "build/rx_core/1_synth.v"
@@ -26,16 +27,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$stdcell/sg13g2_stdcell_slow_1p08V_125C.lib"
 role = "slow"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$stdcell/sg13g2_stdcell_typ_1p20V_25C.lib"
 role = "typical"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 

@@ -7,6 +7,7 @@ patience = 3
 
 [vars]
 stage = "final"
+stdcell = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 
 [files]
 synth = "build/sindhu_tdoa/1_synth.v"
@@ -15,16 +16,19 @@ gds = "build/sindhu_tdoa/final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$stdcell/sg13g2_stdcell_slow_1p08V_125C.lib"
 role = "slow"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$stdcell/sg13g2_stdcell_typ_1p20V_25C.lib"
 role = "typical"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 

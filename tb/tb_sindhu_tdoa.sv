@@ -739,6 +739,40 @@ module tb_sindhu_tdoa;
     sck_phase_ns = 0.0;
   endtask
 
+  // A write frame that begins while rst_n is low, with one SCK rise or more before the release.
+  // Every byte of the frame is 0x08, so frame logic that starts counting at a later rise parses
+  // a write of BEACON_LOCAL_LO, CODE0 or CONTROL (the start rise modulo 8 being 0, 2 or 5).
+  // The frame began in reset, so nothing may be written.
+  task automatic directed_reset_in_frame();
+    for (int release_rise = 1; release_rise <= 16; release_rise++) begin
+      string what = $sformatf("rst_n released half an SCK period before rise %0d of a frame that began in reset", release_rise + 1);
+      stop_adc();
+      @(negedge core_clk);
+      rst_n = 1'b0;
+      reset_count++;
+      repeat (RESET_CYCLES) @(negedge core_clk);
+      #(sck_phase_ns);
+      spi_cs_n = 1'b0;
+      spi_mosi = 1'b0;
+      for (int i = 0; i < 96; i++) begin
+        if (i == release_rise) rst_n = 1'b1;
+        #(SCK_PERIOD_NS / 2.0);
+        spi_sck = 1'b1;
+        #(SCK_PERIOD_NS / 2.0);
+        spi_sck = 1'b0;
+        if (i == 95) spi_cs_n = 1'b1;
+        else spi_mosi = ((i + 1) % 8 == 4);
+      end
+      spi_mosi = 1'b0;
+      spi_idle_from_ns = $realtime;
+      spi_frames++;
+      forget_writes();
+      frame_pending = 1'b0;
+      burst_held = 1'b0;
+      for (int i = 0; i < RW_COUNT; i++) check_read(RW_ADDR[i], RW_RESET[i], RW_MASK[i], what);
+    end
+  endtask
+
   // In test_mode the ADC domain runs on core_clk and is reset straight from rst_n, so with
   // rst_n low it must write nothing. After the release it sees fewer edges than the FIFO
   // has entries before test_mode is cleared again, and no word can have been dropped.
@@ -1035,6 +1069,7 @@ module tb_sindhu_tdoa;
       "csabort": directed_csabort();
       "chipreset": begin
         directed_chipreset();
+        directed_reset_in_frame();
         directed_test_mode();
         directed_test_mode_traffic();
         chip_reset();

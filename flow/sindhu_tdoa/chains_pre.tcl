@@ -363,6 +363,44 @@ foreach inst [$block getInsts] {
 if {[llength $port_buffers] != 2 * $chain_count + 1} { error "found [llength $port_buffers] scan pads, expected [expr {2 * $chain_count + 1}]" }
 puts "scan pad buffers: [lmap entry $port_buffers { lrange $entry 1 end }]"
 
+# BOARD OUTPUT SCAN BRANCHES
+# A board output's register also drives the scan input of the next chain
+# stage, which can lie far away (800 um for irq once), and that wire slows
+# the pad's input. A buffer beside the register takes the scan loads.
+set branch_master [[ord::get_db] findMaster [setting board_output_scan_buffer]]
+foreach port [setting board_outputs] {
+    set pad NULL
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isPad]} { set pad [$term getInst] }
+    }
+    if {$pad eq "NULL"} { error "no pad cell on $port" }
+    set data [[$pad findITerm c2p] getNet]
+    set driver [$data getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+        error "no scan flop drives the pad of $port"
+    }
+    set register [$driver getInst]
+    set loads {}
+    foreach term [$data getITerms] {
+        if {$term eq $driver || [$term getInst] eq $pad} continue
+        set pin [[$term getMTerm] getName]
+        set master [[[$term getInst] getMaster] getName]
+        if {!($pin eq "SCD" && [string match sg13g2_sdf* $master]) && !($pin eq "D" && [string match sg13g2_dl* $master])} {
+            error "[$data getName] drives [[$term getInst] getName]/$pin, which is not a scan input"
+        }
+        lappend loads $term
+    }
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block $branch_master scan_branch_$port]
+    set branch [odb::dbNet_create $block scan_branch_$port]
+    foreach term $loads { $term connect $branch }
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "$port: scan branch of [$register getName] to [llength $loads] loads behind [$buffer getName]"
+}
+
 # REPAIR AND LEGALIZE
 global_connect
 estimate_parasitics -placement

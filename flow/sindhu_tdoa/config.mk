@@ -33,6 +33,8 @@ chain_count = 4
 chain_lockup_cell = sg13g2_dllrq_1
 chain_sync_first_stage = *stage1_q*
 chain_port_buffer = sg13g2_buf_4
+board_outputs = irq strobe_pd strobe_sfd
+board_output_scan_buffer = sg13g2_buf_2
 
 # CLOCK TREE
 cts_buffers = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -67,6 +69,7 @@ grt_repair_hold = 1
 grt_repair_timing = 1
 grt_antennas = 1
 antenna_diode = sg13g2_antennanp
+sram_antenna_reach_um = 50
 sram_output_buffer = sg13g2_buf_2
 sram_input_buffer = sg13g2_buf_2
 test_mode_buffer = sg13g2_buf_8

@@ -123,6 +123,31 @@ foreach term [$partition getITerms] {
     }
 }
 puts "partition antennas: $inputs at its inputs, $loads at the gates its outputs drive"
+
+# REPORT SRAM ANTENNAS
+# The strict antenna deck counts a report SRAM's input gate against the
+# metal that reaches it before the driver's own layer does (ratio 203.4 at
+# one such pin once), so each input on a net longer than
+# sram_antenna_reach_um gets a diode just below the pin.
+set reach [expr {round([setting sram_antenna_reach_um] * $dbu)}]
+set sram_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [setting report_master]} continue
+    set edge [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ![$term isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $reach} continue
+        set pin [$term getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$edge yMin] < [$edge yMax] - ([$pin yMin] + [$pin yMax]) / 2 ?
+                     [$edge yMin] - 4 * $gap : [$edge yMax] + 2 * $gap}]
+        add_diode $net $x $y
+        incr sram_diodes
+    }
+}
+puts "report SRAM antennas: $sram_diodes"
 global_connect
 detailed_placement
 check_placement -verbose

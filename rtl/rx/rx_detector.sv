@@ -118,10 +118,24 @@ module rx_detector (
   end
 
   // WINDOW TOTALS
+  // The sign is judged on the window's last three quarters, which the next
+  // accumulator holds at this end, and on the first of those quarters alone.
+  // A transmitted boundary up to a quarter after the window end leaves the
+  // three quarters inside one symbol, and an earlier window whose quarter
+  // carries the symbol before reads as mixed.
   logic               total_q;
   logic        [1:0]  total_accumulator_q;
   logic signed [27:0] total_s_q;
   logic        [24:0] total_e_q;
+  logic signed [27:0] late_s_q;
+  logic        [24:0] late_e_q;
+  logic signed [27:0] quarter_s_q;
+  logic        [24:0] quarter_e_q;
+  logic        [1:0]  late_accumulator;
+  logic        [1:0]  half_accumulator;
+
+  assign late_accumulator = sum_accumulator_q + 2'd1;
+  assign half_accumulator = sum_accumulator_q + 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,17 +143,26 @@ module rx_detector (
       total_accumulator_q <= 2'd0;
       total_s_q <= 28'sd0;
       total_e_q <= 25'd0;
+      late_s_q <= 28'sd0;
+      late_e_q <= 25'd0;
+      quarter_s_q <= 28'sd0;
+      quarter_e_q <= 25'd0;
     end else begin
       total_q <= sum_valid_q && sum_end_q;
       total_accumulator_q <= sum_accumulator_q;
       total_s_q <= next_s[sum_accumulator_q];
       total_e_q <= next_e[sum_accumulator_q];
+      late_s_q <= next_s[late_accumulator];
+      late_e_q <= next_e[late_accumulator];
+      quarter_s_q <= accumulated_s[late_accumulator] - accumulated_s[half_accumulator];
+      quarter_e_q <= accumulated_e[late_accumulator] - accumulated_e[half_accumulator];
     end
   end
 
   // THRESHOLD PRODUCTS
   logic [30:0] pd_product;
   logic [30:0] sfd_product;
+  logic [30:0] quarter_product;
 
   rx_threshold_product u_pd_product (
     .energy    (total_e_q),
@@ -148,56 +171,76 @@ module rx_detector (
   );
 
   rx_threshold_product u_sfd_product (
-    .energy    (total_e_q),
+    .energy    (late_e_q),
     .threshold (sfd_threshold),
     .product   (sfd_product)
+  );
+
+  rx_threshold_product u_quarter_product (
+    .energy    (quarter_e_q),
+    .threshold (sfd_threshold),
+    .product   (quarter_product)
   );
 
   logic               decide_q;
   logic        [1:0]  decide_accumulator_q;
   logic signed [27:0] decide_s_q;
+  logic signed [27:0] decide_late_s_q;
+  logic signed [27:0] decide_quarter_s_q;
   logic        [30:0] pd_product_q;
   logic        [30:0] sfd_product_q;
+  logic        [30:0] quarter_product_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_q <= 1'b0;
       decide_accumulator_q <= 2'd0;
       decide_s_q <= 28'sd0;
+      decide_late_s_q <= 28'sd0;
+      decide_quarter_s_q <= 28'sd0;
       pd_product_q <= 31'd0;
       sfd_product_q <= 31'd0;
+      quarter_product_q <= 31'd0;
     end else begin
       decide_q <= total_q;
       decide_accumulator_q <= total_accumulator_q;
       decide_s_q <= total_s_q;
+      decide_late_s_q <= late_s_q;
+      decide_quarter_s_q <= quarter_s_q;
       pd_product_q <= pd_product;
       sfd_product_q <= sfd_product;
+      quarter_product_q <= quarter_product;
     end
   end
 
   // DECISION
+  // Code 10 marks a mixed symbol, which no normalized pattern entry matches
+  function automatic logic [1:0] sign_of(logic signed [27:0] value, logic [30:0] product);
+    logic signed [32:0] scaled;
+    logic signed [32:0] bound;
+    scaled = 33'(value) <<< 4;
+    bound = signed'({2'b00, product});
+    if (scaled > bound) begin
+      return 2'b01;
+    end else if (scaled + bound < 33'sd0) begin
+      return 2'b11;
+    end
+    return 2'b00;
+  endfunction
+
   logic signed [32:0] scaled_s;
   logic signed [32:0] pd_bound;
-  logic signed [32:0] sfd_bound;
-  logic signed [32:0] lower_margin;
   logic               pd_hit;
+  logic        [1:0]  late_code;
+  logic        [1:0]  quarter_code;
   logic        [1:0]  sign_code;
 
   assign scaled_s = 33'(decide_s_q) <<< 4;
   assign pd_bound = signed'({2'b00, pd_product_q});
-  assign sfd_bound = signed'({2'b00, sfd_product_q});
-  assign lower_margin = scaled_s + sfd_bound;
   assign pd_hit = (decide_s_q > 28'sd0) && (scaled_s >= pd_bound);
-
-  always_comb begin
-    if (scaled_s > sfd_bound) begin
-      sign_code = 2'b01;
-    end else if (lower_margin < 33'sd0) begin
-      sign_code = 2'b11;
-    end else begin
-      sign_code = 2'b00;
-    end
-  end
+  assign late_code = sign_of(decide_late_s_q, sfd_product_q);
+  assign quarter_code = sign_of(decide_quarter_s_q, quarter_product_q);
+  assign sign_code = (late_code == quarter_code) ? late_code : 2'b10;
 
   // SIGN HISTORIES
   // Entry 0 is the oldest, at bits [1:0], as in the pattern register.

@@ -65,6 +65,7 @@ module host_unit (
 
   // SPI DOMAIN
   spi_slave u_spi_slave (
+    .core_clk           (core_clk),
     .spi_clk            (spi_clk),
     .core_rst_n         (core_rst_n),
     .test_mode          (test_mode),

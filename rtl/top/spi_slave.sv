@@ -1,5 +1,6 @@
 // SPI mode 0 slave with the SCK side of the request and acknowledge crossing.
 module spi_slave (
+  input  logic         core_clk,
   input  logic         spi_clk,
   input  logic         core_rst_n,
   input  logic         test_mode,
@@ -18,6 +19,9 @@ module spi_slave (
   localparam logic [6:0] REPORT_ADDRESS = 7'h10;
 
   logic         frame_rst_n;
+  logic         cs_high_meta_q;
+  logic         cs_high_q;
+  logic         frame_blocked_q;     // spi_cs_n was low as the core reset ended
   logic [7:0]   bit_count;          // SCK rises so far in the frame, held at 144
   logic [6:0]   command_shift;
   logic         read_frame;
@@ -30,12 +34,28 @@ module spi_slave (
   logic         pop_rise;
   logic         read_ready;
 
+  // FRAME BLOCK
+  // A frame whose spi_cs_n fell while rst_n was low must not be parsed from
+  // its middle, so the frame logic stays clear until spi_cs_n has been high.
+  // These flops sample spi_cs_n through the core reset and have no reset.
+  // The synchronizer is as deep as the core reset's, so a frame whose
+  // spi_cs_n falls after rst_n rises is never blocked.
+  always_ff @(posedge core_clk) begin
+    cs_high_meta_q <= spi_cs_n;
+    cs_high_q <= cs_high_meta_q;
+    if (!core_rst_n) begin
+      frame_blocked_q <= !cs_high_q;
+    end else if (cs_high_q) begin
+      frame_blocked_q <= 1'b0;
+    end
+  end
+
   // FRAME RESET
   // The frame logic is cleared while spi_cs_n is high and released by its
   // falling edge, because SCK idles between frames and could not release a
   // synchronizer. Test mode blocks the chip-select clear so that scan shift
   // does not clear these flops.
-  assign frame_rst_n = core_rst_n && (test_mode || !spi_cs_n);
+  assign frame_rst_n = core_rst_n && (test_mode || (!spi_cs_n && !frame_blocked_q));
 
   // BIT POSITIONS
   assign command_rise = bit_count == 8'd7;
