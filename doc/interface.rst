@@ -406,6 +406,7 @@ Where requests meet
        the first-path search reads only after the last CIR write.
    * - Register access while the logic behind it is in reset
      - During ``rst_n`` the SPI frame logic is held clear and sees nothing.
+       A frame that began while ``rst_n`` was low is ignored to its end.
        During a receive-path reset, beacon writes are dropped, the tracker
        and queue status read zero, a ``REPORT`` read returns zeros and pops
        nothing, and ``FRAME_COUNT`` and ``RX_STATUS`` read zero. ``CONTROL``,

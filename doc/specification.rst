@@ -595,7 +595,13 @@ take effect.
 
 The SPI frame logic is held clear while the core-domain reset is asserted or
 ``spi_cs_n`` is high, and is released by the falling edge of ``spi_cs_n``,
-timed as a recovery check against the first SCK rise (DR-8). A write is
+timed as a recovery check against the first SCK rise (DR-8). A frame whose
+``spi_cs_n`` fell while ``rst_n`` was low is ignored: a core-clock flop that
+samples ``spi_cs_n`` through a two-stage synchronizer as the core reset ends
+holds the frame logic clear until ``spi_cs_n`` has been high. The
+synchronizer is as deep as the core reset's, so a frame whose ``spi_cs_n``
+falls in the first cycle after ``rst_n`` rises is parsed, and the core
+reset's release then comes before its first SCK rise. A write is
 complete at the 40th SCK rise of its frame. The SPI side then toggles a
 request with the address and data held in registers that ``spi_cs_n`` does
 not clear, and the core domain completes the write with no further SCK edge.

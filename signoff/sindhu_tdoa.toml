@@ -127,15 +127,40 @@ from = ["u_host.read_data"]
 reason = "read data, held in the core domain until the acknowledge toggle, synchronized on SCK, loads the SPI shift register"
 
 # The SPI frame logic has no reset synchronizer because SCK idles between
-# frames: the core reset clears it asynchronously and the falling edge of
+# frames. The core reset clears it asynchronously and the falling edge of
 # spi_cs_n releases it, which sign-off times as recovery against the first
-# SCK rise.
+# SCK rise. The core reset's release reaches it only for a frame whose
+# spi_cs_n fell after rst_n rose: the frame block holds it otherwise.
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.u_core_reset.release_n"]
-to = ["u_host.u_spi_slave.*", "u_host.request_address", "u_host.request_data", "u_host.read_toggle", "u_host.pop_toggle", "u_host.u_spi_bridge.u_write_sync.d", "spi_miso_out"]
+to = ["u_host.u_spi_slave.bit_count*", "u_host.u_spi_slave.command_shift*", "u_host.u_spi_slave.read_frame*", "u_host.u_spi_slave.shift_out*", "u_host.u_spi_slave.spi_miso*", "spi_miso_out"]
 modes = ["func"]
-reason = "the core reset clears the SPI frame logic asynchronously; release comes from spi_cs_n falling, timed as recovery against SCK (DR-8)"
+reason = "the core reset releases the SPI frame logic only for a frame whose spi_cs_n fell after rst_n rose, and its two synchronizer stages end before the first SCK rise, which comes at least 30 ns after spi_cs_n falls (DR-8); any other frame is held clear until spi_cs_n has been high"
+
+# The request toggles, held words and the acknowledge synchronizer leave the
+# core reset while the frame logic is still clear, so their inputs hold the
+# reset values then.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_core_reset.release_n"]
+to = ["u_host.u_spi_slave.*", "u_host.request_address", "u_host.request_data", "u_host.read_toggle", "u_host.pop_toggle", "u_host.u_spi_bridge.u_write_sync.d"]
+modes = ["func"]
+reason = "the core reset releases the SPI request toggles, held address and data and the acknowledge synchronizer while the frame logic is clear, so no SCK rise changes them and each input equals its reset value at the release"
+
+# spi_cs_n enters the core domain only at the frame block
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_host.u_spi_slave.cs_high_meta_q*"]
+modes = ["func"]
+reason = "spi_cs_n through the frame block's two-stage synchronizer on the core clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_host.u_spi_slave.frame_blocked_q*"]
+modes = ["func"]
+reason = "the frame block flop holds the SPI frame logic clear; it rises only during the core reset and falls only once spi_cs_n has been high for two core cycles, which spi_cs_n's 50 ns between frames outlasts, so each change comes while the frame logic is held by the core reset or by spi_cs_n"
 
 [[crossing]]
 scheme = "static"

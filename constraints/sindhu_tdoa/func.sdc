@@ -84,6 +84,12 @@ set_input_delay -clock adc_clk -min 1.0 [get_ports {adc_data[*]}]
 # after its launch.
 set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# spi_cs_n also enters the core domain at the frame block's synchronizer,
+# which samples it at any phase. The bound is its input delay against SCK
+# plus one core cycle.
+set_max_delay 27.3 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+# The synchronizer's first stage has no hold relation to SCK
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 set_load 2.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -max 12.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
