@@ -20,8 +20,8 @@ CHECK_CHIP ?= build/sindhu_tdoa
 CHECK_CHIP_SIGNOFF ?= build/signoff/sindhu_tdoa
 CHECK_OUT ?= build/checks
 
-# Folder of the standard-cell Liberty that the timing checks read, the flow
-# platform's when empty. It must be the revision that the timed netlists
+# Folder of the standard-cell Liberty that the timing checks read, the
+# kit's when empty. It must be the revision that the timed netlists
 # were repaired and signed off with.
 CHECK_STDCELL_LIB ?=
 
@@ -34,7 +34,7 @@ CHECK_SPEF_ARGS := --spef-rx $(CHECK_PARTITION_SIGNOFF)/parasitics --spef-chip $
 CHECK_WIRES_ARG := $(if $(filter none,$(CHECK_PARASITICS)),--no-parasitics,$(CHECK_SPEF_ARGS))
 CHECK_TIMING_ARGS := $(CHECK_STAGE_ARG) $(CHECK_WIRES_ARG) $(if $(CHECK_STDCELL_LIB),--stdcell-lib $(CHECK_STDCELL_LIB))
 
-CHECKS := reset-xprop strobe-latency scan-shift flat-timing clock-tree ir-drop
+CHECKS := reset-xprop strobe-latency scan-shift flat-timing clock-tree ir-drop port-slack strict-antenna
 
 .PHONY: checks checks-fail $(addprefix check-,$(CHECKS)) $(addsuffix -fails,$(addprefix check-,$(CHECKS)))
 
@@ -120,7 +120,7 @@ check-ir-drop-fails:
 # the chip's sign-off run (func, slow corner). The floors are release 1.1's.
 # The strobes keep their 1.0 figures of record r38. irq, whose register
 # also drives the scan wire to the end of chain 3, had 0.652 ns in 1.0, so
-# the check is not among CHECKS.
+# release 1.1 buffered that branch, and the flow's chain stage now does.
 PORT_SLACK_TABLE := timing/func/slow_1p08V_125C/sta.tsv
 PORT_SLACK_FLOORS := irq=1.5 strobe_pd=1.867 strobe_sfd=1.703
 PORT_SLACK_CHECK := $(CHECK_PYTHON) checks/port_slack.py $(addprefix --floor ,$(PORT_SLACK_FLOORS)) --table
@@ -153,3 +153,16 @@ check-port-slack-fails:
 	grep -q "^FAIL  .* does not end with 'end'" $(CHECK_OUT)/port-slack-cut-fails.log
 	$(call expect_failure,$(PORT_SLACK_CHECK) $(PORT_SLACK_BROKEN)/missing.tsv,port-slack-missing)
 	grep -q "^FAIL  .*missing.tsv is missing" $(CHECK_OUT)/port-slack-missing-fails.log
+
+# STRICT ANTENNA
+# The kit's antenna deck without the drivers that only a higher metal joins,
+# on the chip's GDS (flow/sindhu_tdoa/level.mk), with the kit's limit of 200
+.PHONY: check-strict-antenna
+check-strict-antenna:
+	$(MAKE) --no-print-directory sindhu_tdoa-antenna
+
+check-strict-antenna-fails: $(CHIP)/antenna/antenna.lyrdb
+	mkdir -p $(CHECK_OUT)/antenna
+	sed -e 's|<categories>.*</categories>||' -e '/<categories>/,/<\/categories>/d' $< > $(CHECK_OUT)/antenna/no_rules.lyrdb
+	$(call expect_failure,python3 eco/antenna_summary.py $(CHECK_OUT)/antenna/no_rules.lyrdb 200,strict-antenna)
+	grep -q "holds no rule category" $(CHECK_OUT)/strict-antenna-fails.log

@@ -136,8 +136,8 @@ Known limits
   all). Sign-off, the port slack check and the clock check pass on the
   result.
 - The strict antenna deck finds one input gate of the high report SRAM at
-  a cumulative ratio of 203.4 against 200, in 1.1's GDS as well. The kit's
-  notes let ratios up to 220 stand.
+  a cumulative ratio of 203.4 against the kit's limit of 200, in 1.1's GDS
+  as well. Release 1.2 misses that limit there.
 - A clone with an empty build folder rebuilt the partition of 1.0 and 1.2
   exactly, but not the chip: 1.0's ECO stage gave three more antenna
   diodes, so that clone's 1.1 and 1.2 chips are not the signed-off ones

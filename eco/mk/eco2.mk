@@ -124,8 +124,8 @@ eco2: eco eco2-partition $(ECO2)/final.gds $(ECO2)/reports/scan_chains.txt
 # STRICT ANTENNA CHECK
 # The kit's antenna deck with drivers that only a higher metal joins left
 # uncounted, as for 1.0 (flow/sindhu_tdoa/level.mk), on 1.2's GDS. The
-# summary counts the items of each rule, and lets a ratio up to 220 stand
-# against the limit of 200, as the kit's notes on this deck allow. The deck
+# summary counts the items of each rule and fails on any ratio above the
+# kit's limit of 200. The deck
 # takes a relative report path from the input's folder, so the path is
 # absolute.
 $(ECO2)/antenna/antenna.lyrdb: $(ECO2)/final.gds
@@ -139,7 +139,7 @@ $(ECO2)/antenna/antenna.lyrdb: $(ECO2)/final.gds
 
 .PHONY: eco2-antenna
 eco2-antenna: $(ECO2)/antenna/antenna.lyrdb
-	python3 eco/antenna_summary.py $< 220
+	python3 eco/antenna_summary.py $< 200
 
 # PICTURES
 # One cluster of the chip's clock buffers (the multiplier's group[162] and

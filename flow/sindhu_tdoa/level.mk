@@ -60,9 +60,8 @@ sindhu_tdoa-clocks: $(CHIP)/reports/clock_insertion.txt
 # STRICT ANTENNA CHECK
 # The kit's antenna deck passes most nets into the partition, since it
 # counts a driver that only a higher metal joins. This copy counts no such
-# driver. Ratios up to 220 against the limit of 200 may stand, as the kit's
-# notes on this deck allow; eco/antenna_summary.py counts the items and
-# fails on any above that. The deck takes a relative report path from the
+# driver. eco/antenna_summary.py counts the items and fails on any ratio
+# above the kit's limit of 200. The deck takes a relative report path from the
 # input's folder, so the path is absolute, and the edited deck must differ
 # from the kit's.
 $(CHIP)/antenna/antenna.lyrdb: $(CHIP)/12_gds.done
@@ -75,4 +74,4 @@ $(CHIP)/antenna/antenna.lyrdb: $(CHIP)/12_gds.done
 	mv $@.partial $@
 
 sindhu_tdoa-antenna: $(CHIP)/antenna/antenna.lyrdb
-	python3 eco/antenna_summary.py $< 220
+	python3 eco/antenna_summary.py $< 200
