@@ -15,7 +15,8 @@
     "seconds": 40,
     "instance": "dut.u_rx_core",
     "plusargs": ["+test=workload", "+test=align", "+test=long", "+test=window", "+test=spi", "+test=rxreset",
-                 "+test=chipreset", "+test=csabort", "+test=queuefull", "+test=nosfd", "+test=timelost"]
+                 "+test=chipreset", "+test=csabort", "+test=queuefull", "+test=nosfd", "+test=timelost",
+                 "+test=sfdalign"]
   },
   "spec": "doc/specification.rst",
   "model": "model/__init__.py",

@@ -15,7 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=align", "+test=long", "+test=window", "+test=spi", "+test=rxreset",
-                 "+test=chipreset", "+test=csabort", "+test=queuefull", "+test=nosfd", "+test=timelost"]
+                 "+test=chipreset", "+test=csabort", "+test=queuefull", "+test=nosfd", "+test=timelost",
+                 "+test=sfdalign"]
   },
   "spec": "doc/specification.rst",
   "model": "model/__init__.py",

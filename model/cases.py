@@ -4,7 +4,8 @@ import numpy as np
 
 from .chip import (FIFO_OVERFLOW, IRQ_ERROR_EN, IRQ_REPORT_EN, RX_ENABLE, RX_RESET, pack_samples,
                    unpack_words)
-from .receiver import SYMBOL_BEATS, SYMBOL_SAMPLES, TAPS, TICK_BEAT, RxConfig
+from .code import m_sequence
+from .receiver import ACCUMULATOR_ENDS, SYMBOL_BEATS, SYMBOL_SAMPLES, TAPS, TICK_BEAT, RxConfig
 from .scenario import Scenario, build_stream
 from .timeline import ADC_PERIOD, CORE_PERIOD, READ_TIME, REPORT_TIME
 from .waveform import Blink, Channel, quantize
@@ -25,10 +26,14 @@ TAGS = {
 
 def blink_at(earliest, offset, word_position, preamble, tag="a", seed=0, **options):
     """First blink starting at or after sample earliest whose SFD ends on a grid offset and word position."""
+    return placed(earliest, offset, word_position, preamble=preamble, channel=TAGS[tag],
+                  amplitude=AMPLITUDE, seed=seed, **options)
+
+
+def placed(earliest, offset, word_position, **options):
     start = earliest + (offset - earliest) % SYMBOL_SAMPLES
     while True:
-        blink = Blink(start=start, preamble=preamble, channel=TAGS[tag], amplitude=AMPLITUDE,
-                      seed=seed, **options)
+        blink = Blink(start=start, **options)
         if blink.sfd_end % 5 == word_position:
             return blink
         start += SYMBOL_SAMPLES
@@ -123,12 +128,17 @@ def align():
             blinks.append(intruder)
             dropped.add(len(blinks) - 1)
 
-    # A full-scale blink with its SFD on an accumulator end, and the next preamble straight
-    # after it. The second blink is dropped because the first frame is still in processing.
-    first = Blink(start=position + (-position) % SYMBOL_SAMPLES, preamble=20, full_scale=True,
-                  data=0, channel=Channel(delays=(0.0,)))
+    # After a receive reset, a full-scale blink with its SFD on an accumulator end, and the next
+    # preamble straight after it. The second blink is dropped because the first frame is still
+    # in processing. Their SFD pattern ends in +1, so that the windows ending just after the
+    # detect see that symbol and would raise PD again but for the lockout. With a -1 there they
+    # cannot: the window a quarter symbol before the SFD end decides, and the fold stops 9 beats
+    # later, before any of the next preamble.
+    stop = blinks[-1].sfd_end // 5 + 12000
+    first = Blink(start=5 * (stop + 1) + 2 * SYMBOL_SAMPLES, preamble=20, full_scale=True,
+                  data=0, pattern=LOCKOUT_PATTERN, channel=Channel(delays=(0.0,)))
     second = Blink(start=first.end, preamble=16, full_scale=True, data=0,
-                   channel=Channel(delays=(0.0,)))
+                   pattern=LOCKOUT_PATTERN, channel=Channel(delays=(0.0,)))
     blinks += [first, second]
     dropped.add(len(blinks) - 1)
 
@@ -136,17 +146,29 @@ def align():
     pd, sfd, full = thresholds(blinks, NOISE, 202)
     run = Scenario("align", words, blinks)
     run.comment(f"SFD boundary over every lane and quarter symbol, 16 S / E {full:.1f}")
-    run.comment("the last two blinks follow back to back, and PD may rise only after the lockout")
     run.configure(RxConfig(pd_threshold=pd, sfd_threshold=sfd))
     run.start()
-    for _ in range(len(blinks) - len(dropped)):
+    for _ in range(len(blinks) - len(dropped) - 1):
         run.wait_queue(1)
         run.report()
+    run.read(0x2B)
+
+    run.comment("two blinks back to back with SFD_PATTERN ending in +1, PD only after the lockout")
+    run.wait_word(stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    run.configure(RxConfig(pd_threshold=pd, sfd_threshold=sfd, sfd_pattern=LOCKOUT_PATTERN))
+    run.enable()
+    run.wait_queue(1)
+    run.report()
     run.read(0x2B)
     run.check_blinks(dropped=dropped)
     check_coverage(run)
     check_lockout(run, first)
     return run
+
+
+LOCKOUT_PATTERN = (0, 1, 0, -1, 1, 0, 0, 1)
 
 
 def check_lockout(run, blink):
@@ -663,7 +685,10 @@ def chipreset():
 
 
 LAST_TAP_PASSES = 9
-LAST_TAP_SFD_BEAT = 1046
+
+# The first window of accumulators 1 and 2 after the fold start has its first quarter in the
+# fold's first pass and reads as mixed, so accumulator 3 completes the pattern first.
+LAST_TAP_SFD_BEAT = 1110
 
 
 def last_tap_segment():
@@ -924,4 +949,112 @@ def check_short_history(run):
         raise RuntimeError(f"accumulator 0 decides {signs[:8]} after the time loss")
 
 
-RUNS = [workload, align, long, window, spi, rxreset, chipreset, csabort, queuefull, nosfd, timelost]
+M_SEQUENCE = m_sequence()
+# SFD end after the window end in samples, preamble symbols, chip amplitude, pulse half width
+# and noise. The offset moves by up to four samples to put the SFD end on its word position.
+LATE_BLINKS = (
+    (64, 13, 2.4, 1.0, 0.3),
+    (127, 6, 2.0, 1.5, 0.5),
+    (71, 10, 2.2, 1.2, 0.4),
+    (120, 8, 2.1, 1.4, 0.45),
+    (78, 12, 2.3, 1.1, 0.35),
+    (85, 7, 2.2, 1.3, 0.4),
+    (92, 11, 2.0, 1.0, 0.3),
+    (99, 9, 2.4, 1.5, 0.5),
+    (106, 6, 2.3, 1.2, 0.45),
+    (113, 13, 2.0, 1.3, 0.35),
+)
+FOLD_SYMBOLS = 16
+GRID_STEP = 13
+
+# A frame takes about 60 symbols, so with SFD ends 24 symbols apart two blinks in three are
+# dropped and no SFD comes near the end of a frame.
+CLOSE_SPACING = 24
+
+
+def sfdalign():
+    # Late SFD ends at the reset thresholds
+    late = []
+    noises = []
+    detect_beat = TICK_BEAT - 9
+    for index, (offset, preamble, amplitude, half_width, noise) in enumerate(LATE_BLINKS):
+        earliest = after(late[-1], late[-1].preamble) if late else 20000
+        blink, window_last = late_blink(earliest, detect_beat, index % 4, offset, index % 5,
+                                        preamble=preamble, channel=Channel(half_width=half_width),
+                                        amplitude=amplitude, seed=index, code=M_SEQUENCE)
+        late.append(blink)
+        noises.append(noise)
+        detect_beat = (window_last - 3) // 4
+
+    # Clean blinks on the grid that starts after the receive reset
+    stop = late[-1].sfd_end // 5 + 12000
+    origin = 5 * (stop + 1)
+    grid = []
+    first_end = origin + (3 + 10 + 8) * SYMBOL_SAMPLES
+    for index in range(SYMBOL_SAMPLES // GRID_STEP):
+        sfd_end = first_end + index * (CLOSE_SPACING * SYMBOL_SAMPLES + GRID_STEP)
+        grid.append(Blink(start=sfd_end + 1 - 18 * SYMBOL_SAMPLES, preamble=10,
+                          channel=Channel(half_width=1.0), amplitude=3.0, data=0,
+                          code=M_SEQUENCE))
+    words = late_and_clean_stream(late, noises, grid, stop, 1313)
+
+    run = Scenario("sfdalign", words, late + grid)
+    run.comment("m-sequence blinks whose SFD ends 64 to 127 samples after a window end, reset thresholds")
+    run.configure(RxConfig(code=M_SEQUENCE))
+    run.start()
+    for _ in late:
+        run.wait_queue(1)
+        run.report()
+    run.read(0x2B)
+
+    run.comment(f"SFD_THRESHOLD 2, clean blinks with the SFD end on every {GRID_STEP}th grid sample")
+    run.wait_word(stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    run.configure(RxConfig(code=M_SEQUENCE, sfd_threshold=2))
+    run.enable()
+    dropped = {len(late) + index for index in range(len(grid)) if index % 3}
+    run.wait_queue(len(grid) - len(dropped))
+    while run.chip.queue:
+        run.report()
+    run.report_empty()
+    run.read(0x2B)
+    run.check_blinks(dropped=dropped)
+    return run
+
+
+def late_blink(earliest, detect_beat, accumulator, offset, word_position, **options):
+    """Blink whose SFD ends offset samples after the accumulator's window end, and the window end.
+
+    The preamble starts in the first symbol of a fold, counted from the restart after the
+    previous SFD detect. A short preamble folded behind noise stays under the reset thresholds.
+    """
+    blink = Blink(start=0, **options)
+    length = blink.sfd_end + 1
+    window_last = 4 * ACCUMULATOR_ENDS[accumulator] + 3
+    restart = 4 * (detect_beat + 9 + (TICK_BEAT - detect_beat - 9) % SYMBOL_BEATS)
+    fold = FOLD_SYMBOLS * SYMBOL_SAMPLES
+    restart += fold * max(0, -((restart - earliest) // fold))
+    start = restart + (window_last + offset + 1 - restart) % SYMBOL_SAMPLES
+    shift = (word_position - (start + length - 1)) % 5
+    if offset + shift > 127:
+        shift -= 5
+    blink = Blink(start=start + shift, **options)
+    return blink, blink.sfd_end - offset - shift
+
+
+def late_and_clean_stream(late, noises, grid, stop, seed):
+    """Noisy words up to the stop, each blink with its own noise, and clean words after it."""
+    total = grid[-1].end // 5 + 2000
+    samples = np.zeros(5 * total, dtype=complex)
+    for blink in late + grid:
+        blink.add_to(samples)
+    edges = [0] + [blink.start - SYMBOL_SAMPLES for blink in late[1:]] + [5 * (stop + 1)]
+    parts = [quantize(samples[begin:end], noise, seed + index)
+             for index, (begin, end, noise) in enumerate(zip(edges, edges[1:], noises))]
+    parts.append(quantize(samples[5 * (stop + 1):], 0.0, 0))
+    return pack_samples(np.concatenate(parts))
+
+
+RUNS = [workload, align, long, window, spi, rxreset, chipreset, csabort, queuefull, nosfd, timelost,
+        sfdalign]

@@ -55,6 +55,19 @@ def pattern_from_register(value):
     return tuple(ternary_from_field(value >> (2 * index)) for index in range(8))
 
 
+def m_sequence(taps=(7, 6)):
+    """Binary maximal-length code of 127 chips from a seven-stage shift register."""
+    stages = [1] * 7
+    chips = []
+    for _ in range(127):
+        chips.append(1 - 2 * stages[-1])
+        feedback = 0
+        for tap in taps:
+            feedback ^= stages[tap - 1]
+        stages = [feedback] + stages[:-1]
+    return tuple(chips)
+
+
 def periodic_autocorrelation(code=CODE):
     length = len(code)
     return [sum(code[i] * code[(i + lag) % length] for i in range(length))

@@ -12,18 +12,27 @@ PULSE_SPAN = 4
 
 @dataclass
 class Channel:
-    """Multipath channel: path delays in samples (first path first) and complex gains."""
+    """Multipath channel: path delays in samples (first path first) and complex gains.
+
+    A half width in samples gives triangular pulses in place of the Gaussian ones.
+    """
     delays: tuple = (0.0,)
     gains: tuple = (1.0,)
     rotation: float = 0.0
+    half_width: float = 0.0
 
     def impulse_response(self):
         length = int(np.ceil(max(self.delays))) + 2 * PULSE_SPAN + 1
         times = np.arange(length) - PULSE_SPAN
         response = np.zeros(length, dtype=complex)
         for delay, gain in zip(self.delays, self.gains):
-            response += gain * np.exp(-0.5 * ((times - delay) / PULSE_WIDTH) ** 2)
+            response += gain * self.pulse(times - delay)
         return response * np.exp(1j * self.rotation)
+
+    def pulse(self, offsets):
+        if self.half_width:
+            return np.maximum(0.0, 1.0 - np.abs(offsets) / self.half_width)
+        return np.exp(-0.5 * (offsets / PULSE_WIDTH) ** 2)
 
 
 @dataclass
@@ -38,6 +47,7 @@ class Blink:
     sfd_lost: bool = False
     full_scale: bool = False
     seed: int = 0
+    code: tuple = CODE
 
     @property
     def symbols(self):
@@ -59,7 +69,7 @@ class Blink:
     def chips(self):
         """Transmitted chip train, one value per sample (zeros between chips)."""
         symbol = np.zeros(SYMBOL_SAMPLES)
-        symbol[::CHIP_SPACING] = CODE
+        symbol[::CHIP_SPACING] = self.code
         scales = np.repeat(np.array(self.symbol_scales(), dtype=float), SYMBOL_SAMPLES)
         train = np.concatenate([np.tile(symbol, self.preamble + len(self.pattern)) * scales,
                                 self.data_chips()])
