@@ -142,7 +142,9 @@ Second round
        of those three carries the symbol before reads as mixed. The latency is measured from the transmitted symbol, not the
        grid.
      - ``test=align`` at every lane and quarter-symbol offset and all five
-       word positions.
+       word positions; ``test=sfdalign`` at the reset settings with the SFD
+       end 64 to 124 samples after a window end, and at ``SFD_THRESHOLD`` 2
+       over 39 alignments.
    * - R2-2
      - PD without an SFD (a collision) leaves PD up and folding goes on, so
        the next blink from another tag folds into the old one and its channel

@@ -137,9 +137,9 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        including midway between accumulator ends with the other set free and
        busy: one strobe of each kind per frame, one report, drop count zero,
        same timestamp, latency within 18 cycles at all five word positions
-       (DR-1, DR-3, R2-1, R2-5); a blink whose SFD ends on an accumulator end,
-       followed straight away by the next preamble, whose PD must wait for the
-       end of the lockout
+       (DR-1, DR-3, R2-1, R2-5); after a receive-path reset, a full-scale
+       blink with ``SFD_PATTERN`` 0 + 0 - + 0 0 +, followed straight away by
+       the next preamble, whose PD must wait for the end of the lockout
    * - ``test=long``
      - 64, 1,024 and 4,096-symbol preambles at full scale (DR-2), then 8,300
        symbols on four paths one sample apart, which saturate the fold of
@@ -187,6 +187,15 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
    * - ``test=nosfd``
      - a preamble whose SFD is lost, then a good blink from another tag
        (R2-2)
+   * - ``test=sfdalign``
+     - at the reset ``DETECT_CONFIG``, ten m-sequence blinks with triangular
+       pulses (6 to 13 preamble symbols, chips of 2.0 to 2.4 LSB, noise 0.3
+       to 0.5 LSB) whose SFD ends 64 to 124 samples after a window end, on
+       all four accumulators and all five word positions, each with one PD,
+       one SFD within 18 cycles of the transmitted SFD's last sample and one
+       report; then, after a receive-path reset, ``SFD_THRESHOLD`` 2 and 39
+       clean blinks with the SFD end on every 13th grid sample, each with its
+       SFD strobe (13 reported, 26 dropped) (R2-1)
    * - ``test=timelost``
      - the receiver disabled for 1 ms after the tracker converged: reports
        marked unsynchronized until new beacons (R2-4); ``irq`` raised by
@@ -217,7 +226,10 @@ end with a chip reset before the script.
        reads cut in the command, turnaround or data leave the next read intact
    * - ``test=chipreset``
      - the first access after each of four chip resets at different SCK
-       phases, and a write cleared by the next reset; then ``rst_n`` pulsed
+       phases, and a write cleared by the next reset; a write frame of 0x08
+       bytes begun while ``rst_n`` is low, with ``rst_n`` released before
+       each of SCK rises 2 to 17, after which every writable register reads
+       its reset value; then ``rst_n`` pulsed
        with ``test_mode`` set, twice, and a write with ``scan_en`` high
        (below)
    * - ``test=rxreset``
