@@ -686,9 +686,7 @@ def chipreset():
 
 LAST_TAP_PASSES = 9
 
-# The first window of accumulators 1 and 2 after the fold start has its first quarter in the
-# fold's first pass and reads as mixed, so accumulator 3 completes the pattern first.
-LAST_TAP_SFD_BEAT = 1110
+LAST_TAP_SFD_BEAT = 1046
 
 
 def last_tap_segment():

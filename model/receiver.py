@@ -326,7 +326,8 @@ class Receiver:
             return False
         pd_hit = value > 0 and 16 * value >= config.pd_threshold * energy
         sign = self._sign(*late)
-        if self._sign(*quarter) != sign:
+        quarter_sign = self._sign(*quarter)
+        if quarter_sign != 0 and quarter_sign != sign:
             sign = MIXED
         self.decisions.append((window_end, accumulator, value, energy, sign))
         history = self.histories[accumulator]

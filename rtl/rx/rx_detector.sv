@@ -119,10 +119,11 @@ module rx_detector (
 
   // WINDOW TOTALS
   // The sign is judged on the window's last three quarters, which the next
-  // accumulator holds at this end, and on the first of those quarters alone.
-  // A transmitted boundary up to a quarter after the window end leaves the
-  // three quarters inside one symbol, and an earlier window whose quarter
-  // carries the symbol before reads as mixed.
+  // accumulator holds at this end. A transmitted boundary up to a quarter
+  // after the window end leaves them inside one symbol. The first of those
+  // quarters is judged alone too, and an earlier window whose quarter shows
+  // a sign of the symbol before that the three quarters do not reads as
+  // mixed.
   logic               total_q;
   logic        [1:0]  total_accumulator_q;
   logic signed [27:0] total_s_q;
@@ -240,7 +241,7 @@ module rx_detector (
   assign pd_hit = (decide_s_q > 28'sd0) && (scaled_s >= pd_bound);
   assign late_code = sign_of(decide_late_s_q, sfd_product_q);
   assign quarter_code = sign_of(decide_quarter_s_q, quarter_product_q);
-  assign sign_code = (late_code == quarter_code) ? late_code : 2'b10;
+  assign sign_code = (quarter_code != 2'b00 && quarter_code != late_code) ? 2'b10 : late_code;
 
   // SIGN HISTORIES
   // Entry 0 is the oldest, at bits [1:0], as in the pattern register.
