@@ -76,9 +76,9 @@ def run_phase(compiled, case, phase, phases, pad_ns, seconds):
     for line in text.splitlines():
         if not line.startswith("STROBE"):
             continue
-        found = re.match(r"STROBE (pd|sfd) sample (\d+) position (\d) latency (-?[\d.]+)$", line)
+        found = re.match(r"STROBE (pd|sfd) sample (\d+) decided (\d+) position (\d) latency (-?[\d.]+)$", line)
         if found:
-            rows.append((found.group(1), int(found.group(3)), float(found.group(4)), offset_ps, int(found.group(2))))
+            rows.append((found.group(1), int(found.group(4)), float(found.group(5)), offset_ps, int(found.group(2))))
         elif line == "STROBE DONE":
             done = True
         elif not line.startswith("STROBE SUMMARY"):
@@ -164,15 +164,16 @@ def main():
                 worst = max(selected, key=lambda row: row[2])
                 best = min(row[2] for row in selected)
                 lines.append(f"{kind:8s} {position:8d} {len(selected):5d} {best:7.2f} {worst[2]:7.2f} {worst[3]:15d}")
-        worst = max(rows, key=lambda row: row[2])
-        lines.append(f"worst {worst[2]:.2f} core cycles ({worst[2] * CORE_PERIOD_PS / 1000:.1f} ns), "
-                     f"strobe_{worst[0]} sample {worst[4]} at phase {worst[3]} ps")
+        worst = [max((row for row in rows if row[0] == kind), key=lambda row: row[2]) for kind in ("pd", "sfd")]
+        figures = [f"strobe_{kind} {latency:.2f} core cycles ({latency * CORE_PERIOD_PS / 1000:.1f} ns) "
+                   f"on sample {sample} at phase {phase} ps" for kind, _, latency, phase, sample in worst]
+        lines.append("worst " + ", ".join(figures))
         sfd_positions = {row[1] for row in rows if row[0] == "sfd"}
         if sfd_positions != set(range(5)):
             raise CheckError(f"SFD strobes covered word positions {sorted(sfd_positions)} only")
         (folder / "summary.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
-        return worst[2] <= arguments.limit
+        return max(row[2] for row in worst) <= arguments.limit
 
     return simulation.main("strobe-latency", body)
 

@@ -66,6 +66,7 @@ module strobe_latency_tb;
   // CASE
   logic [29:0] words [MAX_WORDS];
   int word_count = 0;
+  int expected_decided [2][MAX_STROBES];
   int expected_sample [2][MAX_STROBES];
   int expected_count [2] = '{0, 0};
   int seen [2] = '{0, 0};
@@ -86,11 +87,12 @@ module strobe_latency_tb;
   function automatic int read_strobes(string path);
     int file = $fopen(path, "r");
     string kind;
+    int decided;
     int sample;
-    int stated;
     if (file == 0) return -1;
-    while ($fscanf(file, "%s %d %d\n", kind, sample, stated) == 3) begin
+    while ($fscanf(file, "%s %d %d\n", kind, decided, sample) == 3) begin
       int index = (kind == "sfd") ? 1 : 0;
+      expected_decided[index][expected_count[index]] = decided;
       expected_sample[index][expected_count[index]] = sample;
       expected_count[index]++;
     end
@@ -145,31 +147,40 @@ module strobe_latency_tb;
   endtask
 
   // STROBES
-  // Latency counts from the last sample of the deciding window. For
-  // strobe_sfd that sample lies at or before the transmitted SFD end, so the
-  // figure is an upper bound. The sample is taken to be at the pads from the
+  // Latency counts from the deciding symbol's last sample, which for
+  // strobe_pd is the last of the window that raised PD and for strobe_sfd the
+  // last of the transmitted SFD. A sample is taken to be at the pads from the
   // edge before the one that samples its word, the earliest the transceiver
   // can launch it.
+  //
+  // strobe_sfd's window can end well before the SFD end, so the strobe can
+  // rise before the SFD end's word is sampled. The early test therefore uses
+  // the deciding window's last word, and the SFD end's time comes from the
+  // ADC clock, which runs without a gap.
   task automatic strobe_rose(int kind);
     string name = kind ? "sfd" : "pd";
+    int decided;
     int sample;
-    int word;
+    real arrived_ns;
     real latency;
     if (seen[kind] >= expected_count[kind]) begin
       $display("STROBE EXTRA %s at %0.3f ns", name, $realtime);
       failures++;
       return;
     end
+    decided = expected_decided[kind][seen[kind]];
     sample = expected_sample[kind][seen[kind]];
     seen[kind]++;
-    word = sample / 5;
-    if (word >= word_count || sampled_ns[word] == 0.0) begin
-      $display("STROBE EARLY %s sample %0d rose at %0.3f ns before its word was sampled", name, sample, $realtime);
+    if (decided / 5 >= word_count || sampled_ns[decided / 5] == 0.0) begin
+      $display("STROBE EARLY %s decided at sample %0d rose at %0.3f ns before its word was sampled",
+               name, decided, $realtime);
       failures++;
       return;
     end
-    latency = ($realtime + pad_ns - (sampled_ns[word] - ADC_PERIOD_NS)) / CORE_PERIOD_NS;
-    $display("STROBE %s sample %0d position %0d latency %0.3f", name, sample, sample % 5, latency);
+    arrived_ns = sampled_ns[0] + (sample / 5 - 1) * ADC_PERIOD_NS;
+    latency = ($realtime + pad_ns - arrived_ns) / CORE_PERIOD_NS;
+    $display("STROBE %s sample %0d decided %0d position %0d latency %0.3f", name, sample, decided, sample % 5,
+             latency);
   endtask
 
   always @(posedge strobe_pd) if (adc_run) strobe_rose(0);

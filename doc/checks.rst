@@ -113,16 +113,17 @@ Checks
      - ``rtl/``, the stage's netlists, the kit's Verilog models
      - any of them is X or Z, or the netlist run takes over a minute
    * - ``strobe-latency``
-     - Netlist simulation of a case that the model generates: five blinks
-       whose deciding SFD windows end on the five positions of an ADC word,
-       with every SFD end on an accumulator end. It runs at 8 phases of
-       ``adc_clk`` against ``core_clk``, one core period apart in eighths, and
-       measures each strobe at its pad from its deciding sample at the ADC
-       pads.
+     - Netlist simulation of a case that the model generates at the reset
+       thresholds. Its eight blinks end their SFDs 0 to 127 samples after
+       the window ends of all four accumulators and on all five positions of
+       an ADC word. It runs at 8 phases of ``adc_clk`` against ``core_clk``,
+       one core period apart in eighths, and measures each strobe at its pad
+       from the deciding symbol's last sample at the ADC pads.
      - the stage's netlists, the model, the SDF of the flat slow session for
        the final netlist, else the strobe pad's Liberty
      - a latency exceeds 18 core cycles (131.4 ns), a strobe is missing,
-       extra or unknown, or the SFD strobes miss a word position
+       extra or unknown, a strobe rises before its deciding window's last
+       word is sampled, or the SFD ends miss a word position
    * - ``scan-shift``
      - Netlist simulation in shift mode (``test_mode`` and ``scan_en`` high,
        ``spi_cs_n`` high, rst_n high after one reset, ``core_clk`` at 40 ns).
@@ -242,15 +243,30 @@ Notes on the simulations
 Strobe latency
 ~~~~~~~~~~~~~~
 
-The deciding sample is taken to be at the ADC pads from the ``adc_clk`` edge
-before the one that samples its word, which is the earliest the transceiver
-can launch it. For ``strobe_pd`` the deciding sample is the last of the
-window that raised PD. For ``strobe_sfd`` it is the last sample of the
-deciding window, which lies at or before the transmitted SFD end, so the
-figure bounds the specified latency from above. Without SDF the strobe pad's
-rising delay into 10 pF is added from the slow Liberty, at an input slew of
-0.33 ns (4.21 ns). Clock insertion is not added, because it delays the ADC
-capture and the strobe registers alike.
+The latency counts from the deciding symbol's last sample, as the
+specification's Strobe latency section defines it. For ``strobe_pd`` that is
+the last sample of the window that raised PD, and for ``strobe_sfd`` the last
+sample of the transmitted SFD. The sample is taken to be at the ADC pads from
+the ``adc_clk`` edge before the one that samples its word, which is the
+earliest the transceiver can launch it. The window that decides an SFD ends
+on the SFD end or before it, often by more than a hundred samples, so
+``strobe_sfd`` can rise before the SFD end reaches the pads and its figure is
+then negative.
+Without SDF the strobe pad's rising delay into 10 pF is added from the slow
+Liberty, at an input slew of 0.33 ns (4.21 ns). Clock insertion is not added,
+because it delays the ADC capture and the strobe registers alike.
+
+The case writes only the code registers, with a binary m-sequence of 127
+chips, and leaves ``DETECT_CONFIG`` and ``SFD_PATTERN`` at their reset
+values. Each blink has a single path with triangular chip pulses on I, a
+preamble of 6 to 13 symbols, chips of 2.0 to 2.4 LSB, a pulse half width of
+1.0 to 1.5 samples and noise of 0.3 to 0.5 LSB on I and Q. The SFD ends lie
+0, 1, 32, 64, 96 and 127 samples after an accumulator's window end. The noise
+seed makes one blink's SFD decided by the window that ends on its SFD end,
+which is the latest decision any alignment gives, and the case generator
+fails if the model decides it elsewhere. Five of the eight blinks follow the
+one before them closely and are dropped while an earlier frame is processed,
+which keeps the stream to 18,688 ADC words.
 
 Scan chains
 ~~~~~~~~~~~
