@@ -200,8 +200,9 @@ At the end of accumulator a's window, unless the detector is locked out:
 * sign of the last three quarters: +1 if 16 S3 > ``SFD_THRESHOLD`` * E3, -1 if
   16 S3 < -``SFD_THRESHOLD`` * E3, otherwise 0, and the sign of the first of
   those quarters by the same rule on S1 and E1,
-* entry: the sign of the last three quarters if both signs agree, otherwise
-  mixed.
+* entry: mixed if the first quarter's sign is not 0 and differs from the
+  sign of the last three quarters, otherwise the sign of the last three
+  quarters.
 
 The thresholds are 6-bit numbers in units of 1/16. The entry is shifted into
 accumulator a's history of eight entries (newest last) whether or not PD is
@@ -235,21 +236,28 @@ An SFD detect at the window that ends on beat b_end does the following:
 A window that ends at a transmitted symbol end or up to a quarter symbol
 before it holds that symbol alone in its last three quarters, so its entry
 does not depend on the alignment. A window that ends earlier carries the
-symbol before in the first of those quarters and reads as mixed once that
-share passes the threshold's margin. The SFD detect therefore comes from the
-window that ends at the transmitted SFD end or up to 128 samples before it,
-or from the one before it when its quarter holds only a small share of the
-symbol before. That earlier window ends at most about 170 samples before the
-SFD end, since a zero SFD symbol after a nonzero one and a nonzero symbol
-after its opposite cannot both pass with a larger share.
+symbol before in the first of those quarters. A zero SFD symbol after a
+nonzero one then reads as mixed once that share of its quarter passes the
+threshold. The SFD detect therefore comes from the window that ends at the
+transmitted SFD end or up to 128 samples before it, or from the one before
+it when its quarter holds only a small share of the symbol before. That
+earlier window ends at most about 205 samples before the SFD end, since the
+zero symbols' quarters and the nonzero symbol after its opposite over three
+quarters cannot both pass with a larger share.
 
 Every alignment gives the SFD detect when 16 S / E of each nonzero SFD
-symbol, over three quarters and over one quarter, exceeds ``SFD_THRESHOLD``
-by the noise and the multipath spill of the symbol before, and that of each
-zero symbol stays below it. For single-path blinks with chips of 2 LSB or
-more at noise up to 0.5 LSB, 16 S / E of a nonzero symbol is 24 or more and
-the reset value 16 holds at every alignment, as do values from 2 up to about
-two thirds of the symbols' 16 S / E.
+symbol over three quarters exceeds ``SFD_THRESHOLD`` by the noise and the
+multipath spill of the symbol before, and that of each zero symbol, over
+three quarters and over its first quarter, stays below it. 16 S / E falls as
+the fold takes in noise, so it depends on the blink and on how many preamble
+passes the fold holds at the SFD. In the reference model, at the reset
+settings, m-sequence blinks with chips of 2.0 to 2.4 LSB (triangular pulses
+on I) and noise of 0.5 LSB read 16 to 20 on their nonzero SFD symbols. Every
+one of 159 such blinks with 8 to 13 preamble symbols, at random alignments
+and fold phases, gave its SFD within the budget, and 7 of 41 with 6 or 7
+symbols raised PD and lost the SFD, since the fold had restarted inside the
+preamble. Clean blinks give the SFD at every alignment for thresholds from 2
+up to just under their nonzero symbols' 16 S / E.
 
 With both the lockout and the freeze counted in beats, the result does not
 depend on clock phases. A decision is known about seven cycles after its last
@@ -350,7 +358,7 @@ partial fold pass holds a different part of the symbol at each alignment.
 
 One accumulator always ends at the transmitted SFD end or up to 128 samples
 before it and matches the pattern. The one before it can match too, ending at
-most about 170 samples before the SFD end (see Decision); its strobe is then
+most about 205 samples before the SFD end (see Decision); its strobe is then
 only earlier.
 
 Result and quality
