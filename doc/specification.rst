@@ -250,14 +250,17 @@ symbol over three quarters exceeds ``SFD_THRESHOLD`` by the noise and the
 multipath spill of the symbol before, and that of each zero symbol, over
 three quarters and over its first quarter, stays below it. 16 S / E falls as
 the fold takes in noise, so it depends on the blink and on how many preamble
-passes the fold holds at the SFD. In the reference model, at the reset
-settings, m-sequence blinks with chips of 2.0 to 2.4 LSB (triangular pulses
-on I) and noise of 0.5 LSB read 16 to 20 on their nonzero SFD symbols. Every
-one of 159 such blinks with 8 to 13 preamble symbols, at random alignments
-and fold phases, gave its SFD within the budget, and 7 of 41 with 6 or 7
-symbols raised PD and lost the SFD, since the fold had restarted inside the
-preamble. Clean blinks give the SFD at every alignment for thresholds from 2
-up to just under their nonzero symbols' 16 S / E.
+passes the fold holds at the SFD. At the reset settings, single-path
+m-sequence blinks with chips of 2.0 to 2.4 LSB (triangular pulses on I) and
+noise of 0.5 LSB read 16 to 20 on their nonzero SFD symbols. Of 200 such
+blinks at random alignments and fold phases in the reference model
+(``python3 -m model.sfd_statistics``), none of the 110 with 10 to 13
+preamble symbols lost its SFD, while 2 of 39 with 8 or 9 symbols and 8 of
+51 with 6 or 7 raised PD and lost it, because their fold held too few
+preamble passes or too much noise at the SFD. Every detect came from a
+window that ended 12 to 174 samples before the SFD end. Clean blinks give
+the SFD at every alignment for thresholds from 2 up to just under their
+nonzero symbols' 16 S / E.
 
 With both the lockout and the freeze counted in beats, the result does not
 depend on clock phases. A decision is known about seven cycles after its last
