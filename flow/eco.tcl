@@ -103,6 +103,37 @@ if {![setting eco_repair]} {
     global_route -start_incremental
     repair_timing -setup -setup_margin [setting eco_setup_margin] -repair_tns [setting eco_repair_tns] \
         -max_passes [setting eco_repair_passes] {*}[expr {[llength $moves] ? [list -sequence $moves] : {}}]
+
+    # USEFUL SKEW
+    # A register that still misses setup, and whose outputs have
+    # eco_skew_room_ns to spare, gets its clock delayed by up to
+    # eco_skew_steps buffers. A buffer moves only that register's capture
+    # and launch, so the outputs' room bounds what it costs; hold repair
+    # follows.
+    set skew_buffers 0
+    for {set step 0} {$step < [setting_or eco_skew_steps 0]} {incr step} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max [setting eco_setup_margin]] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+        foreach endpoint [lsort -unique $endpoints] {
+            set pin [get_pins $endpoint]
+            set cell [get_cells -of_objects $pin]
+            set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+            set outputs [get_pins -of_objects $cell -filter "direction==output"]
+            if {[llength $clock_pin] != 1 || ![llength $outputs]} continue
+            set room [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+            if {$room < [setting eco_skew_room_ns]} continue
+            set before [get_property $pin slack_max]
+            set name eco_skew_buffer_[incr skew_buffers]
+            insert_buffer -buffer_cell [setting eco_skew_buffer] -load_pins $clock_pin -buffer_name $name
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+            if {![string match $name* [get_name $driver]]} { error "no clock buffer drives $endpoint after insert_buffer" }
+            set after [get_property $pin slack_max]
+            set left [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+            puts [format "eco: clock buffer %s at %s: %.3f -> %.3f ns, outputs keep %.3f ns" [get_name $driver] $endpoint $before $after $left]
+        }
+    }
     repair_timing -hold -hold_margin [setting eco_hold_margin]
     if {[setting_or eco_shift_hold 0]} {
         with_test_mode { repair_timing -hold -hold_margin [setting eco_hold_margin] }

@@ -80,6 +80,9 @@ eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
 eco_hold_margin = 0.05
+eco_skew_steps = 3
+eco_skew_buffer = sg13g2_buf_2
+eco_skew_room_ns = 0.3
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
