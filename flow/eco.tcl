@@ -101,15 +101,15 @@ if {![setting eco_repair]} {
     # routed partition net (RSZ-0074).
     set moves [setting_or eco_setup_moves {}]
     global_route -start_incremental
-    repair_timing -setup -setup_margin [setting eco_setup_margin] -repair_tns [setting eco_repair_tns] \
-        -max_passes [setting eco_repair_passes] {*}[expr {[llength $moves] ? [list -sequence $moves] : {}}]
 
     # USEFUL SKEW
-    # A register that still misses setup, and whose outputs have
+    # A register that misses the setup margin, and whose outputs have
     # eco_skew_room_ns to spare, gets its clock delayed by up to
     # eco_skew_steps buffers. A buffer moves only that register's capture
-    # and launch, so the outputs' room bounds what it costs; hold repair
-    # follows.
+    # and launch, so the outputs' room bounds what it costs. This comes
+    # ahead of sizing, on the extracted parasitics alone: after sizing the
+    # repair's estimate read +0.036 ns where the extraction that followed
+    # read -0.141 ns (r45). Hold repair follows.
     set skew_buffers 0
     for {set step 0} {$step < [setting_or eco_skew_steps 0]} {incr step} {
         set endpoints {}
@@ -124,16 +124,19 @@ if {![setting eco_repair]} {
             if {[llength $clock_pin] != 1 || ![llength $outputs]} continue
             set room [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
             if {$room < [setting eco_skew_room_ns]} continue
-            set before [get_property $pin slack_max]
+            set slack_before [get_property $pin slack_max]
             set name eco_skew_buffer_[incr skew_buffers]
             insert_buffer -buffer_cell [setting eco_skew_buffer] -load_pins $clock_pin -buffer_name $name
             set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
             if {![string match $name* [get_name $driver]]} { error "no clock buffer drives $endpoint after insert_buffer" }
-            set after [get_property $pin slack_max]
+            set slack_after [get_property $pin slack_max]
             set left [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
-            puts [format "eco: clock buffer %s at %s: %.3f -> %.3f ns, outputs keep %.3f ns" [get_name $driver] $endpoint $before $after $left]
+            puts [format "eco: clock buffer %s at %s: %.3f -> %.3f ns, outputs keep %.3f ns" [get_name $driver] $endpoint $slack_before $slack_after $left]
         }
     }
+    repair_timing -setup -setup_margin [setting eco_setup_margin] -repair_tns [setting eco_repair_tns] \
+        -max_passes [setting eco_repair_passes] {*}[expr {[llength $moves] ? [list -sequence $moves] : {}}]
+
     repair_timing -hold -hold_margin [setting eco_hold_margin]
     if {[setting_or eco_shift_hold 0]} {
         with_test_mode { repair_timing -hold -hold_margin [setting eco_hold_margin] }
