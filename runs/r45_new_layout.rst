@@ -1,0 +1,126 @@
+SPI frame across the reset release, SFD entries on three quarters, a new layout
+================================================================================
+
+Two faults of the RTL were mended in this record, and both levels were laid
+out again from the RTL, since the detector's change reaches far beyond
+what an ECO on release 1.2's die could carry. The new flow also reads the
+kit's own Liberty (revision 0.1.4), carries release 1.1's scan-branch
+buffers and a diode at every long report SRAM input, and the project's
+strobe latency and strict antenna checks were brought back to their
+targets.
+
+The SPI frame that began in reset
+---------------------------------
+
+``rtl/top/spi_slave.sv`` released its frame logic with
+``frame_rst_n = core_rst_n && (test_mode || !spi_cs_n)``. With
+``spi_cs_n`` already low, the frame logic left reset when ``core_rst_n``
+rose, in the middle of a frame and at no defined point against SCK. The
+locked testbench's new check in ``test=chipreset`` sends a write frame of
+0x08 bytes begun while ``rst_n`` is low and releases ``rst_n`` before each
+of SCK rises 2 to 17. On the previous RTL (b50435e) it failed six times::
+
+    BENCH FAIL rst_n released half an SCK period before rise 3 of a frame that began in reset: register 20 read 20202020, expected 00000000
+    BENCH FAIL rst_n released half an SCK period before rise 6 of a frame that began in reset: register 01 read 00000001, expected 00000000
+    BENCH FAIL rst_n released half an SCK period before rise 9 of a frame that began in reset: register 08 read 08080808, expected 00000000
+    (and at rises 11, 14 and 17)
+
+A core-clock flop (``frame_blocked_q``) now follows ``spi_cs_n``, through
+a two-stage synchronizer, while the core reset is asserted, and clears only
+once ``spi_cs_n`` has been high; it holds the frame logic clear. The
+synchronizer is as deep as the core reset's, so a frame whose chip select
+falls after ``rst_n`` rises is never blocked, and the testbench's
+first-access checks after each chip reset still pass. ``func.sdc`` bounds
+``spi_cs_n`` into the core domain by its SCK input delay plus one core
+cycle, and the chip's crossing waiver from the core reset's release is split
+into the frame logic (released by that reset only for a frame whose
+chip select fell after ``rst_n`` rose) and the toggles, held words and
+acknowledge synchronizer (whose inputs hold their reset values while the
+frame logic is clear), with entries of their own for the synchronizer and
+the flop.
+
+SFD entries on the window's last three quarters
+-----------------------------------------------
+
+Each of the four staggered accumulators decided its SFD sign on its whole
+window. A window that ends up to 128 samples before the transmitted SFD end
+holds up to a quarter of the symbol before, which at ordinary levels and the
+reset threshold turned a sign, and the next window, ending up to 64 samples
+after the SFD end, decided instead. At low ``SFD_THRESHOLD`` the spill kept
+the zero symbols from reading zero, and most alignments lost the SFD.
+
+At the end of accumulator a's window, accumulator a+1 holds the window's
+last three quarters, and accumulators a+1 minus a+2 the first of those
+quarters. The entry is now the sign of the three quarters, or mixed (a code
+that matches no pattern entry) when the quarter's sign is not zero and
+differs. The window that ends at the SFD end or up to 128 samples before it
+holds each symbol alone in its three quarters. The rule's first form also
+marked an entry mixed when the quarter read zero under a nonzero three
+quarters; in the model, noisy short blinks then decided one window after
+the SFD end now and then (29 samples late) or lost an entry, so the
+quarter now marks an entry mixed only by a sign of its own (b0a4ca6).
+
+``python3 -m model.sfd_statistics`` (200 single-path m-sequence blinks with
+triangular pulses, 6 to 13 preamble symbols, 2.0 to 2.4 LSB, noise 0.5 LSB,
+random alignments and fold phases, reset settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Preamble symbols
+     - Blinks
+     - PD but no SFD, previous detector
+     - PD but no SFD, now
+   * - 6, 7
+     - 51
+     - 19
+     - 8
+   * - 8, 9
+     - 39
+     - 7
+     - 2
+   * - 10 to 13
+     - 110
+     - 13
+     - 0
+
+The previous detector decided 73 of its 159 SFDs on a window that ended
+after the SFD end (up to 80 samples after it); now every detect comes from a
+window that ends 12 to 174 samples before it. The remaining losses are
+blinks whose fold held too few preamble passes, or too much noise, for
+their SFD symbols to reach the reset threshold (16 S / E of 16 to 20).
+
+The testbench gained ``test=sfdalign`` (ten noisy m-sequence blinks at the
+reset settings with the SFD end 64 to 124 samples after a window end, then
+39 clean blinks at ``SFD_THRESHOLD`` 2 on every 13th grid sample). On the
+previous RTL it fails with strobe_sfd 19 to 30 cycles late and missing
+strobes; on the new RTL every run passes at both levels. ``test=align``'s
+lockout pair now runs with ``SFD_PATTERN`` 0 + 0 - + 0 0 +, since with the
+reset pattern no decision inside the lockout could raise PD any longer.
+
+The strobe latency check
+------------------------
+
+``check-strobe-latency`` had counted strobe_sfd from the deciding window's
+last sample and placed every SFD end on a window end with thresholds fitted
+to the case. It now counts from the transmitted SFD's last sample, at the
+reset settings, with eight blinks whose SFD ends lie 0 to 127 samples after
+window ends on all four accumulators and five word positions.
+
+The flow
+--------
+
+* Liberty: synthesis, every stage, the views and the project's timing
+  checks read the kit's standard-cell and pad Liberty (0.1.4) instead of the
+  flow platform's copy (0.1.3), as do both sign-off configurations.
+* The chip's chain stage puts a ``sg13g2_buf_2`` on the scan branch of each
+  board output's register, release 1.1's fix.
+* The chip's global route stage puts a diode below each report SRAM input
+  whose net spans more than 50 um, for the strict antenna deck's item of
+  releases 1.0 to 1.2 (ratio 203.4).
+* The partition's global route crashed in ``remove_buffers`` on the
+  rebuffer chains (signal 11 in ``GlobalRouter::removeNet``), as the chip's
+  had once; the partition now keeps the chains there too, and its ECO stage
+  repairs what they cost::
+
+      global route: overflow 0, setup WNS -0.185 ns, TNS -0.726 ns (slow), hold WNS -0.028 ns (fast)
