@@ -18,7 +18,9 @@ current Liberty, revision 0.1.4, and was signed off on 0.1.4 by
 ``make eco2-signoff`` on commit f5cf239 (record r43). Pins, pads,
 supplies, clocks and scan chains are the same in all three, and a board
 built for one takes the others. The board team should build from release
-1.2, since 1.0 and 1.1 miss setup on 0.1.4 (record r42).
+1.2, since 1.0 and 1.1 miss setup on 0.1.4 (record r42). All three carry
+the two faults below, which the RTL on ``main`` mends; its new layout
+(record r45) is not yet signed off, so no release carries the mends.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
 levels in record r38 unless a row says otherwise. Release 1.1 changes only
@@ -483,6 +485,30 @@ targets with these variables)::
     make handoff HANDOFF=build/handoff_eco2 HANDOFF_CHIP=build/sindhu_tdoa_eco2 \
         HANDOFF_CHIP_SIGNOFF=build/signoff/sindhu_tdoa_eco2 \
         HANDOFF_PARTITION=build/rx_core_eco2 HANDOFF_PARTITION_SIGNOFF=build/signoff/rx_core_eco2
+
+Faults of releases 1.0 to 1.2
+-----------------------------
+
+* A SPI write frame whose ``spi_cs_n`` fell while ``rst_n`` was low is
+  parsed from its middle once the reset ends, and can write an arbitrary
+  register with arbitrary data (a frame of 0x08 bytes wrote ``CODE0``,
+  ``CONTROL`` or ``BEACON_LOCAL_LO`` in the testbench). The host must not
+  start a frame while it or a supervisor holds ``rst_n`` low, or must raise
+  ``spi_cs_n`` after the release before its first frame.
+* ``strobe_sfd`` can reach its pin 189 to 240 ns (26 to 33 core cycles)
+  after the transmitted SFD's last sample, against the 131 ns of the
+  specification, when the SFD ends 64 to 127 samples after one of the
+  receiver's accumulator window ends. At the reset settings that happens at
+  about a quarter of the alignments for ordinary blinks. At a low
+  ``SFD_THRESHOLD`` (2 or 4) most alignments lose the SFD and the report,
+  so a board must keep ``SFD_THRESHOLD`` at its reset value or near it.
+  The local timestamp is not affected.
+
+On ``main`` the first is mended by a frame block that holds the SPI frame
+logic clear until ``spi_cs_n`` has been high after the reset, and the
+second by taking each SFD entry on the window's last three quarters
+(specification, Decision). Record r45 laid both levels out again with
+these mends; see the README for what its sign-off runs left open.
 
 Open items
 ----------
