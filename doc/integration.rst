@@ -498,8 +498,9 @@ Faults of releases 1.0 to 1.2
 * ``strobe_sfd`` can reach its pin 189 to 240 ns (26 to 33 core cycles)
   after the transmitted SFD's last sample, against the 131 ns of the
   specification, when the SFD ends 64 to 127 samples after one of the
-  receiver's accumulator window ends. At the reset settings that happens at
-  about a quarter of the alignments for ordinary blinks. At a low
+  receiver's accumulator window ends. In the reference model, 73 of 159
+  SFDs of weak blinks (chips of 2.0 to 2.4 LSB, noise 0.5 LSB) at the reset
+  settings came from a window that ended after the SFD end. At a low
   ``SFD_THRESHOLD`` (2 or 4) most alignments lose the SFD and the report,
   so a board must keep ``SFD_THRESHOLD`` at its reset value or near it.
   The local timestamp is not affected.
