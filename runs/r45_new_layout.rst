@@ -124,3 +124,83 @@ The flow
   repairs what they cost::
 
       global route: overflow 0, setup WNS -0.185 ns, TNS -0.726 ns (slow), hold WNS -0.028 ns (fast)
+
+The partition's runs
+--------------------
+
+Placement on 0.1.4 read +0.135 ns, the tree +0.073 ns, global route
+-0.185 ns with the chains kept, and the routed database -0.529 ns at the
+lane sum register of the detector (``u_detector.sum_product_q``, fed from
+all four lanes' product registers through an eight-operand adder). The ECO
+stage's sizing alone left -0.141 ns there; its own estimate after sizing
+read +0.036 ns, so a first form of the new useful-skew step, placed after
+sizing, found nothing to do. With the step ahead of sizing, on the
+extracted parasitics, 24 ``sg13g2_buf_2`` went on the clocks of bits 14 to
+21 (three each, their outputs keeping 1.45 to 3.1 ns)::
+
+    eco: clock buffer eco_skew_buffer_618561 at u_detector.sum_product_q[19]$_DFF_PN0_/D: -0.529 -> -0.430 ns, outputs keep 3.083 ns
+    ...
+    before: setup WNS -0.529 ns, hold WNS -0.025 ns
+    after: setup WNS 0.036 ns, hold WNS 0.013 ns, 187 nets rerouted
+
+The whole sign-off run of ``rx_core`` (``make build/signoff/rx_core.verdict``
+with ``SIGNOFF_RECORD=1``) on commit bb46ea7 ended::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bank_b1.u_macro/A_ADDR[5] 0.596 ns (at most 0.5952)
+    SIGNOFF FAIL rx_core (not signed off): 27 passed; failed: electrical
+
+Every other check passed: setup +0.036 ns, hold +0.013 ns, drc, lvs, ir
+(0.10%), gatesim, equiv, rtl, crossings, mutants and coverage among them;
+28,469 cells, 74.5 mW. The address pin is driven by an ``o21ai_1`` over
+51 um, and the kit has no larger ``o21ai``; the global route stage's slew
+bound (``grt_max_slew`` 0.6 ns) lies above that SRAM pin's 0.5952 ns, and
+the ECO stage repaired timing only. The figures file that ``--record``
+wrote was not committed, since the run failed.
+
+A side build of the partition's ECO stage with ``repair_design`` (5%
+slew and load margins) after the hold repair, run from the same routed
+database with six threads, ended at setup +0.026 ns and hold +0.012 ns
+but left that pin at 0.5959 ns: the repair did not take the net. It was
+not committed. The chip's ECO stage already buffers slow SRAM inputs
+(``sram_input_slew`` 0.5 ns), a step that the partition's lacks; that is
+the next fix to try.
+
+The chip's runs
+---------------
+
+The chain stage buffered the three board outputs' scan branches::
+
+    irq: scan branch of irq_out$_DFF_PN0_ to 1 loads behind scan_branch_irq
+    strobe_pd: scan branch of strobe_pd_out$_DFF_PN0_ to 1 loads behind scan_branch_strobe_pd
+    strobe_sfd: scan branch of strobe_sfd_out$_DFF_PN0_ to 1 loads behind scan_branch_strobe_sfd
+
+On 0.1.4 the tracker's divider and multiplier miss setup at every stage:
+placement -0.398 ns (TNS -8.9 ns), tree -0.527 ns, global route -0.940 ns
+(TNS -38 ns), routed -0.592 ns, and -0.557 ns after the ECO stage's sizing.
+The worst paths end at ``u_host.u_tracker.u_divider.remainder`` (from the
+tracker's state register through the radix-4 divider's three 34-bit trial
+subtractions and their priority select) and at the multiplier's
+``group`` registers (Booth rows). On 0.1.3, release 1.0's chip met them by
++0.031 ns; release 1.2 closed them on 0.1.4 with 32 clock buffers from
+-0.193 ns.
+
+Attempts so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - the flow's ECO stage, with its closing rounds of useful skew (3
+       buffers a register, 0.5 ns of output room)
+     - @CHIP_ECO@
+   * - ABC with a delay target (``map -D 6300``, 1 ns inside the period)
+     - ABC reported that it could not meet the target, and gave the same
+       netlist as before (15,709 cells, 226,607 um2); reverted
+   * - a register for the divider's divisor, to cut the path from the
+       tracker's state
+     - not made: on the tree's database the divider's own loop
+       (``remainder`` to ``remainder``) reads -1.23 ns with placement
+       parasitics, while ``divisor_triple`` to ``remainder`` meets
+       (+0.27 ns), so the loop itself must become faster

@@ -459,3 +459,14 @@ that measures them has run.
      - drc passes at both levels
      - as r38, r41 and r43
      - r44_release_checks
+   * - new layout of both levels from the mended RTL (SPI frame block, SFD entries on three quarters) on the kit's Liberty 0.1.4, with useful skew at the ECO stage
+     - bb46ea7
+     - both
+     - ``rx_core`` sealed and filled GDS, views and whole sign-off; chip through its ECO stage
+     - +0.036 (``rx_core`` sign-off); chip -0.557 after the ECO's sizing (flow extraction), tracker divider and multiplier
+     - 0
+     - +0.013 (``rx_core``)
+     - 0
+     - ``rx_core`` drc passes; ``rx_core`` SIGNOFF FAIL on one bank address pin's slew (0.596 ns against 0.5952)
+     - ``rx_core`` 28,469 cells, 613,394 um2
+     - r45_new_layout
