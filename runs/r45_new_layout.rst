@@ -194,7 +194,10 @@ Attempts so far:
      - Result
    * - the flow's ECO stage, with its closing rounds of useful skew (3
        buffers a register, 0.5 ns of output room)
-     - @CHIP_ECO@
+     - three rounds added 86, 50 and 3 clock buffers: -0.569, -0.554 and
+       -0.537 ns, while hold fell to -0.062 ns. Most failing captures are
+       the divider's ``remainder`` registers, which also launch the loop's
+       paths, so delaying their clocks gains nothing there
    * - ABC with a delay target (``map -D 6300``, 1 ns inside the period)
      - ABC reported that it could not meet the target, and gave the same
        netlist as before (15,709 cells, 226,607 um2); reverted
