@@ -391,7 +391,7 @@ foreach port [setting board_outputs] {
         lappend loads $term
     }
     if {![llength $loads]} continue
-    set buffer [odb::dbInst_create $block $branch_master scan_branch_$port]
+    set buffer [odb::dbInst_create $block $branch_master scan_branch_buffer_$port]
     set branch [odb::dbNet_create $block scan_branch_$port]
     foreach term $loads { $term connect $branch }
     [$buffer findITerm A] connect $data
