@@ -207,3 +207,27 @@ Attempts so far:
        (``remainder`` to ``remainder``) reads -1.23 ns with placement
        parasitics, while ``divisor_triple`` to ``remainder`` meets
        (+0.27 ns), so the loop itself must become faster
+
+The chip's final netlist could not be read by sign-off's crossings check
+or by Icarus: the chain stage had named the scan-branch buffer and its new
+net alike (``scan_branch_irq`` and the others)::
+
+    ERROR: Cannot add cell `\scan_branch_irq' because a signal with the same name was already created
+
+Commit bc6cfbd names the buffers ``scan_branch_buffer_PORT``; the chip is
+being rebuilt from its chain stage. So neither the chip's whole sign-off
+run, nor its crossings check (which would judge the new SPI entries), nor
+the gate-level strobe latency check ran on r45's builds.
+
+The strict antenna deck was started on r45's chip GDS (with the report
+SRAM diodes); see the README for its result.
+
+What was not run
+----------------
+
+The chip's whole sign-off run, every project check on the new layout
+(clock tree, flat timing, IR drop, scan shift, reset x-propagation, pad
+map, port slack, strobe latency), the hand-off, and ``signoff run
+--release``. The RTL bench, coverage, mutants and ``signoff run --early``
+pass at both levels, and ``.ci/run`` on a clean clone of c94e91f ended with
+exit 0.
