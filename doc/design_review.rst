@@ -281,8 +281,15 @@ new checks of r34 the partition's draw catches every mutant.
        355 um: pass. Chip DRC with seal ring and fill: pass (3 of 3 groups).
    * - R2-1
      - ``test=align`` at all 16 places with both strobes on all five word
-       positions. Strobe latency check as for DR-1.
-     - Pass, figures as for DR-1.
+       positions; ``test=sfdalign`` at the reset settings with the SFD end
+       64 to 124 samples after a window end, and at ``SFD_THRESHOLD`` 2
+       over 39 alignments. Strobe latency check as for DR-1, now counted
+       from the transmitted SFD end.
+     - The release figures (r38) came from the whole window, which left
+       strobe_sfd 26 to 33 cycles late at those alignments. In r45, on the
+       entries of the last three quarters, ``test=sfdalign`` passes (worst
+       12.55 cycles from the SFD end; it fails on the previous RTL); the
+       gate-level check has not run on the new layout.
    * - R2-2
      - ``test=nosfd``: a blink whose SFD is lost, then a blink from another
        tag.
