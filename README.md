@@ -66,7 +66,7 @@ SRAM input, useful skew at the ECO stage).
   buffer, for 20 registers and 32 buffers). The names are not listed:
   release 1.2's databases are not on this machine, and a rebuild of 1.0 is
   not bit-exact (r43), so names read from a rebuild would not be 1.2's.
-  Release 2.0's configurations carry no `[frozen]` table.
+  The new layout's configurations carry no `[frozen]` table.
 - At the reset settings, short weak blinks can still lose their SFD: in
   the reference model (`python3 -m model.sfd_statistics`, 200 m-sequence
   blinks of 2.0 to 2.4 LSB at 0.5 LSB of noise, random alignment and fold
