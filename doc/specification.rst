@@ -259,8 +259,9 @@ preamble symbols lost its SFD, while 2 of 39 with 8 or 9 symbols and 8 of
 51 with 6 or 7 raised PD and lost it, because their fold held too few
 preamble passes or too much noise at the SFD. Every detect came from a
 window that ended 12 to 174 samples before the SFD end. Clean blinks give
-the SFD at every alignment for thresholds from 2 up to just under their
-nonzero symbols' 16 S / E.
+the SFD at every alignment for thresholds from 2, which ``test=sfdalign``
+runs at 39 alignments, up to just under their nonzero symbols' 16 S / E,
+by the argument above.
 
 With both the lockout and the freeze counted in beats, the result does not
 depend on clock phases. A decision is known about seven cycles after its last
