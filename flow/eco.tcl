@@ -141,6 +141,33 @@ if {![setting eco_repair]} {
     if {[setting_or eco_shift_hold 0]} {
         with_test_mode { repair_timing -hold -hold_margin [setting eco_hold_margin] }
     }
+
+    # SLOW MACRO INPUTS
+    # A macro input whose edge, on the extracted wires, is slower than
+    # eco_macro_input_slew gets a buffer just outside the macro beside the
+    # pin, so that the long wire ends on a cell input (r45: 0.596 ns at a
+    # bank's address pin, limit 0.595 ns, from an o21ai_1 over 51 um).
+    set slow_inputs 0
+    if {[setting_or eco_macro_input_slew 0] > 0} {
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set edge [$inst getBBox]
+            foreach term [$inst getITerms] {
+                if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] isSpecial]} continue
+                set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+                if {$pin eq "NULL" || [get_property $pin is_register_clock]} continue
+                if {[get_property $pin slew_max] <= [setting eco_macro_input_slew]} continue
+                set box [$term getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                set y [expr {$middle - [$edge yMin] < [$edge yMax] - $middle ?
+                             [$edge yMin] / double($dbu) - [setting macro_halo] - 2.0 : [$edge yMax] / double($dbu) + [setting macro_halo] + 2.0}]
+                insert_buffer -buffer_cell [setting eco_macro_input_buffer] -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location [list $x $y] -buffer_name eco_macro_input_buffer_[incr slow_inputs]
+                puts "eco: buffer under [get_full_name $pin]"
+            }
+        }
+    }
     # A resized cell may move too: left locked, it overlapped its
     # neighbours (r31, 17 overlaps after 23 cells were sized up)
     foreach inst $moved {

@@ -83,6 +83,8 @@ eco_hold_margin = 0.05
 eco_skew_steps = 3
 eco_skew_buffer = sg13g2_buf_2
 eco_skew_room_ns = 0.3
+eco_macro_input_slew = 0.5
+eco_macro_input_buffer = sg13g2_buf_2
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
