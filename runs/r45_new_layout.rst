@@ -163,8 +163,21 @@ slew and load margins) after the hold repair, run from the same routed
 database with six threads, ended at setup +0.026 ns and hold +0.012 ns
 but left that pin at 0.5959 ns: the repair did not take the net. It was
 not committed. The chip's ECO stage already buffers slow SRAM inputs
-(``sram_input_slew`` 0.5 ns), a step that the partition's lacks; that is
-the next fix to try.
+(``sram_input_slew`` 0.5 ns), a step that the partition's lacked. Commit
+909d7e9 puts that step into the shared ECO stage for any macro input
+(``eco_macro_input_slew``, 0.5 ns for the partition). The side build, from
+the same routed database with eight threads::
+
+    eco: buffer under u_bank_b1.u_macro/A_ADDR[2]
+    eco: buffer under u_bank_b1.u_macro/A_ADDR[5]
+    eco: buffer under u_bank_b3.u_macro/A_DIN[12]
+    eco: buffer under u_bank_b3.u_macro/A_DIN[9]
+    eco: buffer under u_bank_b3.u_macro/A_DIN[7]
+    eco: buffer under u_bank_b3.u_macro/B_REN
+    after: setup WNS 0.037 ns, hold WNS 0.014 ns, 199 nets rerouted
+
+and an STA session on its database read the worst bank input edge at
+0.494 ns. Sign-off has not run on it.
 
 The chip's runs
 ---------------

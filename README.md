@@ -76,9 +76,11 @@ SRAM input, useful skew at the ECO stage).
   holds few preamble passes. The previous detector lost 39 of the 200 and
   decided 73 late. The specification (Decision) states these figures.
 - `rx_core` misses the slew limit of one bank address pin by 0.8 ps (above).
-  The partition's ECO stage lacks the chip's buffer under slow SRAM
-  inputs; a `repair_design` pass tried in a side build did not take the
-  net (r45).
+  Commit 909d7e9 gives the shared ECO stage the chip's buffer under slow
+  macro inputs (0.5 ns for the partition): a side build from r45's routed
+  partition put six buffers in and read a worst bank input edge of
+  0.494 ns, setup +0.037 ns and hold +0.014 ns at the flow's extraction.
+  Sign-off has not run on it, and `main`'s partition build is still r45's.
 - The chip misses setup on 0.1.4 at the tracker's divider and multiplier
   (-0.537 ns of setup and -0.062 ns of hold after its ECO stage, flow extraction, r45). Attempts and their results are in
   r45; the divider's own remainder loop, with three 34-bit trial
