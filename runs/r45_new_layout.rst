@@ -232,8 +232,20 @@ being rebuilt from its chain stage. So neither the chip's whole sign-off
 run, nor its crossings check (which would judge the new SPI entries), nor
 the gate-level strobe latency check ran on r45's builds.
 
-The strict antenna deck was started on r45's chip GDS (with the report
-SRAM diodes); see the README for its result.
+The strict antenna deck on r45's chip GDS (202 diodes below report SRAM
+inputs), run by hand with the commands of ``make sindhu_tdoa-antenna``
+and summarized at the kit's 200::
+
+    Ant.b_Metal5     at 741.675,1658.59: largest ratio 201.610613279
+    ...
+    FAIL  10 items over 31 rules in /var/cache/sindhu/r45_chip/antenna.lyrdb, 10 with a ratio over 200
+
+The 203.4 item of releases 1.0 to 1.2 is gone. All 10 new items lie at one
+spot inside the low report SRAM (x 741.7 um, y 1,657 um), above its pins
+``A_BIST_MEN`` (x 741.1 um, a 25 um tie net) and ``A_CLK`` (x 742.2 um, a
+clock leaf of 121 um), neither of which got a diode: the rule takes data
+inputs on nets that span over 50 um and leaves clock nets out. The next
+layout needs a diode on the SRAM clock pins as well.
 
 What was not run
 ----------------

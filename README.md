@@ -89,9 +89,12 @@ SRAM input, useful skew at the ECO stage).
   restored strobe latency check and the strict antenna check at the kit's
   200), the hand-off and a release are still to come. The strobe latency
   check now counts from the transmitted SFD's last sample over SFD ends 0
-  to 127 samples after window ends at the reset settings, and the strict
-  antenna check fails any ratio over 200; neither has run on a gate-level
-  netlist or GDS of the new layout yet.
+  to 127 samples after window ends at the reset settings; it has not run
+  on a gate-level netlist of the new layout yet. The strict antenna deck on
+  r45's chip GDS found 10 items at a ratio of 201.6 at the low report
+  SRAM, beside its clock and BIST enable pins: the flow's diodes go only
+  on data inputs whose nets span over 50 um, and the clock input is left
+  out.
 
 Weaknesses that no bar fails:
 
@@ -129,7 +132,7 @@ Figures come from the runs of record r45 on commit bb46ea7.
 | Strobe latency | within 18 core cycles (131 ns) of the deciding symbol's last sample, for `strobe_sfd` the transmitted SFD's | RTL bench over the twelve runs: `strobe_pd` at most 16.11 cycles (`test=queuefull`), `strobe_sfd` at most 15.06 from the transmitted SFD end (`test=long`), 12.55 in `test=sfdalign`; gate level not run | 15.66 cycles from the deciding window, not from the SFD end (r44); 26 to 33 cycles from the SFD end at some alignments (the fault) |
 | SPI frame in reset | no port accepts a transfer while its logic is in reset | `test=chipreset` passes | fails (the fault) |
 | Board outputs at 10 pF | at the pin within 10 ns; `irq` 1.5 ns of slack | not run | `irq` +1.838, strobes +2.001 and +1.846 ns |
-| Strict antenna deck | the kit's limit of 200 | not run | 203.4 at one report SRAM input (a miss) |
+| Strict antenna deck | the kit's limit of 200 | FAIL: 10 items at a ratio of 201.6, all at one spot of the low report SRAM (x 741.7 um, y 1,657 um) beside its `A_CLK` and `A_BIST_MEN` pins, which got no diode; the 203.4 item is gone | 203.4 at one report SRAM input (a miss) |
 | Frame cycles | under 12,000 | 8,251 | 8,251 |
 | Cells | about 33,000 | `rx_core` 28,469, chip top 15,709 synthesized | 43,561 synthesized (r38) |
 | Sign-off | SIGNOFF PASS at both levels | `rx_core` FAIL (one slew item), chip not run | PASS at both levels |
