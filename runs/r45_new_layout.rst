@@ -227,8 +227,9 @@ net alike (``scan_branch_irq`` and the others)::
 
     ERROR: Cannot add cell `\scan_branch_irq' because a signal with the same name was already created
 
-Commit bc6cfbd names the buffers ``scan_branch_buffer_PORT``; the chip is
-being rebuilt from its chain stage. So neither the chip's whole sign-off
+Commit bc6cfbd names the buffers ``scan_branch_buffer_PORT``. A rebuild
+of the chip from its chain stage reached the ECO stage (global route
+again -0.940 ns) but had not finished when this record ended. So neither the chip's whole sign-off
 run, nor its crossings check (which would judge the new SPI entries), nor
 the gate-level strobe latency check ran on r45's builds.
 

@@ -54,7 +54,7 @@ SRAM input, useful skew at the ECO stage).
 | `signoff run --early` (both levels) | pass |
 | `rx_core` whole run | SIGNOFF FAIL on one electrical item: `u_bank_b1.u_macro/A_ADDR[5]` slew 0.596 ns against 0.5952 ns (an `o21ai_1` over 51 um); the other 27 checks pass (setup +0.036 ns, hold +0.013 ns, drc, lvs, ir, gatesim, equiv, rtl, crossings among them) |
 | chip flow | placement -0.398 ns, tree -0.527 ns, global route -0.940 ns, routed -0.592 ns, -0.557 ns after the ECO stage's sizing and -0.537 ns after its three closing rounds of useful skew (139 clock buffers), which took hold to -0.062 ns, all at the tracker's divider and multiplier; the chain stage's scan-branch buffers and the report SRAM diodes are in place |
-| chip whole run, project checks | not run: besides the missed setup, the chain stage had named the scan-branch buffers and their nets alike, which Yosys and Icarus reject in the final netlist (mended in bc6cfbd; the chip is rebuilt from that stage) |
+| chip whole run, project checks | not run: besides the missed setup, the chain stage had named the scan-branch buffers and their nets alike, which Yosys and Icarus reject in the final netlist (mended in bc6cfbd; the chip's rebuild from that stage had not finished when r45 ended) |
 
 
 ### Open items
