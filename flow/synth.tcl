@@ -52,10 +52,14 @@ foreach name [setting blackboxes] {
 
 # GENERIC SYNTHESIS
 # Carries map to a Kogge-Stone prefix network. The default ripple carry
-# costs 24-bit accumulators several nanoseconds at the slow corner.
+# costs 24-bit accumulators several nanoseconds at the slow corner. The
+# generic pass's own ABC run, which knows no delays, folds those networks
+# back into ripple chains; a level with generic_abc = 0 leaves that run out,
+# so that the networks reach the cell mapping whole.
 foreach name $kept { setattr -mod -set keep_hierarchy 1 $name* }
 synth -flatten -top $top -run :fine
-synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set generic_abc [expr {[setting_or generic_abc 1] ? {} : {-noabc}}]
+synth -top $top -run fine:check {*}$generic_abc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Registers are named after the nets they drive, so that equivalence

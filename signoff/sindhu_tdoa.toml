@@ -140,11 +140,12 @@ reason = "the core reset releases the SPI frame logic only for a frame whose spi
 
 # The request toggles, held words and the acknowledge synchronizer leave the
 # core reset while the frame logic is still clear, so their inputs hold the
-# reset values then.
+# reset values then. The list names those registers only, so that any other
+# reset crossing into the SPI slave fails the check.
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.u_core_reset.release_n"]
-to = ["u_host.u_spi_slave.*", "u_host.request_address", "u_host.request_data", "u_host.read_toggle", "u_host.pop_toggle", "u_host.u_spi_bridge.u_write_sync.d"]
+to = ["u_host.u_spi_slave.u_acknowledge_sync.stage1_q*", "u_host.u_spi_slave.acknowledge_sync*", "u_host.request_address*", "u_host.request_data*", "u_host.read_toggle*", "u_host.pop_toggle*", "u_host.u_spi_bridge.u_write_sync.d*"]
 modes = ["func"]
 reason = "the core reset releases the SPI request toggles, held address and data and the acknowledge synchronizer while the frame logic is clear, so no SCK rise changes them and each input equals its reset value at the release"
 

@@ -3,6 +3,7 @@ top = sindhu_tdoa
 rtl = lib top rx
 blackboxes = rx_core
 abc_script = flow/abc_delay.script
+generic_abc = 0
 clock_period_ps = 7300
 
 # FLOORPLAN
@@ -69,7 +70,6 @@ grt_repair_hold = 1
 grt_repair_timing = 1
 grt_antennas = 1
 antenna_diode = sg13g2_antennanp
-sram_antenna_reach_um = 50
 sram_output_buffer = sg13g2_buf_2
 sram_input_buffer = sg13g2_buf_2
 test_mode_buffer = sg13g2_buf_8

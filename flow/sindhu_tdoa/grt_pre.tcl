@@ -126,19 +126,16 @@ puts "partition antennas: $inputs at its inputs, $loads at the gates its outputs
 
 # REPORT SRAM ANTENNAS
 # The strict antenna deck counts a report SRAM's input gate against the
-# metal that reaches it before the driver's own layer does (ratio 203.4 at
-# one such pin once), so each input on a net longer than
-# sram_antenna_reach_um gets a diode just below the pin.
-set reach [expr {round([setting sram_antenna_reach_um] * $dbu)}]
+# metal that reaches it before the driver's own layer does, whatever the
+# net's length: on clock leaves and on short tie nets too. Every input of
+# the report SRAMs gets a diode just beside its pin.
 set sram_diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [setting report_master]} continue
     set edge [$inst getBBox]
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || ![$term isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] < $reach} continue
+        if {$net eq "NULL" || [$net isSpecial] || ![$term isInputSignal] || [$net getSigType] in {POWER GROUND}} continue
         set pin [$term getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$edge yMin] < [$edge yMax] - ([$pin yMin] + [$pin yMax]) / 2 ?
