@@ -60,7 +60,7 @@ far_sink_um = 300
 far_sink_buffer = sg13g2_buf_8
 
 # GLOBAL ROUTE
-grt_adjustments = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+grt_adjustments = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
 grt_iterations = 100
 grt_allow_congestion = 0
 grt_setup_margin = 0.05
@@ -73,6 +73,9 @@ antenna_diode = sg13g2_antennanp
 sram_output_buffer = sg13g2_buf_2
 sram_input_buffer = sg13g2_buf_2
 test_mode_buffer = sg13g2_buf_8
+# A clock net whose global route spans more than this beyond its pins' box
+# stops the stage (um)
+clock_detour_um = 1000
 
 # DETAILED ROUTE
 route_iterations = 64

@@ -1,3 +1,34 @@
+# CLOCK DETOURS
+# A clock net that the global router takes round the partition reads
+# nanoseconds of latency (3.4 ns on one trunk net once, and the stage's hold
+# repair then put delay cells on the functional paths). A clock net whose
+# guides span more than clock_detour_um beyond its pins' box stops the
+# stage. The macros force some detour: the SPI clock goes round the report
+# SRAMs, about 450 um beyond its pins' box.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set detours {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    set pins [$net getTermBBox]
+    set pin_span [expr {[$pins dx] + [$pins dy]}]
+    set xs {}
+    set ys {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set guide_span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set excess [expr {($guide_span - $pin_span) / double($dbu)}]
+    if {$excess > [setting clock_detour_um]} { lappend detours [format "%s %.0f um" [$net getName] $excess] }
+}
+puts "clock nets routed beyond their pins' box by over [setting clock_detour_um] um: [llength $detours]"
+if {[llength $detours]} { error "clock detours: [join $detours {, }]" }
+
 # SHIFT HOLD
 # As after the clock tree, the shift constraints are read over the
 # functional ones to repair hold between the domains' trees on the routed
