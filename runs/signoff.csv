@@ -1,17 +1,17 @@
 name,figure,value
 rx_core,bench_frame_cycles,8251
-rx_core,cell_area_um2,559839
+rx_core,cell_area_um2,613460
 rx_core,core_area_um2,1.76874e+06
 rx_core,die_area_um2,1.82469e+06
 rx_core,excepted_endpoints,0
 rx_core,exceptions,4
-rx_core,hold_slack_ns,0.046656
+rx_core,hold_slack_ns,0.014282
 rx_core,period_ns,7.3
-rx_core,power_mw,69.4027
-rx_core,setup_slack_ns,0.191582
-rx_core,synth_cells,27731
-rx_core,timed_endpoints,24186
-rx_core,wire_length_um,2.18862e+06
+rx_core,power_mw,74.5405
+rx_core,setup_slack_ns,0.036592
+rx_core,synth_cells,30474
+rx_core,timed_endpoints,25320
+rx_core,wire_length_um,2.42105e+06
 rx_core-lib014,bench_frame_cycles,8251
 rx_core-lib014,cell_area_um2,559846
 rx_core-lib014,core_area_um2,1.76874e+06
