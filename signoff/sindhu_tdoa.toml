@@ -134,7 +134,7 @@ reason = "read data, held in the core domain until the acknowledge toggle, synch
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.u_core_reset.release_n"]
-to = ["u_host.u_spi_slave.bit_count*", "u_host.u_spi_slave.command_shift*", "u_host.u_spi_slave.read_frame*", "u_host.u_spi_slave.shift_out*", "u_host.u_spi_slave.spi_miso*", "spi_miso_out"]
+to = ["u_host.u_spi_slave.bit_count*", "u_host.u_spi_slave.command_shift*", "u_host.u_spi_slave.read_frame*", "u_host.u_spi_slave.shift_out*", "spi_miso_out"]
 modes = ["func"]
 reason = "the core reset releases the SPI frame logic only for a frame whose spi_cs_n fell after rst_n rose, and its two synchronizer stages end before the first SCK rise, which comes at least 30 ns after spi_cs_n falls (DR-8); any other frame is held clear until spi_cs_n has been high"
 

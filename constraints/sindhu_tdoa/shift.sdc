@@ -46,6 +46,12 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 # muxes keep them from every register.
 set_input_delay -clock core_clk -max 10.0 [get_ports {adc_clk spi_sck adc_data[*] spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {adc_clk spi_sck adc_data[*] spi_cs_n spi_mosi}]
+# In test mode spi_cs_n reaches no core-clock register but the data input
+# of the frame block's first synchronizer stage, which the scan enable
+# leaves out while shifting: that stage shifts its scan input. That input
+# is asynchronous, bounded to one shift cycle like rst_n.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 set_load 2.0 [get_ports spi_miso]
 set_load 10.0 [get_ports {strobe_pd strobe_sfd irq}]
 set_output_delay -clock core_clk -max 10.0 [get_ports {spi_miso strobe_pd strobe_sfd irq}]
