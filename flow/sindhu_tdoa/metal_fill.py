@@ -26,10 +26,12 @@ def microns(value):
 # of Metal1 to Metal4 is 2.4 um, because the strip between two rails over
 # filler cells leaves 2.5 um once the keep-outs are taken off. Bars along
 # the routing direction fill the narrow strips between wires. TopMetal
-# gets one 5 x 10 um bar.
+# gets one 5 x 10 um bar. Metal2's squares stand 0.45 um apart, just over
+# the filler space rule, since a window half over the partition's banks
+# otherwise stays under the 25% coverage of rule M2Fil.h.
 LAYERS = [
     ("Met1", 8, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
-    ("Met2", 10, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
+    ("Met2", 10, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 0.45, 0.42, 0.42, 1.0),
     ("Met3", 30, (1.0, 1.0), (4.0, 1.0), (2.4, 2.4), 0.6, 0.42, 0.42, 1.0),
     ("Met4", 50, (1.0, 1.0), (1.0, 4.0), (2.4, 2.4), 1.2, 0.42, 0.42, 1.0),
     ("Met5", 67, (1.0, 1.0), None, (4.0, 4.0), 2.0, 0.42, 0.42, 1.0),
