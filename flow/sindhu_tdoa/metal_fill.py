@@ -192,11 +192,15 @@ for name, number, small, bar, large, spacing, space_rule, keep_metal, keep_trans
 
             # Large squares, then bars and small squares in what is left
             for cell, box in patterns:
+                # fill_region hands back the leftover parts of the polygons
+                # that it filled and, apart, the polygons that took no
+                # square at all; both go on to the smaller patterns.
                 left = pya.Region()
+                unfilled = pya.Region()
                 step = pya.Vector(box.width() + gap, 0), pya.Vector(0, box.height() + gap)
                 scratch.fill_region(free, cell.cell_index(), box, step[0], step[1], None,
-                                    left, pya.Vector(gap, gap), None)
-                free = left
+                                    left, pya.Vector(gap, gap), unfilled)
+                free = left + unfilled
                 if free.is_empty():
                     break
 
