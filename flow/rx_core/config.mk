@@ -80,7 +80,10 @@ eco_repair_tns = 100
 eco_repair_passes = 10000
 eco_setup_margin = 0.02
 eco_hold_margin = 0.05
-eco_skew_steps = 3
+# Two buffers at most: with three, the lane sum register's clock arrived
+# 0.656 ns after the earliest register's in flat timing, over the
+# specification's skew of 0.6 ns, and 3.53 ns after the pad (r46)
+eco_skew_steps = 2
 eco_skew_buffer = sg13g2_buf_2
 eco_skew_room_ns = 0.3
 eco_macro_input_slew = 0.5
