@@ -19,8 +19,9 @@ current Liberty, revision 0.1.4, and was signed off on 0.1.4 by
 supplies, clocks and scan chains are the same in all three, and a board
 built for one takes the others. The board team should build from release
 1.2, since 1.0 and 1.1 miss setup on 0.1.4 (record r42). All three carry
-the two faults below, which the RTL on ``main`` mends; its new layout
-(record r45) is not yet signed off, so no release carries the mends.
+the two faults below, which the RTL on ``main`` mends. Its new layout
+(record r46) is signed off at both levels, but items that the README lists keep it from being a
+release, so no release carries the mends.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
 levels in record r38 unless a row says otherwise. Release 1.1 changes only
@@ -508,8 +509,8 @@ Faults of releases 1.0 to 1.2
 On ``main`` the first is mended by a frame block that holds the SPI frame
 logic clear until ``spi_cs_n`` has been high after the reset, and the
 second by taking each SFD entry on the window's last three quarters
-(specification, Decision). Record r45 laid both levels out again with
-these mends; see the README for what its sign-off runs left open.
+(specification, Decision). Record r46 laid both levels out again with
+these mends; see the README for what keeps that layout from a release.
 
 Open items
 ----------

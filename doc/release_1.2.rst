@@ -108,7 +108,9 @@ Release 1.2 also passes sign-off's timing group on 0.1.3 at both levels
 resized, 32 nets routed again) and the chip with 1.1's (32 cells added, 3
 resized, none moved or removed, 86 nets routed again). The chip's clock
 tree changes, the 32 buffers and the 20 registers moved onto them, are
-listed under ``except`` with their reason. The partition runs as the
+excepted by patterns that take in every multiplier ``group`` bit, every
+divider ``remainder`` bit and any skew buffer, wider than their reason
+(Known limits). The partition runs as the
 variant ``rx_core-lib014``, whose recorded figures are its own, since its
 setup slack lies past the record's tolerance of 1.0's.
 
@@ -124,6 +126,22 @@ with the partition's views on 0.1.4.
 
 Known limits
 ------------
+
+- A SPI write frame whose ``spi_cs_n`` fell while ``rst_n`` was low is
+  parsed from its middle once the reset ends, and can write an arbitrary
+  register with arbitrary data. ``strobe_sfd`` can reach its pin 189 to
+  240 ns after the transmitted SFD's last sample, against 131 ns, when the
+  SFD ends 64 to 127 samples after an accumulator's window end, and at a
+  low ``SFD_THRESHOLD`` most alignments lose the SFD. Both are faults of
+  the RTL of releases 1.0 to 1.2; the chip integration note gives the
+  board's workarounds, and the RTL on ``main`` mends them (record r46), in
+  no release yet.
+- The ``[frozen]`` exception of ``signoff/sindhu_tdoa_eco2.toml`` is
+  patterns that cover all 164 multiplier ``group`` bits, all 31 divider
+  ``remainder`` bits and any skew buffer, so the frozen check cannot show
+  that only the 20 registers and 32 buffers of its reason changed. The
+  names are not listed: this release's databases are not on the machine
+  that keeps the project, and a rebuild of 1.0 is not bit-exact.
 
 - On 0.1.4 the ADC bus keeps 0.008 ns of setup slack at ``adc_word[23]``
   (0.031 ns on 0.1.3). The ECO repaired only endpoints that missed.
@@ -149,7 +167,11 @@ Known limits
   figures; with sign-off's 10 ns output budget the latency at the pin was
   at most 16.09 cycles against 18 (record r44). With the SDF's cell delays applied (r44, commit c4734be) this release
   measured a worst of 15.66 core cycles (114.3 ns, ``strobe_sfd`` at word
-  position 4), and release 1.0 15.68 cycles (114.5 ns), against 18.
+  position 4), and release 1.0 15.68 cycles (114.5 ns), against 18. That
+  check counted ``strobe_sfd`` from the deciding window's last sample, not
+  from the transmitted SFD's, and its SFD ends all lay on window ends, so
+  these figures do not measure the target; the late strobes of the first
+  limit above are this release's.
 - ``make signoff`` (1.0) and ``make eco-signoff`` (1.1) pass whole again
   on commit 185c17c (r44), with the strobe latency check's time-out raised
   to 7,200 s a phase; their strobe check is the one that applied no

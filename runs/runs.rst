@@ -470,3 +470,14 @@ that measures them has run.
      - ``rx_core`` drc passes; ``rx_core`` SIGNOFF FAIL on one bank address pin's slew (0.596 ns against 0.5952)
      - ``rx_core`` 28,469 cells, 613,394 um2
      - r45_new_layout
+   * - new layout: the chip's synthesis with its prefix carries, clock detours stopped at global route, diodes at every report SRAM input, the partition's ECO with two skew buffers a register, the metal fill's narrow strips filled
+     - e6c3fb0
+     - both
+     - sealed and filled GDS of both levels, views, whole sign-off at both levels, project checks
+     - +0.035 (``rx_core``); chip 0.000 ns at the scan lockup latches
+     - 0
+     - +0.032 (``rx_core``), +0.054 ns (chip)
+     - 0
+     - drc passes at both levels (Metal2 density after the fill change)
+     - ``rx_core`` 28,469 cells, 613,330 um2; chip top 18,701 synthesized
+     - r46_layout

@@ -21,14 +21,16 @@ The RTL on `main` mends two faults of releases 1.0 to 1.2: a SPI write frame beg
 while `rst_n` was low was parsed from its middle once the reset ended, and
 `strobe_sfd` came late (or the SFD was lost at low `SFD_THRESHOLD`) when
 the SFD ended 64 to 127 samples after an accumulator's window end. The
-flow now reads the kit's own standard-cell Liberty (revision 0.1.4) and
-carries release 1.1's fix (and its own useful skew at the ECO stage), so a
-new layout replaces release 1.2's ECO.
+flow reads the kit's own standard-cell Liberty (revision 0.1.4) and
+carries release 1.1's fix, so a new layout of both levels replaces release
+1.2's ECO.
 
-No release carries these mends yet. Record r45 laid both levels out
-again from them, and its sign-off runs are not all PASS (below), so release
-1.2 stays the one a board team builds from, with the workarounds for the
-two faults that `doc/integration.rst` gives.
+Record r46 (`runs/r46_layout.rst`) laid that layout out and signed it off
+on commit e6c3fb0: the whole `signoff run` of each level ends SIGNOFF PASS.
+It is not a release: the items below stay open, and `signoff run
+--release` admits none. Release 1.2 stays the one a board team builds
+from, with the workarounds for the two faults that `doc/integration.rst`
+gives.
 
 | Release | Commit | What it is | Standard-cell Liberty | Signed off by | Record |
 | --- | --- | --- | --- | --- | --- |
@@ -41,21 +43,28 @@ Releases 1.0 to 1.2 carry both faults above. Their ECO scripts, make files
 `signoff/*_eco2.toml`) stay in the tree but outside the build and CI: they
 run at commit b50435e, the last commit whose RTL and flow are 1.0's.
 
-### The new layout (r45)
+### The new layout (r46)
 
-Record r45 (`runs/r45_new_layout.rst`) rebuilt both levels on commit
-bb46ea7 with the mended RTL, the kit's Liberty and the flow changes above
-(the chain stage's scan-branch buffers, a diode below each long report
-SRAM input, useful skew at the ECO stage).
+Record r46 built both levels with the mended RTL and the flow of commit
+e6c3fb0: the chip's synthesis keeps its Kogge-Stone carries
+(`generic_abc = 0`), the chip's global route keeps clock nets out of
+detours round the partition, every report SRAM input has an antenna diode,
+the partition's ECO stage buffers slow macro inputs and puts at most two
+useful-skew buffers on a register, and the metal fill fills the strips
+that its large squares miss. Record r45 holds the first layout from the
+mended RTL, which missed setup at the chip.
 
 | Run or check | Result |
 | --- | --- |
-| bench, coverage, mutants (both levels, `make bench`, `make mutants`) | pass; twelve runs with the new `test=sfdalign`, which fails on the previous RTL; the locked `test=chipreset` check of a frame begun in reset, which failed six times on the previous RTL, passes |
-| `signoff run --early` (both levels) | pass |
-| `rx_core` whole run | SIGNOFF FAIL on one electrical item: `u_bank_b1.u_macro/A_ADDR[5]` slew 0.596 ns against 0.5952 ns (an `o21ai_1` over 51 um); the other 27 checks pass (setup +0.036 ns, hold +0.013 ns, drc, lvs, ir, gatesim, equiv, rtl, crossings among them) |
-| chip flow | placement -0.398 ns, tree -0.527 ns, global route -0.940 ns, routed -0.592 ns, -0.557 ns after the ECO stage's sizing and -0.537 ns after its three closing rounds of useful skew (139 clock buffers), which took hold to -0.062 ns, all at the tracker's divider and multiplier; the chain stage's scan-branch buffers and the report SRAM diodes are in place |
-| chip whole run, project checks | not run: besides the missed setup, the chain stage had named the scan-branch buffers and their nets alike, which Yosys and Icarus reject in the final netlist (mended in bc6cfbd; the chip's rebuild from that stage had not finished when r45 ended) |
-
+| bench, coverage, mutants (both levels) | pass in both whole runs; the locked `test=chipreset` check of a frame begun in reset and `test=sfdalign` fail on the previous RTL (r45) |
+| `rx_core` whole run | SIGNOFF PASS, 28 checks: setup +0.035 ns, hold +0.032 ns, 74.5 mW, IR drop 0.10%, drc and lvs among them |
+| chip whole run | SIGNOFF PASS, 30 checks: setup 0.000 ns at the scan lockup latches, hold +0.054 ns, 97.1 mW, IR drop 1.37%, crossings with the narrowed SPI entries, drc (Metal2 density among it) and lvs among them |
+| `check-clock-tree` | pass: `core_clk` insertion 2.876 to 3.360 ns over both levels, skew 0.484 ns (3.530 and 0.656 ns with three skew buffers a register, r46) |
+| `check-flat-timing`, `check-ir-drop`, `check-scan-shift`, `check-reset-xprop`, `check-pad-map` | pass |
+| `check-strobe-latency` | running on the final netlists (eight ADC phases, the SDF of the flat slow session) |
+| `check-strict-antenna` | FAIL: 12 items at a ratio of 200.46 against 200, all at one gate inside the input pad of `adc_data[15]` (`g_pad_adc_data[15].u_pad`, x 518.6 um, y 178.3 um), on Metal4 to TopMetal2; the report SRAM items of r45 are gone |
+| `check-port-slack` | FAIL: `strobe_pd` 1.684 ns and `strobe_sfd` 1.662 ns of output setup slack at 10 pF, under the floors of 1.867 and 1.703 ns that the check keeps from release 1.0; `irq` 1.668 ns against its 1.5 ns |
+| hand-off, `signoff run --release` | not run: items are open |
 
 ### Open items
 
@@ -75,26 +84,16 @@ SRAM input, useful skew at the ECO stage).
   read 16 S / E of 16 to 20 against the reset threshold of 16 once the fold
   holds few preamble passes. The previous detector lost 39 of the 200 and
   decided 73 late. The specification (Decision) states these figures.
-- `rx_core` misses the slew limit of one bank address pin by 0.8 ps (above).
-  Commit 909d7e9 gives the shared ECO stage the chip's buffer under slow
-  macro inputs (0.5 ns for the partition): a side build from r45's routed
-  partition put six buffers in and read a worst bank input edge of
-  0.494 ns, setup +0.037 ns and hold +0.014 ns at the flow's extraction.
-  Sign-off has not run on it, and `main`'s partition build is still r45's.
-- The chip misses setup on 0.1.4 at the tracker's divider and multiplier
-  (-0.537 ns of setup and -0.062 ns of hold after its ECO stage, flow extraction, r45). Attempts and their results are in
-  r45; the divider's own remainder loop, with three 34-bit trial
-  subtractions a cycle, is the path to make faster next.
-- So sign-off of the new layout, its project checks (among them the
-  restored strobe latency check and the strict antenna check at the kit's
-  200), the hand-off and a release are still to come. The strobe latency
-  check now counts from the transmitted SFD's last sample over SFD ends 0
-  to 127 samples after window ends at the reset settings; it has not run
-  on a gate-level netlist of the new layout yet. The strict antenna deck on
-  r45's chip GDS found 10 items at a ratio of 201.6 at the low report
-  SRAM, beside its clock and BIST enable pins: the flow's diodes go only
-  on data inputs whose nets span over 50 um, and the clock input is left
-  out.
+- The strobes' output slack lies under the floors that `check-port-slack`
+  keeps from release 1.0 (above), by 0.183 ns at `strobe_pd` and 0.041 ns
+  at `strobe_sfd`. The requirement, the pin within 10 ns at 10 pF, holds
+  with 1.66 ns to spare; the cause of the loss against 1.0 was not
+  analysed.
+- The strict antenna deck finds 12 items at a ratio of 200.46, against
+  the kit's 200, at one gate inside the input pad of `adc_data[15]`, on the
+  net from its bond pad (above). The other 71 pads and the report SRAMs
+  pass. The flow puts no diode on pad nets; a diode beside that pad's
+  `pad` pin needs a new chip route, which r46 did not make.
 
 Weaknesses that no bar fails:
 
@@ -106,37 +105,47 @@ Weaknesses that no bar fails:
 - Sign-off's RTL comparison rests some compare points on random cycles
   (113 of the chip's and about 20 of the partition's in r38), as its notes
   say.
-- The cell count is about a third over the plan's 33,000 (43,561
-  synthesized in r38, 28,469 in `rx_core` and 15,709 synthesized at the chip top in r45); sign-off's size bars pass.
+- The cell count is about a third over the plan's 33,000 (28,469 logic
+  cells in `rx_core` and 18,701 synthesized at the chip top in r46); sign-off's size bars pass.
 - The gate-level strobe latency simulation leaves wire delays out: Icarus
   places SDF wire delays only with `-ginterconnect`, and with it could not
   place about 58,000 of them (r44). Sign-off's timing and
   `check-flat-timing` include the wires.
 - The flow's ECO stage is not bit-exact between rebuilds (its runs part
   inside the router, `runs/r40_eco_repeat.rst`).
-- The bench's time against the plan's 40 s: 34 s at either level with the
-  twelve runs side by side on a loaded machine (r45), 37 s for eleven runs
-  one at a time on a quiet one (r39).
+- The chip's shift constraints (`constraints/sindhu_tdoa/shift.sdc`) are
+  read by the tree, global route and ECO stages' hooks but are not among
+  those stages' stamped inputs, so a change to them does not redo those
+  stages. Their change in r46 (a hold cut and a maximum delay on
+  `spi_cs_n`) repeats exceptions that the functional constraints, which
+  those repairs read under them, already held.
+- The partition's database in r46 was not rebuilt after the synthesis
+  script changed, since its synthesized netlist is byte-identical under
+  the new script (r46); a clean build rebuilds it.
+- The bench's time against the plan's 40 s: 45 s for the chip's runs in
+  its r46 whole run, 34 s at either level with the twelve runs side by
+  side on a loaded machine (r45), 37 s for eleven runs one at a time on a
+  quiet one (r39).
 - The RTL comment on a zero `SFD_TIMEOUT` in `rtl/rx/rx_sequencer.sv` still
   says "for preambles longer than 255 symbols"; the specification gives
   the bound (247 symbols). It was left so as not to rebuild the partition.
 
 ### Targets
 
-Figures come from the runs of record r45 on commit bb46ea7.
+Figures come from the runs of record r46 on commit e6c3fb0.
 
-| Target | Specification | r45 | Released (1.2, r43 and r44) |
+| Target | Specification | r46 | Released (1.2, r43 and r44) |
 | --- | --- | --- | --- |
-| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` +0.036 ns (sign-off); chip -0.537 ns (flow extraction, tracker) | `rx_core` +0.032 ns, chip +0.008 ns on 0.1.4 |
-| Hold at fast corner | met | `rx_core` +0.013 ns; chip -0.062 ns (flow extraction) | +0.016, +0.021 ns |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding symbol's last sample, for `strobe_sfd` the transmitted SFD's | RTL bench over the twelve runs: `strobe_pd` at most 16.11 cycles (`test=queuefull`), `strobe_sfd` at most 15.06 from the transmitted SFD end (`test=long`), 12.55 in `test=sfdalign`; gate level not run | 15.66 cycles from the deciding window, not from the SFD end (r44); 26 to 33 cycles from the SFD end at some alignments (the fault) |
-| SPI frame in reset | no port accepts a transfer while its logic is in reset | `test=chipreset` passes | fails (the fault) |
-| Board outputs at 10 pF | at the pin within 10 ns; `irq` 1.5 ns of slack | not run | `irq` +1.838, strobes +2.001 and +1.846 ns |
-| Strict antenna deck | the kit's limit of 200 | FAIL: 10 items at a ratio of 201.6, all at one spot of the low report SRAM (x 741.7 um, y 1,657 um) beside its `A_CLK` and `A_BIST_MEN` pins, which got no diode; the 203.4 item is gone | 203.4 at one report SRAM input (a miss) |
+| Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` +0.035 ns, chip 0.000 ns at the scan lockup latches (sign-off) | `rx_core` +0.032 ns, chip +0.008 ns on 0.1.4 |
+| Hold at fast corner | met | `rx_core` +0.032 ns, chip +0.054 ns | +0.016, +0.021 ns |
+| Core clock insertion and skew | 3.5 ns from the pad, 0.6 ns over both levels | 2.876 to 3.360 ns, 0.484 ns (`check-clock-tree`) | 2.710 to 3.190 ns, 0.480 ns (r44) |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding symbol's last sample, for `strobe_sfd` the transmitted SFD's | RTL bench over the twelve runs: `strobe_pd` at most 16.11 cycles (`test=queuefull`), `strobe_sfd` at most 15.06 from the transmitted SFD end (`test=long`), 12.55 in `test=sfdalign` (r45); gate level running | 15.66 cycles from the deciding window, not from the SFD end (r44); 26 to 33 cycles from the SFD end at some alignments (the fault) |
+| SPI frame in reset | no port accepts a transfer while its logic is in reset | `test=chipreset` passes at both levels | fails (the fault) |
+| Board outputs at 10 pF | at the pin within 10 ns; `irq` 1.5 ns of slack | `irq` +1.668, strobes +1.684 and +1.662 ns (under the strobes' floors of 1.0, above) | `irq` +1.838, strobes +2.001 and +1.846 ns |
+| Strict antenna deck | the kit's limit of 200 | FAIL: 12 items at 200.46, at one gate of the `adc_data[15]` input pad (above); the report SRAMs' items of r45 (201.6) are gone | 203.4 at one report SRAM input (a miss) |
 | Frame cycles | under 12,000 | 8,251 | 8,251 |
-| Cells | about 33,000 | `rx_core` 28,469, chip top 15,709 synthesized | 43,561 synthesized (r38) |
-| Sign-off | SIGNOFF PASS at both levels | `rx_core` FAIL (one slew item), chip not run | PASS at both levels |
-
+| Cells | about 33,000 | `rx_core` 28,469, chip top 18,701 synthesized | 43,561 synthesized (r38) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | PASS at both levels |
 
 ## Tools
 
