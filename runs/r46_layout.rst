@@ -251,6 +251,11 @@ the final databases and the sign-off runs above:
      - FAIL: ``strobe_pd`` 1.684 ns and ``strobe_sfd`` 1.662 ns against the
        floors of 1.867 and 1.703 ns kept from release 1.0; ``irq`` 1.668 ns
        against 1.5 ns
+   * - ``port-slack`` (cause)
+     - a report of sign-off's func slow session to the three board outputs:
+       ``strobe_pd_out`` clocked at 3.056 ns, ``strobe_sfd_out`` at
+       3.134 ns and ``irq_out`` at 3.136 ns after the clock port, each
+       about 4.5 ns from its register to the pin at 10 pF
    * - ``strobe-latency``
      - running
    * - ``strict-antenna`` (``make sindhu_tdoa-antenna``)
@@ -263,10 +268,12 @@ The strict antenna deck on the final chip GDS::
     Ant.b_TopMetal2  at 518.625,179.72: largest ratio 200.461538462
     FAIL  12 items over 31 rules in build/sindhu_tdoa/antenna/antenna.lyrdb, 12 with a ratio over 200
 
-All 12 lie inside ``g_pad_adc_data[15].u_pad`` (``sg13g2_IOPadIn``), on the
-net from its bond pad, ``adc_data[15]``. The report SRAMs' 10 items of r45
-are gone with the diodes at every SRAM input. The flow puts no diode on pad
-nets, and a diode there needs a new chip route; it stays open.
+All 12 lie inside ``g_pad_adc_data[15].u_pad`` (``sg13g2_IOPadIn``). The
+report SRAMs' 10 items of r45 are gone with the diodes at every SRAM input.
+The cause was not found: the 18 ADC data pads are the same cells with the
+same bond pads, the pad nets carry no wire of the flow's router, and a
+KLayout search found no fill inside that pad (1 um inside its outline).
+It stays open.
 
 What was not run
 ----------------

@@ -87,13 +87,17 @@ mended RTL, which missed setup at the chip.
 - The strobes' output slack lies under the floors that `check-port-slack`
   keeps from release 1.0 (above), by 0.183 ns at `strobe_pd` and 0.041 ns
   at `strobe_sfd`. The requirement, the pin within 10 ns at 10 pF, holds
-  with 1.66 ns to spare; the cause of the loss against 1.0 was not
-  analysed.
+  with 1.66 ns to spare. The output registers' clocks arrive 3.06 to
+  3.13 ns after the clock port at the slow corner (sign-off's timing of
+  r46): the core clock's insertion over both levels is 2.876 to 3.360 ns,
+  about 0.19 ns later than release 1.0's 2.690 to 3.167 ns, as the top's
+  tree is balanced against the partition's on Liberty 0.1.4.
 - The strict antenna deck finds 12 items at a ratio of 200.46, against
-  the kit's 200, at one gate inside the input pad of `adc_data[15]`, on the
-  net from its bond pad (above). The other 71 pads and the report SRAMs
-  pass. The flow puts no diode on pad nets; a diode beside that pad's
-  `pad` pin needs a new chip route, which r46 did not make.
+  the kit's 200, at one gate inside the input pad of `adc_data[15]`
+  (above). The other 71 pads and the report SRAMs pass. The cause was not
+  found: the 18 ADC data pads are the same cells with the same bond pads,
+  and no fill lies inside that pad. Sign-off's antenna check, on the
+  database, passes; the kit's own deck was not run on this GDS.
 
 Weaknesses that no bar fails:
 
