@@ -257,7 +257,13 @@ the final databases and the sign-off runs above:
        3.134 ns and ``irq_out`` at 3.136 ns after the clock port, each
        about 4.5 ns from its register to the pin at 10 pF
    * - ``strobe-latency``
-     - running
+     - pass: ``strobe_pd`` at most 15.69 core cycles (114.6 ns), ``strobe_sfd``
+       at most 14.69 (107.3 ns) after the transmitted SFD's last sample,
+       against 18, over eight ADC phases, five word positions and SFD ends 0
+       to 127 samples after window ends at the reset settings (the SDF's
+       cell delays, no wire delays). Where the deciding window ends before
+       the SFD end, ``strobe_sfd`` comes up to 21.3 cycles before that
+       sample.
    * - ``strict-antenna`` (``make sindhu_tdoa-antenna``)
      - FAIL: 12 items at a ratio of 200.46 (below)
 

@@ -61,7 +61,7 @@ mended RTL, which missed setup at the chip.
 | chip whole run | SIGNOFF PASS, 30 checks: setup 0.000 ns at the scan lockup latches, hold +0.054 ns, 97.1 mW, IR drop 1.37%, crossings with the narrowed SPI entries, drc (Metal2 density among it) and lvs among them |
 | `check-clock-tree` | pass: `core_clk` insertion 2.876 to 3.360 ns over both levels, skew 0.484 ns (3.530 and 0.656 ns with three skew buffers a register, r46) |
 | `check-flat-timing`, `check-ir-drop`, `check-scan-shift`, `check-reset-xprop`, `check-pad-map` | pass |
-| `check-strobe-latency` | running on the final netlists (eight ADC phases, the SDF of the flat slow session) |
+| `check-strobe-latency` | pass on the final netlists with the SDF of the flat slow session, eight ADC phases, five word positions, SFD ends 0 to 127 samples after window ends at the reset settings: `strobe_pd` at most 15.69 core cycles (114.6 ns), `strobe_sfd` at most 14.69 (107.3 ns) after the transmitted SFD's last sample, against 18; where the deciding window ends before the SFD end, `strobe_sfd` comes up to 21.3 cycles before that sample |
 | `check-strict-antenna` | FAIL: 12 items at a ratio of 200.46 against 200, all at one gate inside the input pad of `adc_data[15]` (`g_pad_adc_data[15].u_pad`, x 518.6 um, y 178.3 um), on Metal4 to TopMetal2; the report SRAM items of r45 are gone |
 | `check-port-slack` | FAIL: `strobe_pd` 1.684 ns and `strobe_sfd` 1.662 ns of output setup slack at 10 pF, under the floors of 1.867 and 1.703 ns that the check keeps from release 1.0; `irq` 1.668 ns against its 1.5 ns |
 | hand-off, `signoff run --release` | not run: items are open |
@@ -143,7 +143,7 @@ Figures come from the runs of record r46 on commit e6c3fb0.
 | Core clock | 137 MHz (7.3 ns) at slow, 1.08 V, 125 C with OCV | `rx_core` +0.035 ns, chip 0.000 ns at the scan lockup latches (sign-off) | `rx_core` +0.032 ns, chip +0.008 ns on 0.1.4 |
 | Hold at fast corner | met | `rx_core` +0.032 ns, chip +0.054 ns | +0.016, +0.021 ns |
 | Core clock insertion and skew | 3.5 ns from the pad, 0.6 ns over both levels | 2.876 to 3.360 ns, 0.484 ns (`check-clock-tree`) | 2.710 to 3.190 ns, 0.480 ns (r44) |
-| Strobe latency | within 18 core cycles (131 ns) of the deciding symbol's last sample, for `strobe_sfd` the transmitted SFD's | RTL bench over the twelve runs: `strobe_pd` at most 16.11 cycles (`test=queuefull`), `strobe_sfd` at most 15.06 from the transmitted SFD end (`test=long`), 12.55 in `test=sfdalign` (r45); gate level running | 15.66 cycles from the deciding window, not from the SFD end (r44); 26 to 33 cycles from the SFD end at some alignments (the fault) |
+| Strobe latency | within 18 core cycles (131 ns) of the deciding symbol's last sample, for `strobe_sfd` the transmitted SFD's | RTL bench over the twelve runs: `strobe_pd` at most 16.11 cycles (`test=queuefull`), `strobe_sfd` at most 15.06 from the transmitted SFD end (`test=long`), 12.55 in `test=sfdalign` (r45); gate level with the SDF's cell delays: `strobe_pd` 15.69, `strobe_sfd` 14.69 cycles from the transmitted SFD end (r46) | 15.66 cycles from the deciding window, not from the SFD end (r44); 26 to 33 cycles from the SFD end at some alignments (the fault) |
 | SPI frame in reset | no port accepts a transfer while its logic is in reset | `test=chipreset` passes at both levels | fails (the fault) |
 | Board outputs at 10 pF | at the pin within 10 ns; `irq` 1.5 ns of slack | `irq` +1.668, strobes +1.684 and +1.662 ns (under the strobes' floors of 1.0, above) | `irq` +1.838, strobes +2.001 and +1.846 ns |
 | Strict antenna deck | the kit's limit of 200 | FAIL: 12 items at 200.46, at one gate of the `adc_data[15]` input pad (above); the report SRAMs' items of r45 (201.6) are gone | 203.4 at one report SRAM input (a miss) |
