@@ -3,8 +3,8 @@ The new layout's chip: synthesis that keeps its prefix carries, a clock trunk ke
 
 This record carries on from r45 (the mended RTL, the kit's Liberty 0.1.4 and
 a new layout of both levels). Its partition is r45's routed database with
-the ECO stage of commit 909d7e9; its chip is laid out again from a new
-synthesis. The crossing waiver of the core reset into the SPI slave is
+a new ECO stage (slow macro inputs buffered, two useful-skew buffers a
+register); its chip is laid out again from a new synthesis. The crossing waiver of the core reset into the SPI slave is
 narrowed, and every report SRAM input gets an antenna diode.
 
 The partition
@@ -31,8 +31,10 @@ pending row removed, as committed in 902b255, ``--record``) ended SIGNOFF
 PASS: the bank address pin that r45 missed meets its slew limit,
 and its pending row went. The chip's clock check then failed on it (below),
 and the partition's ECO stage was run again from the same routed database
-with two useful-skew buffers a register instead of three (commit e6c3fb0,
-four threads)::
+with two useful-skew buffers a register instead of three (the setting that
+commit e6c3fb0 holds, four threads; a second make started on the same
+target for half a minute and was stopped, which cut the head of the
+stage's log but not its run)::
 
     eco: clock buffer eco_skew_buffer_118556 at u_detector.sum_product_q[14]$_DFF_PN0_/D: -0.337 -> -0.247 ns, outputs keep 2.184 ns
     ...
