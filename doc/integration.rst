@@ -354,16 +354,32 @@ edges asynchronously, for example on a timer capture input whose minimum
 pulse width is below 29.2 ns.
 
 A strobe must reach its pin within 18 core cycles (131 ns) of the deciding
-symbol's last sample at the ADC pins. The strobe latency check on the final
-netlist with the slow corner's SDF measured 12.76 to 14.72 core cycles
-(93.1 to 107.5 ns) over the five word positions of the SFD end and eight
-phases of ``adc_clk`` against ``core_clk`` (r38). That simulation
-applied none of the SDF's delays and left out the pad's delay (found in
-r44), so those are zero-delay figures: with sign-off's 10 ns from the
-launching edge to the pin, the latency was at most 16.09 cycles.
-With the SDF's cell delays applied (r44), release 1.2 measured 13.61 to
-15.66 core cycles (99.4 to 114.3 ns) and release 1.0 13.63 to 15.68
-(99.5 to 114.5 ns); wire delays are still left out. A board timer will see a
+sample at the ADC pins. For ``strobe_pd`` that is the last sample of the
+window that raised PD. For ``strobe_sfd`` it is the later of the transmitted
+SFD's last sample and the deciding window's last sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Counted from
+     - Latency (core cycles)
+   * - ``main``, record r46: final netlists with the slow corner's SDF cell
+       delays, eight phases of ``adc_clk`` against ``core_clk``, the five
+       word positions, SFD ends 0 to 127 samples after a window end
+     - ``strobe_pd``: the PD window's last sample. ``strobe_sfd``: the
+       transmitted SFD's last sample
+     - ``strobe_pd`` at most 15.69 (114.6 ns), ``strobe_sfd`` at most 14.69
+       (107.3 ns)
+   * - releases 1.0 to 1.2, records r38 and r44: every SFD end on a window end
+     - the deciding window's last sample
+     - 13.61 to 15.68 (99.4 to 114.5 ns, r44 with the cell delays; r38's
+       12.76 to 14.72 applied no delay)
+   * - releases 1.0 to 1.2, SFD ends 64 to 127 samples after a window end
+     - the transmitted SFD's last sample
+     - 26 to 33 (see Faults of releases 1.0 to 1.2)
+
+Wire delays are left out of these simulations. A board timer will see a
 spread of about two core cycles from the ADC clock phase and the word
 position alone.
 
@@ -543,7 +559,7 @@ on a broken copy.
      - a heavier board load needs a new timing check
 
 The README also lists items that do not reach the pins: surviving mutants
-(104 of the chip's control draw among them) and the design's 43,561
-synthesized cells in r38, 32% above the plan's 33,000. Sign-off's RTL comparison of r38 passes, but 113 of
+(104 of the chip's control draw among them) and the design's 49,175
+synthesized cells in r46, 49% above the plan's 33,000. Sign-off's RTL comparison of r38 passes, but 113 of
 the chip's 6,575 compare points and 20 of the partition's 14,194 rest on
 20,000 random cycles rather than a proof, as its notes say.

@@ -361,7 +361,9 @@ zero and ignore writes. RW1C bits are cleared by writing 1.
      - ``RX_STATUS``
      - RO
      - 0
-     - [0] PD held, [1] set A busy, [2] set B busy, [3] fold set (0 = A)
+     - [0] PD held, [1] set A busy, [2] set B busy, [3] fold set (0 = A);
+       [1] and [2] are set at the decision, [3] changes when the fold set is
+       frozen (after beat b_end+8)
 
 Registers 0x20 to 0x2A are the ``rx_core`` configuration registers, reset by
 ``rst_n`` only. Registers 0x2B and 0x2C belong to the receive path and read

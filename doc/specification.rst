@@ -238,12 +238,15 @@ before it holds that symbol alone in its last three quarters, so its entry
 does not depend on the alignment. A window that ends earlier carries the
 symbol before in the first of those quarters. A zero SFD symbol after a
 nonzero one then reads as mixed once that share of its quarter passes the
-threshold. The SFD detect therefore comes from the window that ends at the
-transmitted SFD end or up to 128 samples before it, or from the one before
-it when its quarter holds only a small share of the symbol before. That
-earlier window ends at most about 205 samples before the SFD end, since the
-zero symbols' quarters and the nonzero symbol after its opposite over three
-quarters cannot both pass with a larger share.
+threshold. When the fold holds preamble passes at the SFD, the SFD detect
+therefore comes from the window that ends at the transmitted SFD end or up
+to 128 samples before it, or from the one before it when its quarter holds
+only a small share of the symbol before. That earlier window ends at most
+about 205 samples before the SFD end, since the zero symbols' quarters and
+the nonzero symbol after its opposite over three quarters cannot both pass
+with a larger share. After a time loss inside the preamble's last symbol
+the fold holds only SFD symbols, and the SFD can be lost or matched by the
+window that ends after the SFD end.
 
 Every alignment gives the SFD detect when 16 S / E of each nonzero SFD
 symbol over three quarters exceeds ``SFD_THRESHOLD`` by the noise and the
@@ -360,10 +363,12 @@ the firing accumulator ends well within half a symbol of the transmitted SFD
 end. Only the fraction q can move by one unit, since the last
 partial fold pass holds a different part of the symbol at each alignment.
 
-One accumulator always ends at the transmitted SFD end or up to 128 samples
-before it and matches the pattern. The one before it can match too, ending at
-most about 205 samples before the SFD end (see Decision); its strobe is then
-only earlier.
+When the fold holds preamble passes at the SFD, one accumulator ends at the
+transmitted SFD end or up to 128 samples before it and matches the pattern.
+The one before it can match too, ending at most about 205 samples before the
+SFD end (see Decision); its strobe is then only earlier. After a time loss
+inside the preamble's last symbol the fold holds only SFD symbols, and the
+SFD can be lost or matched by the window that ends after the SFD end.
 
 Result and quality
 ~~~~~~~~~~~~~~~~~~
@@ -493,9 +498,10 @@ Strobe latency
 --------------
 
 Both strobes must reach their pads within 18 core cycles (131 ns) of the
-deciding symbol's last sample at the ADC pads. For ``strobe_sfd`` that is the
-last sample of the transmitted SFD. For ``strobe_pd`` it is the last sample
-of the window that raised PD. The budget at the slow corner, in core cycles:
+deciding symbol's last sample at the ADC pads. For ``strobe_sfd`` it is the
+later of the transmitted SFD's last sample and the deciding window's last
+sample. For ``strobe_pd`` it is the last sample of the window that raised
+PD. The budget at the slow corner, in core cycles:
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +529,11 @@ of the window that raised PD. The budget at the slow corner, in core cycles:
      - 17.2
 
 The margin is 0.8 cycles, so no stage can be added here without removing
-another. The deciding window ends at the transmitted SFD end or before it at
-every alignment, because its entries are taken on the window's last three
-quarters (see Decision), so the budget counted from the transmitted SFD's
-last sample holds at every alignment (review case R2-1). A symbol of 508 samples and a word of five share
+another. When the fold holds preamble passes at the SFD, the deciding
+window ends at the transmitted SFD end or before it at every alignment,
+because its entries are taken on the window's last three quarters (see
+Decision), so the budget counted from the transmitted SFD's last sample
+holds at every alignment (review case R2-1). A symbol of 508 samples and a word of five share
 no factor, so the symbol end falls on every position of a word in turn.
 
 Sizes and margins
@@ -555,10 +562,11 @@ Sizes and margins
 * IR drop: 3% per rail in total, 1.5% in the top from the pads to the
   partition pins and cells, and 1.5% inside ``rx_core``.
 * Cells: the plan's 33,000 cells is corrected to the count measured at
-  L = 8, 43,561 synthesized cells with buffers and ties (27,731 in
-  ``rx_core`` and 15,830 in the chip top, record r38). That is 32% over the
+  L = 8, 49,175 synthesized cells with buffers and ties (30,474 in
+  ``rx_core`` and 18,701 in the chip top, record r46). That is 49% over the
   plan. L stays at 8, since it sets the frame time above, and the die
-  holds the larger count (r38 placed both levels within their outlines).
+  holds the larger count (r46 placed and routed both levels within their
+  outlines).
 * Die and core: see the floorplan note. The die is the core plus, on each
   side, a 35 um core-to-pad gap, the 180 um pad row, a 70 um bond pad and a
   70 um seal ring margin (DR-11).

@@ -109,8 +109,9 @@ Weaknesses that no bar fails:
 - Sign-off's RTL comparison rests some compare points on random cycles
   (113 of the chip's and about 20 of the partition's in r38), as its notes
   say.
-- The cell count is about a third over the plan's 33,000 (28,469 logic
-  cells in `rx_core` and 18,701 synthesized at the chip top in r46); sign-off's size bars pass.
+- The cell count is 49% over the plan's 33,000: 49,175 synthesized cells
+  with buffers and ties (30,474 in `rx_core` and 18,701 in the chip top,
+  record r46). Sign-off's size bars pass.
 - The gate-level strobe latency simulation leaves wire delays out: Icarus
   places SDF wire delays only with `-ginterconnect`, and with it could not
   place about 58,000 of them (r44). Sign-off's timing and
