@@ -149,7 +149,7 @@ Figures come from the runs of record r46 on commit e6c3fb0.
 | Board outputs at 10 pF | at the pin within 10 ns; `irq` 1.5 ns of slack | `irq` +1.668, strobes +1.684 and +1.662 ns (under the strobes' floors of 1.0, above) | `irq` +1.838, strobes +2.001 and +1.846 ns |
 | Strict antenna deck | the kit's limit of 200 | FAIL: 12 items at 200.46, at one gate of the `adc_data[15]` input pad (above); the report SRAMs' items of r45 (201.6) are gone | 203.4 at one report SRAM input (a miss) |
 | Frame cycles | under 12,000 | 8,251 | 8,251 |
-| Cells | about 33,000 | `rx_core` 28,469, chip top 18,701 synthesized | 43,561 synthesized (r38) |
+| Cells | about 33,000 | 49,175 synthesized (`rx_core` 30,474, chip top 18,701), 49% over | 43,561 synthesized (r38) |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | PASS at both levels |
 
 ## Tools
