@@ -186,7 +186,11 @@ At most 12 runs, under 40 s together, each ending with ``BENCH PASS``.
        (DR-9)
    * - ``test=nosfd``
      - a preamble whose SFD is lost, then a good blink from another tag
-       (R2-2)
+       (R2-2); then, after a receive-path reset and noise-free, PD held for
+       300 symbols at ``SFD_TIMEOUT`` 0 and ``SFD_TIMEOUT`` 0xB3 written
+       while it is held: PD clears at the next tick, since the age is over
+       255, and the next blink is folded from that restart and reported
+       exactly
    * - ``test=sfdalign``
      - at the reset ``DETECT_CONFIG``, ten m-sequence blinks with triangular
        pulses (6 to 13 preamble symbols, chips of 2.0 to 2.4 LSB, noise 0.3

@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -7,7 +7,7 @@ from .chip import (FIFO_OVERFLOW, IRQ_ERROR_EN, IRQ_REPORT_EN, RX_ENABLE, RX_RES
 from .code import m_sequence
 from .receiver import ACCUMULATOR_ENDS, SYMBOL_BEATS, SYMBOL_SAMPLES, TAPS, TICK_BEAT, RxConfig
 from .scenario import Scenario, build_stream
-from .timeline import ADC_PERIOD, CORE_PERIOD, READ_TIME, REPORT_TIME
+from .timeline import ADC_PERIOD, CORE_PERIOD, EVENT_MARGIN, READ_TIME, REPORT_TIME, WRITE_TIME
 from .waveform import Blink, Channel, quantize
 
 NOISE = 0.45
@@ -806,9 +806,15 @@ def nosfd():
     second_start = first.start + (16 + timeout + 6) * SYMBOL_SAMPLES
     second = blink_at(second_start, 430, 3, 20, "c", seed=2)
     blinks = [first, second]
-    words = build_stream(second.end // 5 + 2000, blinks, NOISE, 808)
+    noisy = build_stream(second.end // 5 + 2000, blinks, NOISE, 808)
     pd, sfd, full = thresholds(blinks, NOISE, 808)
-    run = Scenario("nosfd", words, blinks)
+    stop = second.sfd_end // 5 + 10000
+    restart = stop + 1
+    held_words, held_blinks = held_pd_segment(restart)
+    words = np.zeros(restart + len(held_words), dtype=np.int64)
+    words[:len(noisy)] = noisy
+    words[restart:] = held_words
+    run = Scenario("nosfd", words, blinks + held_blinks)
     run.comment(f"a blink whose SFD is lost, then a blink from another tag, 16 S / E {full:.1f}")
     run.configure(RxConfig(pd_threshold=pd, sfd_threshold=sfd, sfd_timeout=timeout))
     run.start()
@@ -817,8 +823,106 @@ def nosfd():
     run.report_empty()
     run.read(0x2B)
     run.read(0x2C)
-    run.check_blinks(lost={0})
+
+    run.comment(f"after a receive-path reset and noise-free, PD held for {HELD_SYMBOLS} symbols "
+                f"at SFD_TIMEOUT 0, then SFD_TIMEOUT 0x{LATE_TIMEOUT:02X} written while it is held")
+    run.wait_word(stop)
+    run.stop_adc()
+    run.write(0x01, RX_RESET | IRQ_REPORT_EN | IRQ_ERROR_EN)
+    config = RxConfig(code=M_SEQUENCE, sfd_timeout=0)
+    run.configure(config)
+
+    # Drop the spread that host time has gathered up to here: enable restarts adc_clk from the
+    # host's own write, so the stream shares it. This narrows the ticks that the DETECT_CONFIG
+    # write below may reach.
+    run.timeline.earliest = run.timeline.latest
+    run.enable()
+    run.wait_word(restart + HELD_SYMBOLS * SYMBOL_SAMPLES // 5)
+    held = run.read(0x2C)
+
+    # Timeout while PD is held
+    config.sfd_timeout = LATE_TIMEOUT
+    first_beat = 5 * (write_while_running(run, 0x28, config.detect_register) - restart) // 4
+    ticks = (next_tick(first_beat), next_tick(run.chip.receiver.beat))
+    read_beat = ticks[1] + 2 * SYMBOL_BEATS
+    run.wait_word(restart + 4 * read_beat // 5)
+    cleared = run.read(0x2C)
+
+    run.comment("the next blink is folded from the restart at the timeout")
+    run.wait_queue(1)
+    run.report()
+    run.read(0x2B)
+    run.read(0x2C)
+    run.check_blinks(lost={0, 2})
+    check_pd_age(run, held, cleared, read_beat)
+    check_timeout_restart(run, (held_blinks[1].start - 5 * restart) // 4, ticks)
     return run
+
+
+# PD is held for HELD_SYMBOLS at SFD_TIMEOUT 0 from a preamble whose SFD is lost, an age above
+# 255 whose value modulo 256 stays far under LATE_TIMEOUT.
+HELD_SYMBOLS = 300
+LATE_TIMEOUT = 0xB3
+
+
+def held_pd_segment(first_word):
+    """Noise-free words from first_word on, and their two blinks at stream positions.
+
+    The first blink loses its SFD and the second starts HELD_SYMBOLS + 12 symbols after it.
+    """
+    clean = dict(channel=Channel(half_width=1.0), amplitude=3.0, data=0, code=M_SEQUENCE)
+    held = Blink(start=2 * SYMBOL_SAMPLES, preamble=12, sfd_lost=True, **clean)
+    later = Blink(start=(HELD_SYMBOLS + 14) * SYMBOL_SAMPLES, preamble=10, **clean)
+    words = build_stream(later.end // 5 + 2000, [held, later], 0.0, 0)
+    return words, [replace(blink, start=blink.start + 5 * first_word) for blink in (held, later)]
+
+
+def next_tick(beat):
+    return beat + (TICK_BEAT - beat) % SYMBOL_BEATS
+
+
+def write_while_running(run, address, data):
+    """Register write with the stream running, which Scenario.write refuses for the configuration.
+
+    The model applies it after the latest word that the write may meet. Returns the last word
+    sampled by the earliest time that the write may land, so that the case can check that the
+    outcome is the same for any tick from that word on.
+    """
+    timeline = run.timeline
+    timeline.spend(WRITE_TIME)
+    first_word = timeline.word_at(timeline.earliest - EVENT_MARGIN, late=False)
+    run.chip.feed_to(timeline.word_at(timeline.latest, late=True))
+    run.chip.write(address, data)
+    run.lines.append(f"write 0x{address:02X} 0x{data:08X}")
+    return first_word
+
+
+def beats_since_reset(run, kind):
+    """Beats of the chip events of one kind since the last receive-path reset."""
+    events = run.chip.events
+    reset = max(index for index, event in enumerate(events) if event["kind"] == "rx_reset")
+    return [event["beat"] for event in events[reset:] if event["kind"] == kind]
+
+
+def check_pd_age(run, held, cleared, read_beat):
+    """PD times out over 255 symbols after its raise, its age modulo 256 under SFD_TIMEOUT at the read."""
+    raise_beat = beats_since_reset(run, "pd")[0]
+    timeout_beat = beats_since_reset(run, "pd_timeout")[0]
+    first_tick = next_tick(raise_beat)
+    age = 1 + (timeout_beat - first_tick) // SYMBOL_BEATS
+    wrapped = (1 + (read_beat - first_tick) // SYMBOL_BEATS) % 256
+    if not held & 1 or cleared & 1 or age < 256 or wrapped >= LATE_TIMEOUT:
+        raise RuntimeError(f"RX_STATUS 0x{held:X} then 0x{cleared:X}, PD timeout at age {age}, "
+                           f"{wrapped} modulo 256 at the read")
+
+
+def check_timeout_restart(run, start_beat, ticks):
+    """The blink starts after the last tick the write may reach and raises PD within a fold window of the first."""
+    raise_beat = beats_since_reset(run, "pd")[-1]
+    window_end = ticks[0] + run.chip.receiver.config.fold_window * SYMBOL_BEATS
+    if start_beat < ticks[1] or raise_beat >= window_end:
+        raise RuntimeError(f"blink from beat {start_beat} with PD at beat {raise_beat} "
+                           f"against restart ticks {ticks}")
 
 
 def timelost():

@@ -105,8 +105,10 @@ module rx_sequencer (
   logic       tick_restart;
   logic [15:0] symbols_next;
 
-  assign age_next = age_q + 8'd1;
-  // An SFD_TIMEOUT of zero keeps PD until the SFD, for preambles longer than 255 symbols.
+  // The PD age holds at 255, the largest SFD_TIMEOUT, so a timeout written
+  // after PD has been held that long compares with the true age.
+  assign age_next = (age_q == 8'hff) ? age_q : age_q + 8'd1;
+  // An SFD_TIMEOUT of zero keeps PD until the SFD.
   assign timeout_hit = (sfd_timeout != 8'd0) && (age_next >= sfd_timeout);
   assign window_full = (window_count_q >= fold_window);
   assign tick_restart = pending_q || (pd_held && timeout_hit) || (!pd_held && window_full);
