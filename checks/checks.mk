@@ -166,3 +166,6 @@ check-strict-antenna-fails: $(CHIP)/antenna/antenna.lyrdb
 	sed -e 's|<categories>.*</categories>||' -e '/<categories>/,/<\/categories>/d' $< > $(CHECK_OUT)/antenna/no_rules.lyrdb
 	$(call expect_failure,python3 eco/antenna_summary.py $(CHECK_OUT)/antenna/no_rules.lyrdb 200,strict-antenna)
 	grep -q "holds no rule category" $(CHECK_OUT)/strict-antenna-fails.log
+	sed -e 's|<trans>[^<]*</trans>|<trans>q0 0</trans>|' $< > $(CHECK_OUT)/antenna/bad_placement.lyrdb
+	$(call expect_failure,python3 eco/antenna_summary.py $(CHECK_OUT)/antenna/bad_placement.lyrdb 200,strict-antenna-placement)
+	grep -q "cannot read the cell placement" $(CHECK_OUT)/strict-antenna-placement-fails.log

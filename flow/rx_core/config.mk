@@ -91,6 +91,7 @@ eco_macro_input_buffer = sg13g2_buf_2
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+antenna_margin = 10
 
 # CHECKS
 max_row_utilization = 65

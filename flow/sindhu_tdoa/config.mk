@@ -114,6 +114,7 @@ sram_input_slew = 0.5
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+antenna_margin = 10
 
 # CHECKS
 partition_channel = 40
