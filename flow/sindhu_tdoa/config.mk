@@ -49,6 +49,9 @@ cts_skew_rounds = 0
 cts_delay_buffer = sg13g2_buf_4
 cts_setup_margin = 0.05
 cts_hold_margin = 0.05
+# The board outputs' registers hang on a buffer of their own this many
+# tree levels above their leaves, where the tree passes near their pads
+board_output_tap_levels = 2
 mux_tree_buffer = sg13g2_buf_16
 partition_delay_buffer = sg13g2_buf_4
 partition_delay_step = 0.15
@@ -111,6 +114,10 @@ useful_skew_buffers = 3
 useful_skew_margin = 0.03
 useful_skew_room = 0.5
 sram_input_slew = 0.5
+# Buffer in front of an input that misses hold in a closing round, and the
+# setup slack (ns) that input must keep for it
+eco_hold_buffer = sg13g2_buf_1
+eco_hold_buffer_room = 1.0
 
 # FINISH
 fill_cells = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

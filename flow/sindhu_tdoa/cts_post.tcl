@@ -421,9 +421,85 @@ set_layer_parasitics
 read_constraints func
 estimate_parasitics -placement
 
+# BOARD OUTPUT REGISTERS
+# The tree reaches the registers of irq and the strobes, beside their pads,
+# through the die's centre and back: their clocks came 3.06 to 3.13 ns after
+# the port in r46, their output slack fell under release 1.0's, and the
+# strobe_pd leaf net's long wire took its clock edge past the 150 ps limit
+# (r47). They get a buffer of their own on the tree net board_output_tap_levels
+# above their leaves, which ends the branch that served only them.
+proc board_output_register {port} {
+    set pad NULL
+    foreach term [[[$::block findBTerm $port] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isPad]} { set pad [$term getInst] }
+    }
+    if {$pad eq "NULL"} { error "no pad cell on $port" }
+    set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+        error "no scan flop drives the pad of $port"
+    }
+    return [$driver getInst]
+}
+
+proc tree_tap {term levels} {
+    set net [$term getNet]
+    set counted 0
+    while {$counted < $levels} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            error "[[$term getInst] getName]: the tree ends [expr {$levels - $counted}] levels below its tap"
+        }
+        if {[tree_buffer [$driver getInst]]} { incr counted }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set board_terms {}
+set tap NULL
+foreach port [setting board_outputs] {
+    set term [[board_output_register $port] findITerm CLK]
+    set net [tree_tap $term [setting board_output_tap_levels]]
+    if {$tap ne "NULL" && $net ne $tap} { error "board output $port: its tap [$net getName] is not [$tap getName]" }
+    set tap $net
+    lappend board_terms $term
+}
+set before [lmap term $board_terms { get_property [sta::find_pin [[$term getInst] getName]/CLK] arrival_max_rise }]
+set driver [[$tap getFirstOutput] getInst]
+set board_buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_board_outputs]
+set board_net [odb::dbNet_create $block clknet_board_outputs]
+$board_net setSigType CLOCK
+[$board_buffer findITerm A] connect $tap
+[$board_buffer findITerm X] connect $board_net
+$board_buffer setLocation {*}[$driver getLocation]
+$board_buffer setPlacementStatus PLACED
+foreach term $board_terms {
+    set net [$term getNet]
+    $term disconnect
+    $term connect $board_net
+    while {[load_count $net] == 0} {
+        set up [$net getFirstOutput]
+        if {$up eq "NULL" || ![regexp {^sg13g2_buf_} [[[$up getInst] getMaster] getName]]} break
+        set upstream [[[$up getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$up getInst]
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set after [lmap term $board_terms { get_property [sta::find_pin [[$term getInst] getName]/CLK] arrival_max_rise }]
+set figures [spread]
+set file [open $build/reports/cts_board_outputs.txt w]
+puts $file [format "board output registers on [$tap getName] through [$board_buffer getName]: clock %s ns before, %s ns after (placement estimate)" \
+    [join [lmap value $before { format %.3f $value }] " "] [join [lmap value $after { format %.3f $value }] " "]]
+puts $file [format "top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns" {*}[lrange $figures 5 6] {*}[lrange $figures 3 4]]
+close $file
+puts [exec cat $build/reports/cts_board_outputs.txt]
+
 # REPAIR AFTER THE BALANCE
 # The channel's new buffers moved clock arrivals too
-if {$added || $channel_buffers} {
+if {$added || $channel_buffers || [llength $board_terms]} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin [setting cts_setup_margin] -repair_tns 100

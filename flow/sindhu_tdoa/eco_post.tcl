@@ -248,6 +248,41 @@ proc delay_failing_captures {tag} {
     return $added
 }
 
+# HOLD MISSES
+# repair_timing stops on RSZ-0074 after incremental routing, so an input
+# under the hold margin in either mode gets a buffer in front of it, where
+# its setup slack has eco_hold_buffer_room to spare. The margin covers the
+# finishing stage's antenna diodes, which come after the last extraction.
+proc buffer_hold_misses {tag} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set script {
+        set names {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max [setting eco_hold_margin]] {
+            if {[get_property $path slack] < [setting eco_hold_margin]} { lappend names [get_full_name [get_property $path endpoint]] }
+        }
+        set names
+    }
+    set endpoints [lsort -unique [concat [eval $script] [with_test_mode $script]]]
+    set added 0
+    foreach name $endpoints {
+        set pin [find_pin_named $name]
+        if {[get_property $pin slack_max] < [setting eco_hold_buffer_room]} {
+            puts "eco: hold miss at $name kept, setup slack [get_property $pin slack_max] ns"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set term [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$term eq "NULL"} { error "hold miss at $name: no pin in the database" }
+        set box [$term getBBox]
+        insert_buffer -buffer_cell [setting eco_hold_buffer] -load_pins $pin \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name eco_${tag}_hold_buffer_[incr added]
+        puts [format "eco: hold buffer at %s, hold %.3f ns, %.3f ns with test_mode set" $name \
+            [get_property $pin slack_min] [with_test_mode { get_property [find_pin_named $name] slack_min }]]
+    }
+    return $added
+}
+
 # CLOSING ROUNDS
 # The last round's buffers and routes were not yet timed with extracted
 # parasitics. In r33 its buffer mended the worst multiplier path and left a
@@ -257,7 +292,9 @@ proc delay_failing_captures {tag} {
 # SPEF back. In r33 that extraction was the same file as sign-off's. While
 # setup misses, the failing captures get useful skew, or where none can
 # take it the weak drivers on the paths near failing get buffers, and the
-# changed nets are routed again.
+# changed nets are routed again. Once setup is met, hold under the margin
+# that the rounds' buffers and routes left (r47: -0.000 ns here, -0.006 ns
+# at a report SRAM input at sign-off) gets buffers in front of the inputs.
 set closing [open $build/reports/eco_closing.txt w]
 for {set round 1} {1} {incr round} {
     write_db $build/10_eco_closing.odb
@@ -270,9 +307,15 @@ for {set round 1} {1} {incr round} {
     set shift [with_test_mode { sta::time_sta_ui [sta::worst_slack_cmd min] }]
     puts $closing [format "round %d: setup WNS %.3f ns, hold WNS %.3f ns, %.3f ns with test_mode set" $round $setup $hold $shift]
     flush $closing
-    if {$setup >= 0 || $round > [setting eco_closing_rounds]} break
+    if {($setup >= 0 && min($hold, $shift) >= [setting eco_hold_margin]) || $round > [setting eco_closing_rounds]} break
 
     set round_state [open_round]
+    if {$setup >= 0} {
+        set held [buffer_hold_misses closing$round]
+        puts $closing "round $round: $held hold buffers, [close_round $round_state $build/reports/eco_closing_drc.rpt] nets routed again"
+        if {!$held} break
+        continue
+    }
     set skewed [delay_failing_captures closing$round]
     if {$skewed} {
         puts $closing "round $round: $skewed clock buffers at failing captures, [close_round $round_state $build/reports/eco_closing_drc.rpt] nets routed again"
