@@ -19,9 +19,9 @@ current Liberty, revision 0.1.4, and was signed off on 0.1.4 by
 supplies, clocks and scan chains are the same in all three, and a board
 built for one takes the others. The board team should build from release
 1.2, since 1.0 and 1.1 miss setup on 0.1.4 (record r42). All three carry
-the two faults below, which the RTL on ``main`` mends. Its new layout
-(record r46) is signed off at both levels, but items that the README lists keep it from being a
-release, so no release carries the mends.
+the three faults below, which the RTL on ``main`` mends. Its new layout
+(record r47) is signed off at both levels, but items that the README lists
+keep it from being a release, so no release carries the mends.
 
 Figures of timing, power and drop come from the whole sign-off runs of both
 levels in record r38 unless a row says otherwise. Release 1.1 changes only
@@ -364,13 +364,13 @@ SFD's last sample and the deciding window's last sample.
    * - Design
      - Counted from
      - Latency (core cycles)
-   * - ``main``, record r46: final netlists with the slow corner's SDF cell
+   * - ``main``, record r47: final netlists with the slow corner's SDF cell
        delays, eight phases of ``adc_clk`` against ``core_clk``, the five
        word positions, SFD ends 0 to 127 samples after a window end
      - ``strobe_pd``: the PD window's last sample. ``strobe_sfd``: the
        transmitted SFD's last sample
-     - ``strobe_pd`` at most 15.69 (114.6 ns), ``strobe_sfd`` at most 14.69
-       (107.3 ns)
+     - ``strobe_pd`` at most 15.53 (113.4 ns), ``strobe_sfd`` at most 14.53
+       (106.0 ns)
    * - releases 1.0 to 1.2, records r38 and r44: every SFD end on a window end
      - the deciding window's last sample
      - 13.61 to 15.68 (99.4 to 114.5 ns, r44 with the cell delays; r38's
@@ -521,12 +521,19 @@ Faults of releases 1.0 to 1.2
   ``SFD_THRESHOLD`` (2 or 4) most alignments lose the SFD and the report,
   so a board must keep ``SFD_THRESHOLD`` at its reset value or near it.
   The local timestamp is not affected.
+* The PD age counts modulo 256. A nonzero ``SFD_TIMEOUT`` written while
+  PD has been held for 256 symbols or more at ``SFD_TIMEOUT`` 0 clears PD
+  only when the age modulo 256 reaches it, up to 255 symbols late, and the
+  next blink is then folded from a late restart (a wrong CIR shift and a T
+  a few units off). The host must change ``SFD_TIMEOUT`` from 0 only while
+  ``RX_STATUS`` [0] reads 0, or with the receiver disabled.
 
 On ``main`` the first is mended by a frame block that holds the SPI frame
-logic clear until ``spi_cs_n`` has been high after the reset, and the
-second by taking each SFD entry on the window's last three quarters
-(specification, Decision). Record r46 laid both levels out again with
-these mends; see the README for what keeps that layout from a release.
+logic clear until ``spi_cs_n`` has been high after the reset, the second
+by taking each SFD entry on the window's last three quarters
+(specification, Decision), and the third by a PD age that holds at 255.
+Record r47 laid both levels out again with these mends; see the README for
+what keeps that layout from a release.
 
 Open items
 ----------
@@ -559,7 +566,7 @@ on a broken copy.
      - a heavier board load needs a new timing check
 
 The README also lists items that do not reach the pins: surviving mutants
-(104 of the chip's control draw among them) and the design's 49,175
-synthesized cells in r46, 49% above the plan's 33,000. Sign-off's RTL comparison of r38 passes, but 113 of
+(104 of the chip's control draw among them) and the design's 49,201
+synthesized cells in r47, 49% above the plan's 33,000. Sign-off's RTL comparison of r38 passes, but 113 of
 the chip's 6,575 compare points and 20 of the partition's 14,194 rest on
 20,000 random cycles rather than a proof, as its notes say.

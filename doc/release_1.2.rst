@@ -132,10 +132,12 @@ Known limits
   register with arbitrary data. ``strobe_sfd`` can reach its pin 189 to
   240 ns after the transmitted SFD's last sample, against 131 ns, when the
   SFD ends 64 to 127 samples after an accumulator's window end, and at a
-  low ``SFD_THRESHOLD`` most alignments lose the SFD. Both are faults of
-  the RTL of releases 1.0 to 1.2; the chip integration note gives the
-  board's workarounds, and the RTL on ``main`` mends them (record r46), in
-  no release yet.
+  low ``SFD_THRESHOLD`` most alignments lose the SFD. A nonzero
+  ``SFD_TIMEOUT`` written after PD has been held 256 symbols or more at
+  ``SFD_TIMEOUT`` 0 applies up to 255 symbols late, since the PD age wraps.
+  These are faults of the RTL of releases 1.0 to 1.2; the chip integration
+  note gives the board's workarounds, and the RTL on ``main`` mends them
+  (records r46 and r47), in no release yet.
 - The ``[frozen]`` exception of ``signoff/sindhu_tdoa_eco2.toml`` is
   patterns that cover all 164 multiplier ``group`` bits, all 31 divider
   ``remainder`` bits and any skew buffer, so the frozen check cannot show

@@ -562,10 +562,10 @@ Sizes and margins
 * IR drop: 3% per rail in total, 1.5% in the top from the pads to the
   partition pins and cells, and 1.5% inside ``rx_core``.
 * Cells: the plan's 33,000 cells is corrected to the count measured at
-  L = 8, 49,175 synthesized cells with buffers and ties (30,474 in
-  ``rx_core`` and 18,701 in the chip top, record r46). That is 49% over the
+  L = 8, 49,201 synthesized cells with buffers and ties (30,500 in
+  ``rx_core`` and 18,701 in the chip top, record r47). That is 49% over the
   plan. L stays at 8, since it sets the frame time above, and the die
-  holds the larger count (r46 placed and routed both levels within their
+  holds the larger count (r47 placed and routed both levels within their
   outlines).
 * Die and core: see the floorplan note. The die is the core plus, on each
   side, a 35 um core-to-pad gap, the 180 um pad row, a 70 um bond pad and a

@@ -481,3 +481,25 @@ that measures them has run.
      - drc passes at both levels (Metal2 density after the fill change)
      - ``rx_core`` 28,469 cells, 613,330 um2; chip top 18,701 synthesized
      - r46_layout
+   * - new layout of both levels from synthesis with the PD age held at 255, and a diode at every gate within 10% of an antenna limit
+     - ebdd9d9
+     - both
+     - ``rx_core`` sealed and filled GDS, views and whole sign-off; chip sealed and filled GDS and whole sign-off
+     - +0.078 (``rx_core``); chip 0.000 at the scan lockup latches
+     - 0
+     - +0.018 (``rx_core``); chip -0.006 at a report SRAM data input
+     - 0
+     - drc passes at both levels; chip SIGNOFF FAIL on that hold miss and a 162 ps clock edge at ``strobe_pd_out`` (limit 150 ps)
+     - ``rx_core`` 28,509 cells, 612,206 um2
+     - r47_pd_age
+   * - the chip again from its tree: the board outputs' registers on a buffer of their own, closing rounds that mend hold under the margin
+     - 2fe1d45
+     - chip
+     - sealed and filled GDS, whole sign-off, project checks
+     - 0.000 at the scan lockup latches
+     - 0
+     - +0.031
+     - 0
+     - drc passes
+     - chip top 18,701 synthesized, 352,785 um2
+     - r47_pd_age
