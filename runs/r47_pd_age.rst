@@ -191,8 +191,10 @@ the chip's sign-off) all pass:
   14.53 (106.0 ns) after the transmitted SFD's last sample (r46: 15.69 and
   14.69), against 18.
 
-``make handoff`` on these builds ended HANDOFF PASS, and ``make
-handoff-fails`` saw each hand-off check fail on its broken copy.
+``make handoff`` on these builds ended HANDOFF PASS (again on commit
+8f9aaf5 with a clean tree, ``MANIFEST: 20 files, commit 8f9aaf5, tree
+clean``), and ``make handoff-fails`` saw each hand-off check fail on its
+broken copy.
 
 What was not run
 ----------------

@@ -69,7 +69,7 @@ mended RTL.
 | `check-strict-antenna` | pass: no item over 200 on the chip's GDS (r46: 12 items at 200.46 at one partition gate) |
 | `check-flat-timing`, `check-ir-drop` (2.36% on the VDD chain), `check-scan-shift`, `check-reset-xprop`, `check-pad-map` | pass |
 | `check-strobe-latency` | pass on the final netlists with the SDF of the flat slow session, eight ADC phases, five word positions, SFD ends 0 to 127 samples after window ends at the reset settings: `strobe_pd` at most 15.53 core cycles (113.4 ns) after the PD window's last sample, `strobe_sfd` at most 14.53 (106.0 ns) after the transmitted SFD's last sample, against 18; where the deciding window ends before the SFD end, `strobe_sfd` comes up to 21.4 cycles before that sample |
-| `make handoff`, `make handoff-fails` | HANDOFF PASS on the r47 builds; each hand-off check fails on its broken copy |
+| `make handoff`, `make handoff-fails` | HANDOFF PASS on the r47 builds (commit 8f9aaf5, clean tree); each hand-off check fails on its broken copy |
 | `signoff run --release` | not run: two items are open (below) |
 
 ### Open items
